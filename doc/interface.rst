@@ -140,7 +140,8 @@ Sample numbering
 Rising edges of ``clk_sample`` are numbered from 0 at the first edge at which
 ``rst_sample_n`` is sampled high. Sample n of a channel is the value on its bits of
 ``adc_data`` at edge n, and ``ts_time`` and ``ext_valid`` at edge n belong to sample n.
-Samples 0 and 1 fall into the release of the internal reset and are ignored. Every
+Samples 0 and 1 fall into the release of the internal reset and are ignored, and every
+history counts the samples before sample 2 as zero. Every
 figure below that depends on history (decimation blocks, filter sums, the baseline) is
 defined on this numbering, which a reset of the sample domain starts again.
 
@@ -217,11 +218,14 @@ with N the trace length, P the pre-trigger and W the coincidence window in force
 trigger. Within this dead time the event's last sample is stored, its energy is final,
 its coincidence decision is made and its header is written (or its pages are returned),
 so its closing never depends on slot phases or the readout. A trigger inside the dead
-time is not captured. It is counted in ``PILEUPS`` and sets ``PILEUP`` in the event in
-processing.
+time is not captured and is counted in ``PILEUPS``. A trigger at ``n_t + 1`` to
+``n_t + BUSY - 40`` also sets ``PILEUP`` in the event in processing. The header may be
+built as soon as that range has passed, so a trigger in the last 40 samples of the dead
+time is counted but not flagged.
 
-An event also gets ``PILEUP_BEFORE`` when an earlier trigger of the same channel,
-captured or not, lies within ``(K + 1) * D`` samples before ``n_t``. Such a pulse sits
+An event also gets ``PILEUP_BEFORE`` when an earlier trigger ``n_p`` of the same channel,
+captured or not, lies within ``(K + 1) * D`` samples before it
+(``1 <= n_t - n_p <= (K + 1) * D``). Such a pulse sits
 in the energy filter's leading window, which would otherwise give a wrong energy with
 no flag.
 
@@ -323,10 +327,12 @@ the drain latency, within the five that the specification allows.
 Registers
 ---------
 
-Registers are 32 bits wide; unlisted bits read as zero and ignore writes. An access to
+Registers are 32 bits wide; unlisted bits read as zero and ignore writes. A clamped
+field reads back the value in force (a ``TRACE_LEN`` of 0 reads as 1). An access to
 an address that is not in the map ends with ``pslverr`` high and ``prdata`` zero, and
 has no effect. Writes to read-only registers are ignored without an error, except that a
-write to a counter clears it. Counters are 16 bits and wrap.
+write to a counter clears it. Counters are 16 bits and wrap. A count in the cycle of
+the clearing write is kept, so the counter then reads 1.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -423,8 +429,11 @@ write to a counter clears it. Counters are 16 bits and wrap.
 
 After reset every channel holds one page, so ``FREE_PAGES`` reads 120 once the
 allocation has settled. Filter, CFD and energy settings should change only while the
-channel is disabled. Trace, pre-trigger and coincidence settings are taken at each
-trigger.
+channel is disabled. A change of ``FAST_LEN``, ``FAST_GAP`` or ``POLARITY`` restarts the
+fast filter, so the channel does not trigger for the next 31 samples. After a change of
+``DECIM``, ``RISE`` or ``FLAT`` the energy is exact for triggers at least
+``(K + F + 1) * D`` samples later. Trace, pre-trigger and coincidence settings are taken
+at each trigger.
 
 APB access
 ~~~~~~~~~~
@@ -446,7 +455,8 @@ Where requests meet
      - outcome
    * - page allocation and page free in one cycle
      - both take effect. The freed page joins the tail of the free list and the
-       allocated page leaves its head, so ``FREE_PAGES`` is unchanged.
+       allocated page leaves its head. The allocated page was already reserved, so
+       ``FREE_PAGES`` rises by one.
    * - several channels trigger in one sample
      - each is a hit. Reservations are made in channel order, lowest first, and each
        channel that gets its pages captures.
@@ -465,7 +475,10 @@ Where requests meet
      - an event in capture is never affected, because its pages are reserved at its
        trigger. New hits are dropped until pages return.
    * - a register written while a trigger is being taken
-     - the trigger takes the old or the new trace and coincidence settings, whole.
+     - the trigger takes the old or the new trace and coincidence settings, whole. The
+       page count of a reservation follows ``TRACE_LEN`` one cycle late, so a trigger
+       taken in the cycle after a change of ``TRACE_LEN`` is dropped and counted in
+       ``DROPS``.
 
 Resets
 ------
@@ -487,9 +500,11 @@ Resets
    * - ``rst_sample_n`` during an APB access
      - the access completes with ``pslverr`` high and ``prdata`` zero, or, if the
        register file had already acknowledged it, as a normal access whose write the
-       reset then clears. The next access runs normally, as does an access in the first
-       ``pclk`` cycle after the reset ends, which waits with ``pready`` low until the
-       sample side is ready.
+       reset then clears. A reset that ends before the bridge has raised its request
+       (within about two ``pclk`` cycles of the setup phase) counts as before the access,
+       which then runs normally. The next access runs normally, as does an access in the
+       first ``pclk`` cycle after the reset ends, which waits with ``pready`` low until
+       the sample side is ready.
    * - ``presetn`` during an APB access
      - the access either completes in the register file with its own address and data
        or has no effect. No other register changes. An access in the first ``pclk``
