@@ -318,11 +318,12 @@ cycle with no idle cycle inside it, across page links included, so a 32-sample e
 takes 20 cycles from its first to its last word. The next waiting event follows the last
 word with no idle cycle.
 
-The skid buffer holds five words. When ``ev_ready`` has been low long enough for it to
-fill and rises at edge T, the five held words leave at edges T to T + 4. The readout
-issues its next read in the cycle after edge T, and that word is offered at edge T + 5,
-so the stream stays gapless. The four cycles from that read to the word at the port are
-the drain latency, within the five that the specification allows.
+The skid buffer holds five words, the one on ``ev_data`` included. When ``ev_ready`` has
+been low long enough for it to fill and is high at edge T, the five held words leave at
+edges T to T + 4. The word leaving at edge T frees a place, so the readout loads its next
+read request at that same edge. The word read is on ``ev_data`` from edge T + 4 and leaves
+at edge T + 5, so the stream stays gapless. The four cycles from the read request to the
+word at the port are the drain latency, within the five that the specification allows.
 
 Registers
 ---------
