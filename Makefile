@@ -1,0 +1,118 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+# LAYOUT SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_SDC ?= $(SYNTH_DIR)/$(TOP)_flow.sdc
+MACRO_TCL := $(MACRO_DIR)/macros.tcl
+MACRO_VIEWS := $(MACRO_DIR)/macros.mk $(STORE_LEF) $(STORE_LIB)
+LAYOUT_DIR := build/$(TOP)
+REPORT_DIR := $(LAYOUT_DIR)/reports
+LOG_DIR := $(LAYOUT_DIR)/logs
+STAMP_DIR := $(LAYOUT_DIR)/stamps
+IMAGE_WIDTH ?= 1200
+export FLOW_HOME PDK_ROOT
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SDC) $(MACRO_VIEWS)
+FLOW_ENV = NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) MACRO_TCL=$(MACRO_TCL) \
+	RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORT_DIR)
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and not on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sum="$$(sha256sum $(1) | sha256sum)"; \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+endef
+
+# $(1) stage script, $(2) database it starts from, $(3) further settings
+define run_stage
+	@test -n '$(PNR)' || { echo 'tools/tools.mk sets no PNR command' >&2; exit 1; }
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "layout: $(1)"
+	@$(FLOW_ENV) $(if $(2),LOAD_DB=$(2)) $(3) $(PNR) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: FORCE floorplan place report picture check_floorplan clean_layout
+FORCE:
+
+# FLOORPLAN
+FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl \
+	flow/pins.tcl flow/pdn.tcl flow/check_supplies.tcl
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+$(STAMP_DIR)/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(STAMP_DIR)/floorplan
+	$(call run_stage,floorplan)
+
+# PLACEMENT
+PLACE_GLOBAL_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/1_floorplan.odb flow/place_global.tcl \
+	flow/report_density.tcl
+PLACE_SCAN_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_1_place_global.odb flow/place_scan.tcl \
+	flow/scan_stitch.tcl
+PLACE_DETAIL_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_2_place_scan.odb flow/place_detail.tcl \
+	flow/check_supplies.tcl
+
+place: $(LAYOUT_DIR)/2_3_place_detail.odb
+
+$(STAMP_DIR)/place_global: $(PLACE_GLOBAL_INPUTS) FORCE
+	$(call stamp,$(PLACE_GLOBAL_INPUTS))
+
+$(LAYOUT_DIR)/2_1_place_global.odb $(LAYOUT_DIR)/2_1_place_global.def &: $(STAMP_DIR)/place_global
+	$(call run_stage,place_global,$(LAYOUT_DIR)/1_floorplan.odb)
+
+$(STAMP_DIR)/place_scan: $(PLACE_SCAN_INPUTS) FORCE
+	$(call stamp,$(PLACE_SCAN_INPUTS))
+
+$(LAYOUT_DIR)/2_2_place_scan.odb $(LAYOUT_DIR)/2_2_place_scan.def &: $(STAMP_DIR)/place_scan
+	$(call run_stage,place_scan,$(LAYOUT_DIR)/2_1_place_global.odb)
+
+$(STAMP_DIR)/place_detail: $(PLACE_DETAIL_INPUTS) FORCE
+	$(call stamp,$(PLACE_DETAIL_INPUTS))
+
+$(LAYOUT_DIR)/2_3_place_detail.odb $(LAYOUT_DIR)/2_3_place_detail.def &: $(STAMP_DIR)/place_detail
+	$(call run_stage,place_detail,$(LAYOUT_DIR)/2_2_place_scan.odb)
+
+# REPORTS
+REPORT_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_3_place_detail.odb flow/report.tcl
+
+report: $(REPORT_DIR)/place_timing.rpt
+
+$(STAMP_DIR)/report: $(REPORT_INPUTS) FORCE
+	$(call stamp,$(REPORT_INPUTS))
+
+$(REPORT_DIR)/place_timing.rpt $(REPORT_DIR)/place_read_address.rpt &: $(STAMP_DIR)/report
+	$(call run_stage,report,$(LAYOUT_DIR)/2_3_place_detail.odb,REPORT_STAGE=place)
+
+# PICTURE
+PICTURE_INPUTS := flow/settings.tcl $(MACRO_VIEWS) $(LAYOUT_DIR)/2_3_place_detail.def \
+	scripts/layout_picture.tcl
+
+picture: $(LAYOUT_DIR)/place.png
+
+$(STAMP_DIR)/picture: $(PICTURE_INPUTS) FORCE
+	$(call stamp,$(PICTURE_INPUTS))
+
+$(LAYOUT_DIR)/place.png: $(STAMP_DIR)/picture
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen MACRO_TCL=$(MACRO_TCL) DEF_FILE=$(LAYOUT_DIR)/2_3_place_detail.def \
+	IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	test -s $@
+
+# FLOORPLAN AND SCAN CHECK
+check_floorplan: $(LAYOUT_DIR)/2_3_place_detail.def $(MACRO_VIEWS)
+	MACRO_TCL=$(MACRO_TCL) DEF_FILE=$< \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+clean_layout:
+	rm -rf $(LAYOUT_DIR)

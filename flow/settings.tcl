@@ -1,0 +1,73 @@
+# DESIGN
+set DESIGN_NAME ppu
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd
+set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
+set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
+set SLOW_LIB $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# FLOORPLAN
+set PLACE_SITE unithd
+set DIE_AREA {0 0 3453.68 1158.72}
+set CORE_AREA {20.24 10.88 3433.44 1147.84}
+set MACRO_PLACE_HALO 40.0
+set MACRO_CHANNEL 80.0                  ;# between columns of one group
+set MACRO_ROW_BAND 85.0                 ;# rows kept between a group's halo and the long core edge
+set MACRO_GCELL_GRID 6.9                 ;# global routing cell
+set MACRO_GCELL_OFFSET 0.8              ;# top edge above a grid line; 2.5 and 3.6 overflowed in global route
+set MACRO_GROUP_ORIENT {
+    west {lower R0 upper MX}
+    east {lower MY upper R180}
+}
+set MACRO_BANK_PLACE {
+    0 {west_outer lower} 1 {west_inner lower} 2 {west_outer upper} 3 {west_inner upper}
+    4 {east_inner lower} 5 {east_outer lower} 6 {east_inner upper} 7 {east_outer upper}
+}
+set MACRO_ROW_GAP 5.0                   ;# rows and core straps stop this far from a macro edge
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set TAP_DISTANCE 14
+
+# PINS
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+set PIN_SLICE_MARGIN 6.0
+
+# POWER GRID
+set POWER_NET VDD
+set GROUND_NET VSS
+set PDN_RAIL_WIDTH 0.48
+set PDN_MET4_WIDTH 1.6
+set PDN_MET4_PITCH 27.14
+set PDN_MET4_OFFSET 13.57
+set PDN_MET5_WIDTH 1.6
+set PDN_MET5_PITCH 27.2
+set PDN_MET5_OFFSET 13.6
+
+# SCAN
+set SCAN_CHAINS 8
+set SCAN_FLOP_PATTERN {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$}
+set SCAN_FLOP_REPLACEMENT {sky130_fd_sc_hd__s\1}
+set SCAN_FLOP_MATCH {sky130_fd_sc_hd__s*df*}
+set SCAN_ENABLE_PORT scan_en
+set SCAN_ENABLE_PIN SCE
+set SCAN_DATA_PIN SCD
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_SYNC_FIRST_STAGE {(^|[./])stage1(\$|$)}
+set SCAN_ROW_BAND 30.0                   ;# height of the bands that a chain sweeps
+set SCAN_LOCKUP_CELL sky130_fd_sc_hd__dlxtn_1
+set SCAN_PORT_BUFFER sky130_fd_sc_hd__buf_2
+
+# PLACEMENT
+set PLACE_DENSITY 0.55
+set PLACE_SEED 1
+set TIE_CELLS sky130_fd_sc_hd__conb_1      ;# padded, since it breaks npc.2 beside some cells
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+set MIN_CLK_ROUTING_LAYER met3
+set MAX_FANOUT 24
+
+# REPORTS
+set REPORT_PATHS 20
+set DENSITY_BIN 100.0
+set DENSITY_BIN_LIMIT 0.70
