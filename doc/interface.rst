@@ -320,8 +320,10 @@ word with no idle cycle.
 
 The skid buffer holds five words, the one on ``ev_data`` included. When ``ev_ready`` has
 been low long enough for it to fill and is high at edge T, the five held words leave at
-edges T to T + 4. The word leaving at edge T frees a place, so the readout loads its next
-read request at that same edge. The word read is on ``ev_data`` from edge T + 4 and leaves
+edges T to T + 4. A read is requested whenever the skid buffer has room for every word
+in flight, counting the place that a word leaving at the same edge frees. The word
+leaving at edge T frees a place, so the readout loads its next read request at that
+same edge. The word read is on ``ev_data`` from edge T + 4 and leaves
 at edge T + 5, so the stream stays gapless. The four cycles from the read request to the
 word at the port are the drain latency, within the five that the specification allows.
 
@@ -463,8 +465,10 @@ Where requests meet
        channel that gets its pages captures.
    * - two channels' events complete in one cycle
      - both join the chain of completed events, lowest channel first.
-   * - an event completes while the readout sends the last word of the chain
-     - it follows that word with no idle cycle.
+   * - an event completes in the cycle in which the readout requests the last word of
+       the chain
+     - it follows that word with no idle cycle. An event that completes later starts a new
+       chain, and the stream may be idle between the two.
    * - coincidence reject while sample words are staged
      - staged and later words of that event are discarded. Its pages return to the free
        list only after the last staged word is written or discarded, so no write ever
