@@ -67,9 +67,10 @@ module ch_energy #(
     logic signed [16:0]                 difference_q;   // d[m] - d[m - K - F]
     logic                               difference_valid;
 
+    // Open during reset, so the line is also cleared at a clock edge.
     clock_gate u_line_gate (
         .clk        (clk),
-        .enable     (block_done),
+        .enable     (block_done | ~rst_n),
         .test_enable(test_enable),
         .gclk       (line_clock)
     );

@@ -137,9 +137,11 @@ module ppu_regs (
 
     assign write_pretrig = (req_wdata[12:8] > 5'd23) ? 5'd23 : req_wdata[12:8];
 
+    // Every gate is open while the reset is asserted. The gated flops then also take their
+    // reset at a clock edge, which a simulation that starts with the reset already low needs.
     clock_gate u_global_gate (
         .clk        (clk),
-        .enable     (global_write[CTRL] | global_write[TRACE]),
+        .enable     (global_write[CTRL] | global_write[TRACE] | ~rst_n),
         .test_enable(test_enable),
         .gclk       (global_clock)
     );
@@ -162,7 +164,7 @@ module ppu_regs (
 
     clock_gate u_coinc_gate (
         .clk        (clk),
-        .enable     (global_write[COINC]),
+        .enable     (global_write[COINC] | ~rst_n),
         .test_enable(test_enable),
         .gclk       (coinc_clock)
     );
@@ -207,7 +209,7 @@ module ppu_regs (
 
         clock_gate u_thresh_gate (
             .clk        (clk),
-            .enable     (channel_write[channel][THRESH]),
+            .enable     (channel_write[channel][THRESH] | ~rst_n),
             .test_enable(test_enable),
             .gclk       (thresh_clock)
         );
@@ -223,7 +225,7 @@ module ppu_regs (
         // FILTER and CFD share a gate because each alone would clock too few flops for a tree.
         clock_gate u_shape_gate (
             .clk        (clk),
-            .enable     (channel_write[channel][FILTER] | channel_write[channel][CFD]),
+            .enable     (channel_write[channel][FILTER] | channel_write[channel][CFD] | ~rst_n),
             .test_enable(test_enable),
             .gclk       (shape_clock)
         );
@@ -252,7 +254,7 @@ module ppu_regs (
 
         clock_gate u_energy_gate (
             .clk        (clk),
-            .enable     (channel_write[channel][ENERGY]),
+            .enable     (channel_write[channel][ENERGY] | ~rst_n),
             .test_enable(test_enable),
             .gclk       (energy_clock)
         );
@@ -271,7 +273,7 @@ module ppu_regs (
 
         clock_gate u_decay_gate (
             .clk        (clk),
-            .enable     (channel_write[channel][DECAY]),
+            .enable     (channel_write[channel][DECAY] | ~rst_n),
             .test_enable(test_enable),
             .gclk       (decay_clock)
         );
