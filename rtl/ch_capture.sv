@@ -382,7 +382,7 @@ module ch_capture #(
 
     // CHECKS
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             a_staging_overflow : assert (!(pack && !pop && fill_q == 3'd5));
             a_raw_line_overrun : assert (!(state_q == CAPTURE && !rejected && lag_q > 5'd27));

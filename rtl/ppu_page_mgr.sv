@@ -397,7 +397,7 @@ module ppu_page_mgr (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             a_page_freed_twice : assert (!(put && put_page_free));
             a_link_into_free_page : assert (!(link_write && link_target_free));

@@ -226,7 +226,7 @@ module ppu_readout (
 
     // CHECKS
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             a_skid_overflow : assert (!(select_valid_q && buffer_count_q == 3'd4));
             a_used_range : assert (used_q <= 3'd5);
