@@ -202,14 +202,16 @@ module ch_capture #(
     // the raw line. The capture catches up at a word a cycle, so the last sample is packed
     // one edge after it arrives whatever the pre-trigger. The lag starts at 26 or less and
     // stays below 28 while the first words wait for their slots, so the pairs are taken
-    // from the first 28 entries.
-    logic [27:1][27:0] line_pair;
+    // from the first 28 entries. The unused codes of the lag select zero, so the select
+    // never reads outside the table.
+    logic [31:0][27:0] line_pair;
     logic [27:0]       sample_pair;
 
     assign pack = state_q == CAPTURE && !rejected && lag_q != '0 && fill_q != 3'd5 &&
                   (!page_start || next_ready_q);
 
     always_comb begin
+        line_pair = '0;
         for (int i = 1; i < 28; i++) begin
             line_pair[i] = {raw_line[i - 1], raw_line[i]};
         end
