@@ -1,0 +1,141 @@
+# SETTINGS
+TOP := ppu
+ENERGY_DEPTH ?= 24
+TOOL_THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+PDK ?= sky130A
+TOOLS_MK := $(lastword $(MAKEFILE_LIST))
+SELF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# KIT
+CELL_DIR := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd
+CELL_LIB_SLOW := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_TYPICAL := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CELL_LIB_FAST := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
+CELL_MODELS := -v $(CELL_DIR)/verilog/primitives.v -v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
+
+# MACROS
+MACRO_DIR := build/macros
+STORE_MACRO := sky130_sram_1kbyte_1rw1r_32x256_8
+STORE_LIB := $(MACRO_DIR)/$(STORE_MACRO)_TT_1p8V_25C.lib
+STORE_LEF := $(MACRO_DIR)/$(STORE_MACRO).lef
+STORE_MODEL := tb/$(STORE_MACRO).sv
+
+.PHONY: macros
+macros: $(MACRO_DIR)/macros.mk
+
+$(MACRO_DIR)/macros.mk $(STORE_LIB) $(STORE_LEF) &: scripts/macros.py
+	python3 scripts/macros.py --out $(MACRO_DIR)
+
+# CONSTRAINTS
+SDC_COMMON := constraints/ppu_common.sdc
+SDC_FUNC := constraints/ppu_func.sdc
+SDC_SHIFT := constraints/ppu_shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# SYNTHESIS
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_DEPTHS ?= 16 24 32
+DEPTHS_DIR ?= build/depths
+
+.PHONY: synth synth-depths
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/$(TOP).sdc $(SYNTH_DIR)/$(TOP)_flow.sdc
+
+$(SYNTH_DIR)/depth-$(ENERGY_DEPTH):
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/depth-*
+	touch $@
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(STORE_LIB) $(STORE_LEF) tools/synth.tcl $(TOOLS_MK) \
+		$(SYNTH_DIR)/depth-$(ENERGY_DEPTH)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) ENERGY_DEPTH=$(ENERGY_DEPTH) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIB=$(STORE_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(STORE_LEF) \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { grep -E 'ERROR|Warning' $(SYNTH_DIR)/synth.log | head -40; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/units.txt: $(SYNTH_NETLIST) scripts/unit_counts.py
+	python3 scripts/unit_counts.py $(SYNTH_DIR)/$(TOP)_hier.v --top $(TOP) --label d$(ENERGY_DEPTH) > $@
+	cat $@
+
+# The flow gets the functional constraints in one file, and a copy with the test controls left free so that
+# repair also sees the scan paths.
+$(SYNTH_DIR)/$(TOP).sdc: $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_NETLIST)
+	sed -e '/^source \[file join/{r $(SDC_COMMON)' -e 'd}' $(SDC_FUNC) > $@
+
+$(SYNTH_DIR)/$(TOP)_flow.sdc: $(SYNTH_DIR)/$(TOP).sdc
+	awk '/^#/ { if (held != "") print held; held = $$0; next } \
+		/^set_case_analysis/ { held = ""; next } \
+		{ if (held != "") print held; held = ""; print } \
+		END { if (held != "") print held }' $< > $@
+
+synth-depths:
+	for depth in $(SYNTH_DEPTHS); do \
+		$(SELF_MAKE) synth ENERGY_DEPTH=$$depth SYNTH_DIR=$(DEPTHS_DIR)/d$$depth || exit 1; \
+	done
+	cat $(foreach depth,$(SYNTH_DEPTHS),$(DEPTHS_DIR)/d$(depth)/units.txt)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
+# inputs one level below. EQ_SCAN=1 holds scan_en low and leaves the scan outputs out of both designs.
+# Where the reference holds x (a read past the end of an array, say), any value of the netlist is accepted there,
+# so EQ_GOLDEN_X=auto turns to dont_care when the findings name x, undriven or case pragmas. The checker then
+# takes registers free, not paired.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_DIR ?= build/equiv
+EQ_SCAN ?= 0
+EQ_GOLDEN_X ?= auto
+EQ_REGISTERS ?= paired
+EQ_BUDGET ?= 3600
+EQ_REMOVE := $(if $(filter 1,$(EQ_SCAN)),scan_out)
+
+.PHONY: equiv
+equiv: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(STORE_LIB) -G ENERGY_DEPTH=$(ENERGY_DEPTH) \
+		$(addprefix --remove-port ,$(EQ_REMOVE)) --threads $(TOOL_THREADS) \
+		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	python3 scripts/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQ_REMOVE)) $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/st
+	golden_x=$(EQ_GOLDEN_X); registers=$(EQ_REGISTERS); \
+	if [ $$golden_x = auto ]; then \
+		golden_x=free; \
+		if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
+	fi; \
+	if [ $$golden_x = dont_care ]; then registers=free; fi; \
+	echo "equivalence: golden_x $$golden_x, registers $$registers"; \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@CELL_LIB@|$(realpath $(CELL_LIB_SLOW))|' \
+		-e 's|@STORE_LIB@|$(realpath $(STORE_LIB))|' -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@REGISTERS@|$$registers|" \
+		-e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' \
+		-e 's|@CONSTANTS@|$(if $(EQ_REMOVE),constants: {scan_en: 0},)|' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && cd "$$(pwd -P)" && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+		grep -E 'Verdict|ERROR|error' run.log | tail -5; exit $$status; }
+
+# LAYOUT
+# The physical flow runs each stage script as $(PNR) SCRIPT.
+PNR := laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+# SIMULATION
+SIM_TOP ?= ppu_tb
+SIM_TEST ?= workload
+SIM_SEED ?= 1
+SIM_NETLIST ?= $(SYNTH_NETLIST)
+SIM_OPTIONS := --top $(SIM_TOP) --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
+	-DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)
+
+.PHONY: sim sim-gates
+sim:
+	poppy sim $(SIM_OPTIONS) $(STORE_MODEL) $(RTL_FILES) $(BENCH_FILES) +test=$(SIM_TEST)
+
+sim-gates: $(SIM_NETLIST)
+	poppy sim $(SIM_OPTIONS) -nospecify $(STORE_MODEL) $(SIM_NETLIST) $(BENCH_FILES) +test=$(SIM_TEST)
