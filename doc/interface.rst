@@ -197,7 +197,7 @@ sample of block m is ``d[m] = sum(x[mD + j], j = 0..D-1)`` and the trapezoid is:
 
     T[m] = sum(d[m-i], i = 0..K-1) - sum(d[m-K-F-i], i = 0..K-1)
 
-``K + F`` must not exceed ``ENERGY_DEPTH`` (24 in this release). With
+``K + F`` must not exceed ``ENERGY_DEPTH`` (16 in this release). With
 ``m_t = floor(n_t / D)`` and ``m_e = m_t + K + floor(F / 2)``, the raw energy is
 ``T[m_e]``: the sum of K blocks after a gap of F blocks round the trigger, less the sum
 of K blocks before it. The decay correction multiplies once per event::
@@ -480,10 +480,7 @@ Where requests meet
      - an event in capture is never affected, because its pages are reserved at its
        trigger. New hits are dropped until pages return.
    * - a register written while a trigger is being taken
-     - the trigger takes the old or the new trace and coincidence settings, whole. The
-       page count of a reservation follows ``TRACE_LEN`` one cycle late, so a trigger
-       taken in the cycle after a change of ``TRACE_LEN`` is dropped and counted in
-       ``DROPS``.
+     - the trigger takes the old or the new trace and coincidence settings, whole.
 
 Resets
 ------

@@ -1,6 +1,6 @@
 // Eight-channel pulse processor and waveform event buffer.
 module ppu #(
-    parameter int ENERGY_DEPTH = 24
+    parameter int ENERGY_DEPTH = 16
 ) (
     // CONVERTER
     input  logic         clk_sample,
@@ -191,6 +191,22 @@ module ppu #(
         .trig_out     (trig_out)
     );
 
+    // TRACE SETTINGS
+    // The channels take the trace settings a cycle after the register file, on the edge at
+    // which the page manager's reservation size follows them, so the two never differ.
+    logic [4:0] trace_len_q;
+    logic [4:0] pretrig_q;
+
+    always_ff @(posedge clk_sample or negedge rst_n) begin
+        if (!rst_n) begin
+            trace_len_q <= 5'd4;
+            pretrig_q   <= 5'd8;
+        end else begin
+            trace_len_q <= cfg_trace_len;
+            pretrig_q   <= cfg_pretrig;
+        end
+    end
+
     // CHANNELS
 
     logic [7:0]       resv_req;
@@ -235,8 +251,8 @@ module ppu #(
             .cfg_rise       (cfg_rise[c]),
             .cfg_flat       (cfg_flat[c]),
             .cfg_decay      (cfg_decay[c]),
-            .cfg_trace_len  (cfg_trace_len),
-            .cfg_pretrig    (cfg_pretrig),
+            .cfg_trace_len  (trace_len_q),
+            .cfg_pretrig    (pretrig_q),
             .cfg_window     (cfg_window),
             .sample_phase   (sample_phase),
             .trig           (trig[c]),
@@ -290,6 +306,7 @@ module ppu #(
     ppu_page_mgr u_page_mgr (
         .clk              (clk_sample),
         .rst_n            (rst_n),
+        .cfg_trace_len    (cfg_trace_len),
         .resv_req         (resv_req),
         .resv_pages       (resv_pages),
         .resv_grant       (resv_grant),

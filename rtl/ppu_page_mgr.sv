@@ -4,6 +4,7 @@ module ppu_page_mgr (
     input  logic            rst_n,
 
     // RESERVATION
+    input  logic [4:0]      cfg_trace_len,    // as the register file holds it, a cycle ahead of the channels
     input  logic [7:0]      resv_req,
     input  logic [7:0][3:0] resv_pages,
     output logic [7:0]      resv_grant,
@@ -95,7 +96,6 @@ module ppu_page_mgr (
     // and the grants only select one. Both keep the request path short.
     logic [3:0]      request_size;
     logic [3:0]      request_size_q;
-    logic            size_steady;
     logic [3:0]      unreserve_size;
     logic [8:0][6:0] multiple;             // n times the request size
     logic [7:0]      available_q;          // pages neither reserved nor held
@@ -111,23 +111,23 @@ module ppu_page_mgr (
     logic [8:0]      granted;              // one-hot count of grants
     logic [7:0]      available_next;
 
+    // Every channel reserves ceil((4 + N/2) / 16) pages, which is (TRACE_LEN + 4) / 4. The size
+    // is registered on the same edge as the channels' copy of the trace settings.
+    assign request_size = 4'((6'(cfg_trace_len) + 6'd4) >> 2);
+
     always_comb begin
-        request_size   = '0;
         unreserve_size = '0;
         for (int c = 0; c < 8; c++) begin
-            request_size   = request_size | resv_pages[c];
             unreserve_size = unreserve_size | unreserve_pages[c];
         end
     end
 
     assign returned = available_q + 8'(put) + 8'(unreserve_size);
 
-    assign size_steady = request_size == request_size_q;
-
     always_comb begin
         for (int n = 0; n <= 8; n++) begin
             multiple[n] = 7'(n) * 7'(request_size_q);
-            fits[n]     = 8'(multiple[n]) <= available_q && (n == 0 || size_steady);
+            fits[n]     = 8'(multiple[n]) <= available_q;
         end
     end
 
@@ -404,7 +404,9 @@ module ppu_page_mgr (
             a_free_list_overflow : assert (!(put && list_count_q == 8'd128));
             a_free_list_underflow : assert (!(take && !take_fresh && list_count_q == '0));
             a_reservation_above_free : assert (available_q <= list_count_q + 8'd128 - fresh_q);
-            a_unequal_requests : assert (resv_pages == {8{resv_pages[0]}});
+            for (int c = 0; c < 8; c++) begin
+                a_request_size : assert (!resv_req[c] || resv_pages[c] == request_size_q);
+            end
             a_two_unreserves : assert (unreserving <= 4'd1);
             a_start_without_event : assert (!(read_start && !events_pending && !completing));
         end
