@@ -1,6 +1,6 @@
 # SETTINGS
 TOP := ppu
-ENERGY_DEPTH ?= 24
+ENERGY_DEPTH ?= 16
 TOOL_THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 PDK ?= sky130A
@@ -66,14 +66,15 @@ $(SYNTH_DIR)/units.txt: $(SYNTH_NETLIST) scripts/unit_counts.py
 	python3 scripts/unit_counts.py $(SYNTH_DIR)/$(TOP)_hier.v --top $(TOP) --label d$(ENERGY_DEPTH) > $@
 	cat $@
 
-# The flow gets the functional constraints in one file, and a copy with the test controls left free so that
-# repair also sees the scan paths.
+# The flow gets the functional constraints in one file, and a copy with scan_en left free so that repair also
+# sees the scan paths. test_mode keeps its case analysis: it is static in every mode, and left free it would
+# time the reset bypass against the crossing bound.
 $(SYNTH_DIR)/$(TOP).sdc: $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_NETLIST)
 	sed -e '/^source \[file join/{r $(SDC_COMMON)' -e 'd}' $(SDC_FUNC) > $@
 
 $(SYNTH_DIR)/$(TOP)_flow.sdc: $(SYNTH_DIR)/$(TOP).sdc
 	awk '/^#/ { if (held != "") print held; held = $$0; next } \
-		/^set_case_analysis/ { held = ""; next } \
+		/^set_case_analysis .*scan_en/ { held = ""; next } \
 		{ if (held != "") print held; held = ""; print } \
 		END { if (held != "") print held }' $< > $@
 
