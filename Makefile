@@ -78,7 +78,8 @@ $(LAYOUT_DIR)/2_2_place_scan.odb $(LAYOUT_DIR)/2_2_place_scan.def &: $(STAMP_DIR
 $(STAMP_DIR)/place_detail: $(PLACE_DETAIL_INPUTS) FORCE
 	$(call stamp,$(PLACE_DETAIL_INPUTS))
 
-$(LAYOUT_DIR)/2_3_place_detail.odb $(LAYOUT_DIR)/2_3_place_detail.def &: $(STAMP_DIR)/place_detail
+$(LAYOUT_DIR)/2_3_place_detail.odb $(LAYOUT_DIR)/2_3_place_detail.def $(LAYOUT_DIR)/2_3_place_detail.v &: \
+		$(STAMP_DIR)/place_detail
 	$(call run_stage,place_detail,$(LAYOUT_DIR)/2_2_place_scan.odb)
 
 # REPORTS
@@ -116,3 +117,38 @@ check_floorplan: $(LAYOUT_DIR)/2_3_place_detail.def $(MACRO_VIEWS)
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)
+
+# CONTINUOUS INTEGRATION
+# Each step stops the run on failure. The floorplan check is also run on a copy of the
+# placed DEF with one converter pin moved to the east edge, where it must fail.
+CI_DIR := build/ci
+CI_STEPS := ci-function ci-equiv ci-early ci-floorplan ci-floorplan-bad
+
+.PHONY: ci $(CI_STEPS) model
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-function:
+	signoff run signoff/ppu.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(TOOL_THREADS)
+
+ci-equiv: place report
+	$(SELF_MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/2_3_place_detail.v EQ_SCAN=1 EQ_DIR=$(CI_DIR)/equiv
+
+ci-early: place
+	signoff run signoff/ppu.toml --early $(LAYOUT_DIR)/2_3_place_detail.def --out $(CI_DIR)/early -j $(TOOL_THREADS)
+
+ci-floorplan: check_floorplan
+
+ci-floorplan-bad: $(LAYOUT_DIR)/2_3_place_detail.def $(MACRO_VIEWS)
+	@mkdir -p $(CI_DIR)
+	python3 scripts/move_pin.py $< 'adc_data[20]' east > $(CI_DIR)/pin_moved.def
+	if MACRO_TCL=$(MACRO_TCL) DEF_FILE=$(CI_DIR)/pin_moved.def \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CI_DIR)/pin_moved.log 2>&1; then \
+		echo "floorplan check passed a DEF with a pin on the wrong edge" >&2; exit 1; fi
+	grep -q 'FAIL pins:edges' $(CI_DIR)/pin_moved.log
+	@echo "floorplan check fails on a moved pin, as it must"
+
+# PROTOCOL MODELS (outside CI)
+model:
+	$(MAKE) -C model model

@@ -43,18 +43,18 @@ set_output_delay {*}$apb -max 16.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # TEST PORTS
-# The chains are idle in this mode. Their ports take half of each clock's period, against both clocks since a
-# chain may hold flops of either. The delays on scan_en and test_mode serve a flow that leaves them free, so that
-# the paths they start are repaired.
-set test_in [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$sample -max 6.7 $test_in
-set_input_delay {*}$sample -min 0.0 $test_in
-set_input_delay {*}$apb -max 20.0 -add_delay $test_in
-set_input_delay {*}$apb -min 0.0 -add_delay $test_in
+# The chains are idle in this mode. Their ports take half of the sample clock's period. A chain end on a pclk
+# flop is then timed under the crossing bound.
+set scan_in [get_ports scan_in*]
+set_input_delay {*}$sample -max 6.7 $scan_in
+set_input_delay {*}$sample -min 0.0 $scan_in
+# The delays on scan_en and test_mode serve a flow that leaves them free, so that the paths they start are
+# repaired. They count against the sample clock alone, and reach the pclk flops under the crossing bound.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$sample -max 6.7 $test_controls
+set_input_delay {*}$sample -min 0.0 $test_controls
 set_output_delay {*}$sample -max 6.7 [get_ports scan_out*]
 set_output_delay {*}$sample -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$apb -max 20.0 -add_delay [get_ports scan_out*]
-set_output_delay {*}$apb -min 0.0 -add_delay [get_ports scan_out*]
 
 # RESETS
 set resets [get_ports {rst_sample_n presetn}]

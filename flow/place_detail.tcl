@@ -24,3 +24,4 @@ source $flow_dir/check_supplies.tcl
 # SAVE
 write_db $::env(RESULTS_DIR)/2_3_place_detail.odb
 write_def $::env(RESULTS_DIR)/2_3_place_detail.def
+write_verilog $::env(RESULTS_DIR)/2_3_place_detail.v

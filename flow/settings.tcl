@@ -8,11 +8,11 @@ set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky13
 
 # FLOORPLAN
 set PLACE_SITE unithd
-set DIE_AREA {0 0 3453.68 1158.72}
-set CORE_AREA {20.24 10.88 3433.44 1147.84}
+set DIE_AREA {0 0 3413.66 1145.12}
+set CORE_AREA {20.24 10.88 3393.42 1134.24}
 set MACRO_PLACE_HALO 40.0
 set MACRO_CHANNEL 80.0                  ;# between columns of one group
-set MACRO_ROW_BAND 85.0                 ;# rows kept between a group's halo and the long core edge
+set MACRO_ROW_BAND 77.0                 ;# rows kept between a group's halo and the long core edge
 set MACRO_GCELL_GRID 6.9                 ;# global routing cell
 set MACRO_GCELL_OFFSET 0.8              ;# top edge above a grid line; 2.5 and 3.6 overflowed in global route
 set MACRO_GROUP_ORIENT {
