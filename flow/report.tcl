@@ -64,3 +64,18 @@ foreach bank $banks {
     report_checks -path_delay max -to [get_pins [list $name/addr1* $name/csb1]] \
         -fields {slew cap fanout} -digits 3 >> $broadcast
 }
+
+# FUNCTIONAL MODE
+# The flow leaves scan_en free so that repair sees the scan paths. With it held low,
+# as in the functional mode's constraints, only the functional paths remain.
+set_case_analysis 0 [get_ports scan_en]
+set functional $reports/${stage}_timing_func.rpt
+report_checks -path_delay max -group_path_count $REPORT_PATHS -endpoint_path_count 1 \
+    -format end > $functional
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 >> $functional
+report_wns -digits 3 >> $functional
+report_tns -digits 3 >> $functional
+set channel [open $functional a]
+puts $channel "violating endpoints [sta::endpoint_violation_count max]"
+close $channel
