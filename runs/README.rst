@@ -1,0 +1,51 @@
+Runs
+====
+
+One line for each run that reached a stage, newest last. Timing is setup at
+ss_100C_1v60 with 5% OCV (10% on the macros) and 0.4 ns of setup uncertainty, with
+ideal clocks before the clock tree. Hold, overflow and DRC are given once the run
+reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis at depths 16, 24, 32
+     - 65f9017
+     - synthesis
+     - +0.30, +0.15, +0.07 (estimate)
+     -
+     -
+     -
+     -
+     - 674,700 at depth 16
+     - depths.rst
+   * - first placement, depth 24
+     - c247758
+     - detailed placement
+     - -0.735 (all paths)
+     - -151.5
+     - not run
+     - not run
+     - not run
+     - 814,171 at the start
+     - place_d24.rst
+   * - placement, depth 16
+     - 0171c54
+     - detailed placement
+     - -0.132 (functional), -0.760 (scan_en free)
+     - -0.132, -14.48
+     - not run
+     - not run
+     - not run
+     - 772,461 at the start
+     - place_d16.rst
