@@ -444,8 +444,8 @@ APB access
 An access is an APB setup phase followed by an access phase that lasts until
 ``pready``. The register file runs on ``clk_sample``. The bridge passes the address,
 data and direction to it by a four-phase request and acknowledge, each through a
-two-flop synchronizer, so an access takes about four ``pclk`` and five ``clk_sample``
-cycles. The bridge takes no new access until the acknowledge of the last one has fallen,
+two-flop synchronizer, so an access takes five ``pclk`` cycles, setup included, or six
+when the acknowledge just misses a ``pclk`` edge. The bridge takes no new access until the acknowledge of the last one has fallen,
 and holds ``pready`` low until then.
 
 Where requests meet

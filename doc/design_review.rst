@@ -1,0 +1,178 @@
+Cactus-PPU design review
+========================
+
+The plan was reviewed before design work, from the requirements and the plan alone.
+The first review (DR) worked ordinary operation, limits and mode changes, and the
+budgets. A second review (SR) worked the plan again after the first round of fixes.
+Every finding below was shown with a concrete failing case and was fixed in the plan.
+*Cactus-PPU plan* and *Cactus-PPU interface* describe the design as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - All eight channels trigger in one sample with 2-page traces. They all ask for
+       their second page in cycle 34, the allocator grants one a cycle, and the last
+       channel, served in cycle 42, misses its bank-0 slot and stages 8 words in a
+       5-word FIFO.
+     - serious
+     - A capturing channel always holds the page after its current one and asks for
+       the next one when it writes the first word of a page.
+     - ``+test=simultaneous`` (2- and 8-page traces, pre-trigger stepped through every
+       slot phase), with the staging-overflow assertion in ``ch_capture``
+   * - DR-2
+     - With two event descriptors per channel, 32-sample traces on every channel fill
+       them after 16 events. The 17th hit is dropped at cycle 64 with over 100 of the
+       128 pages free, and capture falls to 1.15 words per cycle.
+     - serious
+     - Headers are written into the first four words of the event in the store.
+       Completed events join one chain through the next-page table, with one event in
+       processing per channel.
+     - ``+test=drop`` (``ev_ready`` low until the first drop, which must find fewer
+       free pages than one event needs)
+   * - DR-3
+     - With a pre-trigger of 31 and the crossing at sample n, the trigger is
+       registered at n+2 and the reservation returns at n+3, by when x[n-31] has left
+       the 32-entry delay line.
+     - serious
+     - Pre-trigger limited to 23. The line covers it plus up to 8 cycles from the
+       crossing to the start of capture.
+     - ``+test=pretrig`` (marked sample at the largest pre-trigger, one channel and
+       eight at once)
+   * - DR-4
+     - In R0 ``addr1[4:7]`` are on the bottom edge and ``addr1[1:3]`` low on the east
+       edge, so the read address must reach two sides of every macro, about 2.2 mm
+       away at the far bank.
+     - minor
+     - Pin sides are recorded in the bank map. ``addr1[1:7]`` run along the band with
+       the write bus, with repeater flops only at the band or the channel mouth.
+     - placed timing of the read-address broadcast to the far banks, and global-route
+       overflow by band
+   * - DR-5
+     - A one-cycle ``rst_sample_n`` pulse during an APB write leaves the bridge's
+       request high when the sample side leaves reset. The write then lands after the
+       reset, with or without ``pslverr``. Held read data cleared during capture
+       return mixed bits.
+     - serious
+     - The sample side takes a request only after it has seen it low since its reset.
+       The bridge keeps its own asynchronously set copy of the sample reset, ends the
+       access with ``pslverr`` and waits for the acknowledge to fall. Held data have
+       no reset.
+     - ``+test=rst_sample``
+   * - DR-6
+     - ``presetn`` falls 8 ns after the request rises. The held address and data
+       reset to zero while the sample side still sees the request, and zero is
+       written to address 0.
+     - serious
+     - Held address, data and direction have no reset. ``presetn`` clears only the
+       request and the bridge's state.
+     - ``+test=rst_apb``
+   * - DR-7
+     - The plan put 5% OCV on everything. The macros have typical Liberty only, and
+       sign-off asks 10% on such views, so the constraint check fails.
+     - serious
+     - 10% derate on the macros in every mode.
+     - sdc check of the early sign-off run
+   * - DR-8
+     - With the repeater stage in place, five reads are in flight when ``ev_ready``
+       falls, one more than a 4-word skid buffer holds.
+     - minor
+     - The skid buffer holds the read latency plus one.
+     - ``+test=stall`` (``ev_ready`` low for 1 to 6 cycles at every word position,
+       header and page link included)
+   * - DR-9
+     - Fixed flops alone come to 13,700 (0.36 mm2) and a fuller count to about
+       18,800, so the cell area is near 0.62 mm2, not 0.50. On the old outline the
+       centre zone would start at 57 to 66% density.
+     - minor
+     - The outline is derived from the flop count (core about 3.25 x 1.08 mm). The
+       channels sit in south-to-north slices and the bands take the bank-local logic.
+     - density by zone at the first global placement
+   * - DR-10
+     - ``dout1`` can drive 27.6 fF, but an outer-column read net to the channel mouth
+       is 64 to 81 fF, and the inner channel was all keep-out. The 0.04 ns slew limit
+       was applied to every macro input, though only ``addr`` and ``wmask`` carry it.
+     - minor
+     - Halos keep their rows and taps and admit repair buffers. Only ``addr0``,
+       ``addr1`` and ``wmask0`` are listed as macro pins.
+     - sign-off electrical check on every ``dout1`` net, and taps in the halos
+   * - DR-11
+     - 400 cells per step of the energy depth is 50 per channel and entry, which
+       leaves 250 of the 1,450 cells of ``ch_energy`` for its sums, multiplier and
+       control. These need at least 260.
+     - minor
+     - ``ch_energy`` is planned as 350 cells plus 45 per entry, and the first
+       synthesis measures both parts.
+     - synthesis at depths 16, 24 and 32 with cell and flop counts by unit
+   * - SR-1
+     - With a long coincidence window the header could be written, and the channel
+       reused, before the decision was known.
+     - serious
+     - The header is written only after the last sample, the final energy and the
+       decision. A fixed dead time covers all three, and later triggers inside it are
+       counted as pileup and not captured.
+     - ``+test=coinc``
+   * - SR-2
+     - A link block that waits for ``ev_valid`` before it raises ``ev_ready`` hangs
+       the stream, because reads stopped on the registered ready.
+     - serious
+     - Reads issue whenever the skid buffer has room for every word in flight, so
+       ``ev_ready`` low never stops them, and ``ev_valid`` never waits for
+       ``ev_ready``. A word leaving at the same edge counts as room.
+     - ``+test=link`` and the readout pipeline model
+   * - SR-3
+     - A pulse that was not captured but lies in the energy filter's leading window
+       corrupts the next event's energy with no flag.
+     - serious
+     - ``PILEUP_BEFORE`` is set for an earlier trigger, captured or not, within
+       (K + 1) x D samples.
+     - ``+test=pileup``
+   * - SR-4
+     - The bridge's copy of the sample reset reached bridge logic unsynchronized when
+       it asserted.
+     - serious
+     - The copy is read through a two-flop synchronizer before any bridge logic uses
+       it, and the sample side's request synchronizer resets to 1.
+     - ``+test=rst_sample`` and the clock-domain crossing check
+
+The first review also worked these through and found them sound: the bank map and the
+slot schedule over every phase, no row read and written in one cycle after a page is
+reused, the read latency, a 32-sample event leaving in 20 cycles with no idle cycle at
+the page link, the macro's half-cycle read data, the page-link lookup, the port
+budgets, hold at the fast corner, the clock-tree span and the static IR drop.
+
+Status of the runs
+------------------
+
+- DR-4 and DR-9 were run on the placements at depths 24 and 16 (run records *First
+  placement, depth 24* and *Placement at depth 16*), and the routing by zone is in
+  *Cactus-PPU plan* (Routing). The read request reaches the far banks with more than
+  half a cycle of slack at placement, so the repeater stage is not needed. No 100 um
+  bin of the centre zone is above the flow's limit of 70%. Global routing at full
+  capacity overflows in no zone on either outline, and the routed block at depth 16
+  passes the sign-off slack check.
+- DR-7 passes. The early sign-off run passes the sdc check on the synthesized
+  netlist at depth 24 and on its placed design.
+- DR-10 passes. On the routed block at depth 16 the sign-off electrical check passes
+  on every net, ``dout1`` included, and the placement check passes with the taps in
+  the halos.
+- For DR-11 the whole block was synthesized at depths 16, 24 and 32 (run record
+  *Synthesis at energy-filter depths 16, 24 and 32*). The energy line costs about 30
+  cells and 16 flops per entry and channel, below the 45 cells planned, but the
+  fixed logic of several units is well above the plan.
+- ``+test=regs`` sweeps a ``TRACE`` write across a trigger on four channels. On an
+  earlier RTL it found hits dropped with the store empty (6 of 192 triggers),
+  because the reservation size followed the trace length one cycle late. The page
+  manager now takes the size from the register file (*Cactus-PPU plan*, Page
+  protocol).
+- The sign-off bench run after that change passes all eleven testbench runs of the
+  table. It measures a drain latency of 4 cycles, no idle cycle at a page link, 20
+  cycles for a 32-sample event and 4 sample words per cycle while all eight channels
+  capture, and ``+test=drop`` sees no free page left at the first drop.
+- The clock-domain crossing check of SR-4 runs on the layout and is to be run.

@@ -1,0 +1,891 @@
+Cactus-PPU plan
+===============
+
+Cactus-PPU (level ``ppu``) takes eight 14-bit converter channels at 75 MHz, finds
+pulses on each, measures their energy and constant-fraction time, and keeps the
+accepted events in a paged waveform store of 2,048 words. A readout follows the stored
+events and sends each as four header words and its waveform on a 32-bit valid/ready
+stream to the link block. The store is built from eight 256x32 macros
+(sky130_sram_1kbyte_1rw1r_32x256_8) in place of the four 512x32 macros of the
+original plan, which the memory release no longer offers. Capacity, read latency,
+drain latency and the gapless page link are unchanged by the rebanking.
+
+What is seen at the ports and registers is specified in *Cactus-PPU interface*, and
+this note does not repeat its tables, formulas or handshake rules. The block is
+hardened flat as one level, so the far-bank paths that carry the risk are timed as
+placed and not through abstracts.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - logic on it
+   * - sample clock
+     - ``clk_sample``
+     - channels, coincidence, page manager, store, readout, register file
+   * - APB clock
+     - ``pclk``
+     - APB bridge only, asynchronous to ``clk_sample``
+
+Both periods are given in *Cactus-PPU interface* (Ports). In shift mode both clocks
+run at 20 MHz. The only crossing is the register access between the bridge and the
+register file, a four-phase request and acknowledge with one ``sync_2ff`` on each
+direction. The address, write data, direction, read data and error bit that travel
+with it are held stable across the handshake and have no reset, so a reset of one
+side does not change what the other side samples.
+
+Each reset asserts asynchronously and is released through its own ``reset_sync``
+(two flops) in its own domain. The outcome of every reset case is listed in
+*Cactus-PPU interface* (Resets). The implementation behind it is as follows.
+
+- ``rst_sample_n`` alone clears the sample domain. The page manager comes out with
+  every page free and then hands one page to each channel. The bridge is not reset.
+- The bridge keeps its own copy of the sample reset, a ``reset_sync`` on ``pclk``
+  that the ``rst_sample_n`` port sets asynchronously. The copy is read through a
+  further ``sync_2ff`` before any bridge logic uses it, so its assertion reaches the
+  bridge at a ``pclk`` edge like any other input. The bridge state sees the assertion
+  two to three ``pclk`` edges after the port and the release four to five edges after.
+- A reset seen within two edges of raising the request may have ended before the
+  register file saw the request. The bridge then drops the request and raises it
+  again, and the access completes normally. A reset seen later ends the access with
+  ``pslverr``.
+- The register file's request synchronizer and the flop behind it reset to 1, and an
+  access is taken on a rising edge of the synchronized request. After a sample reset
+  the register file therefore waits to see the request low, and a request raised
+  before the reset never runs after it.
+- ``presetn`` alone clears only the bridge's request and state. The held address and
+  data keep their values, so a cut access either completes whole or has no effect.
+  The acknowledge synchronizer resets to 1 and a guard count holds the first new
+  request for four edges after the release, so the acknowledge of a cut access is
+  seen to fall before another request is raised.
+
+An ordinary access takes five ``pclk`` cycles, setup included, and accesses back to
+back take six, because each request waits for the acknowledge of the one before to
+fall. On the sample side the request is taken three edges after it is first seen.
+
+Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
+In ``test_mode`` both reset synchronizers and the bridge's copy are bypassed, so the
+resets are driven from their ports, and every clock gate is held open.
+
+Every flop is replaced by its scan twin in the floorplan step, and the flops are
+stitched into eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) after the first
+global placement, as described under the floorplan. No chain ends on the first flop
+of a synchronizer. In shift mode both clocks are timed together, in phase, so
+chain segments that cross between the domains keep setup and hold.
+
+Clock gates are the kit's sdlclkp cell behind the ``clock_gate`` wrapper, with
+``test_mode | scan_en`` on the test enable. There are 35 in the register file and
+one in the bridge (listed below), and one on the energy line of each channel, which
+shifts once per decimated block. Configuration fields are grouped so that no gate
+drives fewer than about a dozen flops, because the tree builder may leave a very
+small gated clock without a tree. The bridge's gate holds the request data and uses
+``test_mode`` alone as its test enable, which equals ``test_mode | scan_en`` in both
+modes. Every gate in the sample domain is held open while the reset is asserted, so
+the gated flops also take their reset at a clock edge. A two-state simulation that
+starts with the reset already low sees no reset edge and needs this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated group
+     - flops
+     - gates
+   * - ``THRESH`` of a channel
+     - 16
+     - 8
+   * - ``ENERGY`` of a channel
+     - 14
+     - 8
+   * - ``DECAY`` of a channel
+     - 16
+     - 8
+   * - ``FILTER`` and ``CFD`` of a channel, with hold muxes
+     - 15
+     - 8
+   * - ``CTRL`` and ``TRACE``
+     - 18
+     - 1
+   * - ``COINC``
+     - 13
+     - 1
+   * - read answer to the bridge
+     - about 25
+     - 1
+   * - held request in the bridge
+     - 43
+     - 1
+
+Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for
+hold. The derate is 5% on cells and nets and 10% on the macros in every mode, because
+their Liberty is typical only. Every figure that rests on the macro timing is marked
+as an estimate. Uncertainty, port budgets, drivers and loads are the locked limits of
+the level (``signoff/ppu.limits.toml``). The requirements give no budget for
+``ev_ready`` or the APB outputs, so we hold ``ev_ready`` to the 6.0 ns of the other
+north-edge inputs and the APB outputs to the APB input budget.
+
+The constraints have no multicycle path, clock group or blanket false path. The
+resets are bounded by a maximum delay of one sample period to the clear pins, with no
+removal check on assertion. The held request and answer words that cross between the
+clocks are bounded by one sample period in each direction, which the handshake covers
+with at least two periods of either clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - latency
+   * - ``ppu_channel`` (x8)
+     - input register, raw line of 32 samples, fast filter, trigger and arming,
+       baseline, dead time, pileup flags, counter pulses
+     - trigger at edge n_t + 2
+   * - ``ch_cfd``
+     - constant-fraction signal, zero-crossing search, 8-bit fraction by a restoring
+       divider
+     - result in cycle n_t + 26 at the latest
+   * - ``ch_energy``
+     - decimation, line of ``ENERGY_DEPTH`` block sums, trapezoid accumulator, decay
+       correction by a shift-add multiplier
+     - result in cycle (m_e + 1) D + 18
+   * - ``ch_capture``
+     - sample packing with catch-up, staging FIFO of 5 words, idle, current and next
+       page, header
+     - last sample word packed one edge after the last sample arrives
+   * - ``ppu_coinc``
+     - hit ages, multiplicity over the window, validation, decision, ``trig_out``,
+       timestamp of the trigger sample
+     - decision in cycle n_t + W + 3
+   * - ``ppu_page_mgr``
+     - free list and next-page table of 128 entries in flops, reservation count,
+       completed-event chain, walker for returned chains
+     - reservation granted in the hit cycle
+   * - ``ppu_store``
+     - slot counter, write crossbar, per-bank write and read-capture registers, eight
+       ``sram_256x32`` wrappers
+     - macro write two edges after the slot
+   * - ``ppu_readout``
+     - chain follower, read request register, bank select, skid buffer, ``ev_last``
+     - four cycles from read request to ``ev_data``
+   * - ``ppu_regs``
+     - register file on ``clk_sample`` with clamps and counters
+     - request taken three edges after it is first seen
+   * - ``ppu_apb``
+     - APB bridge on ``pclk``, own copy of the sample reset
+     - five ``pclk`` cycles per access
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - kit clock gate, two-flop synchronizer with a reset value, reset synchronizer
+       with test bypass
+     -
+
+Cell counts
+~~~~~~~~~~~
+
+The plan put the block at about 37,000 cells at ``ENERGY_DEPTH`` = 24, about 18,000
+of them flops, with ``ENERGY_DEPTH`` to be set within 16 to 32 from the first
+synthesis. The whole block was synthesized at depths 16, 24 and 32, and the counts by
+unit are in the run record *Synthesis at energy-filter depths 16, 24 and 32*. No
+depth comes near 37,000. Depth 16 is the nearest, so ``ENERGY_DEPTH`` is set to 16,
+which *Cactus-PPU interface* (Energy) states for this release, and the planned size
+is replaced by the measured one. On the current RTL the block has 59,250 cells and
+15,519 flops at depth 16. Nothing was added or cut to reach a size.
+
+The flop count is close to the plan, and the excess is combinational logic outside
+the energy line, about 1.6 times the plan. It comes from a few places:
+
+- The page manager's two tables of 128 x 7 bits take 1,792 flops, each behind a hold
+  mux because enable flops are not used, and two 128:1 lookups.
+- ``ch_capture`` selects a pair of samples from 28 entries of the raw line for the
+  catch-up, and latches 62 bits of header fields.
+- The channel's own logic holds the raw line (448 flops) with its tap muxes, and the
+  filter, baseline, dead-time and pileup arithmetic.
+- ``ppu_coinc`` carries 144 flops of timestamp alignment that the plan did not count.
+- The register file holds 519 configuration flops and 26 counters, with their read
+  mux.
+
+The energy line itself costs about 30 cells and 16 flops per entry and channel, below
+the 45 cells that the plan allowed, and the fixed part of ``ch_energy`` is about 500
+cells where the plan had 350.
+
+Channel pipeline
+~~~~~~~~~~~~~~~~
+
+Edges are numbered as in *Cactus-PPU interface* (Sample numbering), and cycle k is
+the cycle after edge k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - n
+     - input register (raw line entry 0) holds sample n
+   * - n + 1
+     - fast filter value f[n]
+   * - n + 2
+     - constant-fraction value c[n], baseline B[n + 1]
+   * - n_t + 2
+     - trigger, hit, reservation asked and granted, settings taken
+   * - n_t + 3
+     - ``trig_out``, counter pulses, capture started
+   * - n_t + 4
+     - dead-time count loaded
+   * - n_t + W + 3
+     - coincidence decision, one cycle
+   * - at most n_t + 26
+     - CFD time final (n_t + 18 when there is no crossing)
+   * - (m_e + 1) D + 18
+     - energy final, at least 22 cycles before the dead time ends
+
+Capture starts at edge n_t + 3 with sample n_t - P in entry P + 3 of the raw line,
+at most entry 26. It packs one word a cycle from two adjacent entries until it has
+caught up with the arriving samples, and then one word every two cycles. Packing
+stalls while the staging FIFO is full or the next page is not yet held, and the
+samples then wait in the line. The lag stays within 27 entries (asserted), so the
+32 entries leave room for the pre-trigger limit of 23. The catch-up packs the last
+sample word one edge after the last sample arrives, whatever the pre-trigger.
+
+The baseline is frozen while f is above threshold, so the value in the hit cycle is
+the one that the header reports. ``ch_cfd`` and ``ch_energy`` start on every trigger
+that finds the channel free, not on the granted capture, which keeps the grant out of
+their control paths. A dropped hit starts them too, and the next hit restarts them. A
+captured hit is not restarted, because the channel is busy. Both hold their result
+from its done pulse until the next hit, and ``ch_capture`` reads it from there when
+it writes the header.
+
+The dead-time count is loaded one cycle after the hit with the settings taken in the
+hit cycle, which are the ones that ``ch_capture`` takes. A trigger at sample s is
+inside the dead time when n_t < s <= n_t + ``BUSY``. An assertion in
+``ppu_channel`` checks that ``ch_capture`` is idle whenever the dead time has ended,
+and one in ``ppu_coinc`` that no channel has two hits pending.
+
+Signal processing
+-----------------
+
+The processing follows the structure described in *White Rabbit Time Synchronization
+for Radiation Detector Readout Electronics*, section II.B (Firmware Design): a trigger
+on the rising edge, trapezoidal filter sums for the pulse height, a correction for the
+exponential decay computed from those sums, waveform capture, and constant-fraction
+timing. The exact formulas are given in *Cactus-PPU interface* (Pulse processing).
+Here we describe how they are built.
+
+- Fast filter. f is a running sum over the raw line, updated every sample by the
+  newest sample and three taps chosen by ``FAST_LEN`` and ``FAST_GAP``. Polarity is a
+  sign on the taps, because the offset of inverted samples cancels in every
+  difference, so the raw line holds the samples as they arrived. The 18-bit
+  arithmetic wraps and is exact.
+- Filter restart. A running sum keeps a constant error when L, G or the polarity
+  change. On any change of ``FAST_LEN``, ``FAST_GAP`` or ``POLARITY`` the filter
+  restarts from an all-zero history and the channel behaves as disabled for the time
+  that *Cactus-PPU interface* (Registers) gives, until every value of f that the
+  trigger and the CFD can read is built from real samples.
+- Baseline. A running average with a shift of ``BL_SHIFT``, frozen while f is above
+  threshold. The difference is formed as two shifted terms less a borrow from the low
+  bits, so the shifts and the compare run side by side and the loop closes in one
+  cycle.
+- Constant fraction. c[n] is formed every sample from f and a line of 8 past values
+  of f. The crossing is searched for in the fixed range after the trigger, and the
+  8-bit fraction comes from a restoring divider, one bit per cycle, once per event.
+- Energy. The input is summed over blocks of 1, 2 or 4 samples, and the block sums
+  enter one line of ``ENERGY_DEPTH`` entries of 16 bits, which shifts once per block
+  under a clock gate. Every block the difference between the newest sum and the one
+  at the tap K + F - 1 is registered, and the K differences of the event's window are
+  added in a per-event accumulator, which gives the trapezoid at block m_e. No
+  running sum is kept, so a change of K, F or polarity needs no refill. The line's
+  length is where the limit on K + F comes from.
+- Decay correction. The trapezoid is multiplied by ``DECAY`` once per event, in 16
+  shift-add steps, least significant bit first.
+- Pileup. ``PILEUP`` is set by every trigger inside the dead time. ``PILEUP_BEFORE``
+  uses a saturating count of samples since the channel's last trigger, captured,
+  dropped or piled up, and is taken at the hit.
+
+At depth 16 and decimation 4 the longest rise time is 16 x 4 x 13.33 ns = 0.85 us,
+where depth 24 would give 1.28 us.
+
+Waveform store
+--------------
+
+A page is 16 words (32 samples), so the store holds 128 pages. Word k of page p is in
+bank k mod 8 at row 2p + k[3], and every page therefore covers each bank twice. Port 0
+of each macro only writes and port 1 only reads. The full map, the event layout and
+the macro placement are in *Cactus-PPU bank map*.
+
+Write pipeline
+~~~~~~~~~~~~~~
+
+Writes use fixed time slots. In cycle t channel c owns bank (c + t) mod 8, so each
+bank has one owner in every cycle and two writes cannot meet. A channel writes
+the word at the head of its staging FIFO when it owns that word's bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - when
+   * - word pushed into the staging FIFO
+     - edge n_t + 4 at the earliest
+   * - slot of the word's bank (write acknowledge)
+     - 0 to 7 cycles after the word reaches the head of the FIFO
+   * - bank write register loaded
+     - edge after the slot
+   * - macro samples the write register and writes at the falling edge
+     - next edge
+
+Consecutive words go to consecutive banks, and a channel owns consecutive banks in
+consecutive cycles, while it produces one word every two cycles. Over all phases a
+word waits at most 7 cycles and at most 4 words are staged, inside the FIFO of 5. An
+overflow of the FIFO is an assertion failure. The crossbar mux is placed in the
+centre and drives one bus of row, data and enable to each bank's write register.
+
+The four header words bypass the FIFO and are written straight to banks 0 to 3 in
+order, in row 2p of the event's first page.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The readout makes one read request per cycle, banks 0 to 7 in turn, along the chain
+of pages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - r
+     - read request register loaded (page, word, one-hot bank enable)
+   * - r + 1
+     - macros sample the request, data leaves after the falling edge
+   * - r + 2
+     - bank's read-capture register
+   * - r + 3
+     - 8:1 bank select register
+   * - r + 4
+     - head of the skid buffer, word on ``ev_data``
+
+The read latency is four cycles. The requirements allow five, and we kept the fifth
+for a repeater stage on the read address or the read data to the far banks. The
+placements show no need for it (see Budgets). The read data leaves the macro
+after the falling edge, so its path to the capture register has half a cycle.
+
+At word 15 of a page the next request takes the next page from the 128:1 lookup of
+the next-page table in the same cycle, and the row select closes in that cycle into
+the central request register. The broadcast of that register to the banks has a
+cycle of its own. At the end of an event the next request takes the next event's
+first page in the same way. A page link or an event boundary therefore costs no
+cycle. The event length is taken from header word 0 in bank 0's capture register,
+two cycles after its request and before word 7 can be requested.
+
+Skid buffer and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skid buffer is the ``ev_data`` register and four places behind it. The readout
+counts the words requested and not yet sent, and makes a request whenever that count
+is below five or a word leaves at the same edge. ``ev_ready`` low therefore never
+stops a read while the buffer has room for every word in flight, and ``ev_valid``
+never waits for ``ev_ready``. A link block that waits for ``ev_valid`` before it
+raises ``ev_ready`` cannot hang the stream, and a stall at any word, header and page
+link included, loses and repeats nothing.
+
+Note that the word leaving at the same edge must count as room. With four registers
+from the request to ``ev_data`` and a count on registered state alone, the stream
+drops one cycle after a stall is released, which the pipeline model found. ``ev_ready``
+therefore enters the request enable without a register, within its 6.0 ns input
+budget. Two other forms keep the count registered and the stream gapless in the
+model, a sixth place or ``ev_data`` loaded straight from the bank select. We use the
+combinational term because it keeps the five places and the four pipeline registers
+of the plan.
+
+Page protocol
+-------------
+
+Every page is in one place at any time: the free list, a channel (as its idle,
+current or next page), the chain of an event in capture, the completed-event chain,
+the list of returned pages, or the readout.
+
+- After reset the free count is 128 with eight pages counted as reserved, one for
+  each channel's idle page. Pages 0 to 127 are first handed out from a counter, which
+  stands for the initial content of the free list, so the list itself needs no reset.
+  Freed pages join the tail of the list.
+- Each enabled channel holds one idle page, so triggers on every channel at once do
+  not wait for the allocator. Allocation is one page per cycle, lowest channel first.
+- At a hit the channel reserves R pages from the free count, the pages its trace
+  needs beyond the idle page plus the next idle page. The trace length is global, so
+  every channel asks for the same R, and the grant goes to the lowest channels whose
+  requests fit. A hit that cannot reserve is dropped and counted, which is the
+  back-pressure on capture. A reserved page is always there when it is asked for, so
+  the free list cannot run dry in the middle of an event.
+- A capturing channel always holds the page after its current one, so a page
+  boundary does not wait for the allocator. It asks for the following page when it
+  writes the first word of a page. The page manager keeps each channel's last page
+  and links it to the new one in the next-page table.
+- The header is written only after the last sample word has left the FIFO, the CFD
+  time and energy are final, the coincidence decision is in and no allocation is
+  pending, plus one cycle so that a trigger at the last sample of the trace still
+  sets ``PILEUP``. From the last sample word to the completion takes at most about 29
+  cycles (last write 8, header 11, completion arbitration 7, and settling). The
+  margin of 40 in the dead time of *Cactus-PPU interface* (Dead time and pileup)
+  covers this, so a channel is never reused before its event is closed, and a
+  trigger inside the dead time is counted as pileup and is not captured. A trigger
+  that comes after the header is written is still counted in ``PILEUPS`` but cannot
+  set ``PILEUP`` in that header.
+- An accepted event asks to complete in the cycle after its last header write.
+  Completions are taken one per cycle, lowest channel first, so two requests of one
+  cycle are a cycle apart and leave in that order. Up to and including the cycle in
+  which the readout requests the last word of the chain, a completion is linked
+  behind the tail, the chain stays open and the event follows with no idle cycle.
+  Later, the readout takes the event's first page directly, in the same cycle when it
+  has room, else from a holding register, and the stream then has as many idle cycles
+  as the read latency still needs. This is the only bypass of the next-page table.
+  The readout's first read of an event is at least one cycle after its last header
+  write reaches the macro.
+- The readout frees a page when it requests the first word on another page, or, with
+  nothing waiting, at the request of the chain's last word. The lookup of the next
+  page is thus always made while the page is still held. The free is registered.
+- The next-page table has one write port, shared by the allocation links and the
+  splices of completed and returned chains. Allocation waits in a cycle in which a
+  splice uses it. The free list takes at most one page in and one page out per cycle.
+  When a page is allocated and another freed in one cycle, the list keeps its length
+  and ``FREE_PAGES`` rises by one, as *Cactus-PPU interface* (Where requests meet)
+  states. An allocation never finds the list empty, because every allocation has a
+  reservation behind it.
+
+Special cases:
+
+- A rejected event flushes its staging FIFO in the cycle after the decision. The
+  channel then waits for any pending allocation, returns the pages it has used, keeps
+  the last allocated page as its new idle page, and gives the unused part of its
+  reservation back to the free count. A word acknowledged before the flush is already
+  in a bank write register and reaches the macro at the next edge. A returned page
+  reaches the free list one edge after the return is accepted at the earliest, and a
+  new owner writes it at least two edges later, so the old write always lands first.
+  This order holds by timing alone, and the message model shows the fault when a
+  return overtakes the write.
+- Returned chains are spliced into one list, so a return is accepted within a few
+  cycles however many pages wait. A walker moves one page a cycle from that list to
+  the free list whenever the readout is neither freeing a page nor using the lookup.
+- No link is ever written into a page that is freed or being freed. This is asserted
+  in the page manager, with double frees, list overflow and underflow, and a
+  reservation above the free count.
+- A ``TRACE`` write can land on a trigger. The page manager takes the reservation
+  size from the register file's ``TRACE_LEN`` a cycle ahead of the channels, so it is
+  registered on the same edge as the channels' copy of the trace settings, and the
+  reservation always matches the trace length that the channel takes. An earlier
+  form followed the channels' requests one cycle late, granted nothing in the cycle
+  after a change and dropped a hit there.
+
+Model checking
+--------------
+
+The page protocol is the block's main memory protocol, so it is model-checked in
+Murphi with two models (``make model``, outside CI). Both run at the smallest size
+at which requests collide: two channels, four pages and one readout. Pages are a
+symmetric type, and idle fields (free pages' words and links, message fields, idle
+channel registers) are left undefined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - level
+     - states
+     - rules fired
+     - time
+   * - ``page_protocol``
+     - messages
+     - 535,065
+     - 2,033,577
+     - 11 to 16 s
+   * - ``readout_pipeline``
+     - one rule per clock edge
+     - 1,121,642
+     - 11,560,304
+     - 39 s
+
+Both pass, and every cover is reached (a cover that is never reached fails the
+model). The run used four threads with a limit of 300 s per model.
+
+- The message model has the channels, the page manager and the readout exchange
+  every request and reply through a one-entry slot, and a message that the receiver's
+  state does not expect is an error. It checks ownership (each page has one ghost
+  place and every transfer asserts its source), data and order (each store word
+  carries its event, generation and index, and the readout checks every word against
+  the header and the completion order), and progress (from every state the system can
+  drain to all idle, and no deadlock).
+- The pipeline model follows the page manager and readout as built, cycle by cycle,
+  with ``ev_ready`` and each channel's action as inputs. Besides ownership, data and
+  order it checks that no link is written into a free page, no page is freed twice,
+  no read touches a free page, the skid buffer does not overflow, there is no idle
+  cycle inside the stream, and waiting work reaches ``ev_valid`` within 5 cycles.
+
+What the models leave out:
+
+- The message model has no cycle timing, priorities, write slots or counters, and a
+  return waits while the walker is busy instead of being spliced.
+- The pipeline model uses pages of 2 words and events of 1 or 2 pages, with the real
+  pipeline depth. It leaves out packing, staging and write slots, changes of
+  ``TRACE_LEN`` and the fetch of the event length. Its liveness proof took
+  270 s, close to the limit, and was replaced by the 5-cycle progress bound, while
+  the message model keeps the liveness.
+- Neither covers more than two channels, four pages, 16-word pages or status
+  counters.
+
+The committed models give no counterexample. Each was seen to fail on a changed copy,
+and these copies decided the points above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - failure
+     - decided
+   * - return no longer waits for the write register
+     - a write lands in a page its event no longer holds
+     - order of a reject's last write and its return
+   * - chain closed at its last request despite a completion in that cycle
+     - read of a freed page
+     - completion at the last request is linked
+   * - walker pushes while the readout frees
+     - a returned page is lost
+     - readout free wins the push
+   * - progress bound of 4
+     - waiting work misses ``ev_valid``
+     - drain into an idle readout takes 5 cycles from the completion
+   * - request count on registered state only, four registers, five places
+     - idle cycle inside the stream after a stall
+     - departing word counts as room
+
+Each of these cases is to become a testbench run (stall release with short events
+queued, completion swept across the last request, reject with a word in a write
+register followed by reuse of its pages, reject while the readout frees at page
+links, completion into an idle readout, allocation and free in one cycle). They are
+not yet in the testbench.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core height is set by the two rows of macros with their halos and bands, and the
+core width by the cell area at a starting utilization of 45% of the rows that the
+keep-outs leave. The plan estimated 0.62 mm2 of cells and a core of 3.25 x 1.08 mm.
+The figures below are from the floorplan of the block at depth 16 (run record
+*Placement at depth 16*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - basis
+   * - standard cells after the scan swap
+     - 0.772 mm2
+     - each scan twin is 6.26 um2 larger than its flop
+   * - rows outside the keep-outs
+     - 1.715 mm2
+     - cells at 45.0%
+   * - keep-out of a group
+     - 1,079.6 x 960.5 um
+     - two columns, their channel and one halo across, two rows, their inner channel
+       and two halos up
+   * - core
+     - 3,373.18 x 1,123.36 um
+     - 3.789 mm2
+   * - bands beside the groups
+     - 83.7 um south, 79.1 um north
+     - 77 um of rows, and the macro edges snapped to the routing grid
+   * - centre zone
+     - 1,213.98 um wide, full height
+     - core width less both keep-outs
+   * - die
+     - 3,413.66 x 1,145.12 um, 2.98:1
+     - core plus 20.24 um west and east, 10.88 um south and north
+
+We kept 3:1 by growing the bands beside the groups from the plan's 60 um. At depth 24
+the same derivation gave a die of 3,453.68 x 1,158.72 um with bands of 86 to 91 um.
+The outline is derived again whenever the cell area moves by more than a few
+percent. The inset between core and die on the short edges is routing room for the
+outer columns' side pins, which face the die edge.
+
+Macros
+~~~~~~
+
+The banks stand in two groups of 2x2, flush with the short core edges, with banks 0
+to 3 at the west end and 4 to 7 at the east end. The logic fills the centre, so the far
+banks are about 1.5 mm from the middle of the die, where a row of eight would put
+them 2.5 mm from one end. The flow finds the macros by their master and reads the
+bank number from the instance name, and it stops unless it finds banks 0 to 7. The
+position and orientation of each bank and every pin side are in *Cactus-PPU bank
+map*.
+
+- In R0 every read-port control lies at the macro's east side and the write port at
+  its south-west corner. The west group is placed R0 below and MX above, and the east
+  group MY below and R180 above. The read data of both rows then faces the inner
+  channel, every read-control side faces the centre (directly for the inner column,
+  through the column channel for the outer one), and the write ports face the bands
+  and the outer end of the group.
+- The macro top edges lie 0.8 um above a line of the 6.9 um global-routing grid.
+  Offsets of 2.5 and 3.6 um overflowed in global routing.
+- ``addr1[1:7]`` lie near the write side of each macro and are routed along the band
+  with the write bus.
+- Each group has one placement blockage over its macros plus 40 um, which covers the
+  halos and both channels. Rows and taps are kept under it. The blockage is hard
+  through global and detailed placement and turns soft at the end of the placement
+  stage, so only buffers added by later repair are placed in it. Global placement
+  alone leaves cells in a blockage up to its overflow target, mostly read-data logic
+  pulled towards ``dout1``, and the hard blockage at detailed placement moves them
+  out.
+- ``dout1`` can drive only 27.6 fF, so each read bus is buffered inside the inner
+  channel by that repair.
+
+Centre zone and bands
+~~~~~~~~~~~~~~~~~~~~~
+
+The centre zone lies between the two keep-outs over the full core height. The
+converter pins of each channel lie in order under one of eight equal slices of the
+zone, channel 0 to 7 from west to east. The bands south and north of each group were
+meant for the bank-local write and read-capture registers and the write buses. The
+south band of the west group carries the APB inputs, two write buses, the read
+addresses and scan, about 180 wires.
+
+The plan also placed each channel's logic in its own slice running north from its
+pins. We tried this once with one placement region per channel, and it cost 60% more
+wire and 1.6 ns of slack (run record *First placement, depth 24*), so the flow places
+the centre zone without regions. Each channel's input register still lands near its
+pins. The density by zone at the first global placement is in the run records, and
+no 100 um bin of the centre zone is above 70%. The placer also fills the bands with
+logic other than the bank-local registers, and their wires run back into the centre
+through the band mouths, which is where global routing is most crowded (see
+Routing).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports and position
+   * - south
+     - met2
+     - ``adc_data``, each channel's 14 bits in order under its slice. ``clk_sample``
+       at the middle of the centre zone and ``rst_sample_n`` beside it.
+   * - north
+     - met2
+     - ``ev_data``, ``ev_valid``, ``ev_last``, ``ev_ready``, ``ts_time``,
+       ``ext_valid``, ``trig_out``, over the centre zone
+   * - west
+     - met3
+     - APB inputs, ``pclk`` and ``presetn`` beside the south band, APB outputs beside
+       the north band
+   * - east
+     - met3
+     - ``scan_en``, ``test_mode`` and ``scan_in`` beside the south band, ``scan_out``
+       beside the north band
+
+The APB inputs run through the band south of the west group and the outputs through
+the band north of it, to the register file. They are timed at 25 MHz and need only
+buffering.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - met1
+     - rails along the rows
+     - 0.48 um
+     -
+   * - met4
+     - vertical straps over the logic, stopping 5 um from each macro
+     - 1.6 um
+     - 27.14 um
+   * - met5
+     - horizontal straps over the whole die, block supply pins
+     - 1.6 um
+     - 27.2 um
+
+The macros block met1 to met4, so the met5 straps that cross a macro drop vias onto
+its met4 ``vccd1`` and ``vssd1`` ring. Signals use met1 to met4 only. The static IR
+drop must stay within 3% per rail at ss with 5 mW for each macro (to be measured).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+``clk_sample`` enters at the south centre. Its tree drives both clock pins of every
+bank as ordinary sinks, balanced with the flops, and the flow stops if a macro clock
+pin is left off the tree. ``pclk`` enters on the west edge and clocks only the
+bridge. The clock slew is held to 0.18 ns at ss on the clock paths.
+
+.. list-table:: Clock trees of the routed block at depth 16, at ss
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - latency
+   * - ``clk_sample``
+     - 15,454
+     - 3.27 to 3.37 ns
+   * - ``pclk``
+     - 82
+     - 1.50 to 1.53 ns
+
+The long latency comes from the width of the die. Port budgets count from the mean
+clock arrival at the registers, so they follow it. In shift mode the shorter
+``pclk`` tree makes hold critical on the crossings, so the flow repairs hold in both
+modes. Before the tree every switching port gets a buffer of its own, because the
+electrical check asks for a buffer or pad at every port.
+
+The chains are stitched after the first global placement. The ``clk_sample`` flops
+are cut by x into eight strips of equal count. The ``pclk`` flops join the strip
+nearest to them behind a lockup latch, and that strip takes fewer ``clk_sample``
+flops so the chains stay even. Each chain snakes over row bands of 30 um from south
+to north, and ``scan_out`` has its own buffer. At depth 24 the chains held 2,077 or
+2,078 flops each, and the widest ``scan_en`` net drove 23 loads.
+
+Routing
+-------
+
+Signals are routed on met1 to met4. Global routing is first made with every track of
+those layers, and the flow stops if any routing cell overflows. The route that
+detailed routing follows is then made with layer margins (met1 and met2 0.30, met3
+0.15, met4 0.10), and the tracks it puts over those margins are reported by zone.
+Antennas are repaired with diodes after global routing and cured by the router
+after detailed routing. The routed figures here and under Budgets come from flow runs
+after the two recorded placements, and those runs have no record of their own yet.
+
+.. list-table:: Tracks over the layer margins by zone
+   :header-rows: 1
+
+   * - zone
+     - depth 24
+     - depth 16
+   * - centre zone
+     - 63
+     - 110
+   * - west group and its halos
+     - 5
+     - 35
+   * - mouths of the west group's bands
+     - 4
+     - 43
+   * - south band of the west group
+     - 1
+     - 18
+   * - inner mouth of the east group
+     - 26
+     - 17
+   * - south band of the east group
+     - 78
+     - 2
+   * - mouth of the south band of the east group
+     - 122
+     - 18
+   * - south mouth of the east column channel
+     - 50
+     - 2
+   * - all zones
+     - 206
+     - 189
+
+On both outlines the route at full capacity has no overflow in any zone, and
+detailed routing ends with no violation. The crowding is horizontal (met1 and met3)
+and is spread thinly over the zones. An earlier run on the depth-16 outline, with an
+older copy of the flow's constraints, left 3,511 tracks over the margins, most of
+them in the north band of the west group, where the APB outputs and the register
+file's wires run. That band is the one to widen first if the crowding returns, before
+any change to the logic.
+
+Budgets
+-------
+
+Every figure here rests on the typical-only macro model and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - plan estimate at ss
+     - measured
+   * - page-link lookup and row select into the read request register
+     - 9.5 ns of 13.33
+     - 8.8 ns at synthesis, depth 24
+   * - read request to the farthest bank pin
+     - 3 ns with setup
+     - 3.2 to 6.1 ns to the far banks, at least 6.7 ns slack (*Placement at depth 16*)
+   * - macro read data after the falling edge to its capture register
+     - 2.2 ns of 6.27
+     - to be measured
+   * - write crossbar to the farthest bank's write register
+     - 8 ns
+     - to be measured
+   * - converter input to its register, after 4.7 ns outside
+     - 1 ns of 8.2
+     - to be measured
+
+The read request reaches the far banks with more than half a cycle to spare, so the
+repeater stage that the fifth cycle of drain latency was kept for is not needed.
+
+.. list-table:: Worst slack through the layout flow
+   :header-rows: 1
+
+   * - stage
+     - depth 24, setup at ss
+     - depth 24, hold
+     - depth 16, setup at ss
+     - depth 16, hold
+   * - after the clock tree and repair
+     - +0.990 ns
+     - +0.150 ns
+     - +0.146 ns
+     - +0.150 ns
+   * - global route, after repair
+     - +0.313 ns
+     - +0.151 ns
+     - -0.075 ns
+     - +0.150 ns
+   * - routed, flow extraction
+     - +0.863 ns
+     - +0.108 ns
+     - +0.192 ns
+     - +0.136 ns
+   * - routed, sign-off
+     - +0.944 ns
+     - +0.12 ns
+     - +0.287 ns
+     - +0.094 ns
+
+Hold is the worst of the four scenes (both modes at ss and ff), at sign-off in shift
+mode at ff. Except for the last row, the figures are the flow's own timing with its
+copy of the constraints, which gives the test controls an input delay where sign-off
+holds them by case analysis. The one failing path after global routing runs from
+``scan_en`` to a ``pclk`` flop under the crossing bound, and is gone after detailed
+routing. Hold repair keeps a margin of 0.15 ns, because routing costs about 50 ps of
+hold slack.
+
+The sign-off run on the routed block at depth 16 passes the placement, macro, grid,
+antenna, routing, electrical, slack and clock checks. It measures a clock latency of
+3.50 ns, a skew of 0.27 ns and a port skew of 0.08 ns. On the routed block at depth 24
+the slack check had failed only on paths from ``scan_in`` and to ``scan_out``, whose
+port delays against ``pclk`` fell under the bound of the clock crossing, and the
+constraints were changed for it. LVS passed on the depth-24 layout, and DRC found only
+13 npc.2 markers where an and2_0 cell abutted an o21ai_0 or buf_1 cell. Those cells
+are padded since. DRC and LVS on the depth-16 layout, power and the static IR drop
+are to be run.
+
+- The macro's Liberty puts a 0.04 ns transition limit on ``addr0``, ``addr1`` and
+  ``wmask0``, which no cell meets. Only these three are listed as macro pins with
+  that reason. The flow reads a copy of the Liberty without that limit, and the
+  constraints hold them, like every other pin, to the design limit of 1.0 ns.
