@@ -152,3 +152,6 @@ ci-floorplan-bad: $(LAYOUT_DIR)/2_3_place_detail.def $(MACRO_VIEWS)
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -C model model
+
+# BACK END
+include flow/backend.mk

@@ -1,0 +1,103 @@
+# BACK END SETTINGS
+# ECO=1 puts a round of repair and detailed routing between routing and the
+# finish. ECO_SPEF_DIR names sign-off's parasitics for it.
+ECO ?= 0
+ECO_SPEF_DIR ?=
+KLAYOUT_PYTHON ?= python3
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef
+GDS_LEFS := $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(STORE_LEF)
+GDS_CELLS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(STORE_MACRO).gds
+ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco,5_route)
+TIMED_INPUTS := $(FLOW_COMMON) $(SDC_SHIFT) $(SDC_COMMON)
+SHIFT_SDC := SHIFT_SDC_FILE=$(SDC_SHIFT)
+
+.PHONY: cts route_global route eco finish gds route_picture
+
+# CLOCK TREE AND REPAIR
+CTS_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl
+
+cts: $(LAYOUT_DIR)/3_cts.odb
+
+$(STAMP_DIR)/cts: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(STAMP_DIR)/cts
+	$(call run_stage,cts,$(LAYOUT_DIR)/2_3_place_detail.odb,$(SHIFT_SDC))
+
+# GLOBAL ROUTE
+ROUTE_GLOBAL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/3_cts.odb flow/route_global.tcl
+
+route_global: $(LAYOUT_DIR)/4_global_route.odb
+
+$(STAMP_DIR)/route_global: $(ROUTE_GLOBAL_INPUTS) FORCE
+	$(call stamp,$(ROUTE_GLOBAL_INPUTS))
+
+$(LAYOUT_DIR)/4_global_route.odb $(LAYOUT_DIR)/4_global_route.def &: $(STAMP_DIR)/route_global
+	$(call run_stage,route_global,$(LAYOUT_DIR)/3_cts.odb,$(SHIFT_SDC))
+
+# DETAILED ROUTE
+ROUTE_DETAIL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/4_global_route.odb flow/route_detail.tcl
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+$(STAMP_DIR)/route_detail: $(ROUTE_DETAIL_INPUTS) FORCE
+	$(call stamp,$(ROUTE_DETAIL_INPUTS))
+
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(STAMP_DIR)/route_detail
+	$(call run_stage,route_detail,$(LAYOUT_DIR)/4_global_route.odb,$(SHIFT_SDC))
+
+# ECO
+ECO_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/5_route.odb flow/eco.tcl \
+	$(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+
+eco: $(LAYOUT_DIR)/5_eco.odb
+
+$(STAMP_DIR)/eco: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(STAMP_DIR)/eco
+	$(call run_stage,eco,$(LAYOUT_DIR)/5_route.odb,$(SHIFT_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+# FILL AND FINAL DATABASE
+FINISH_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/$(ROUTED_STAGE).odb flow/finish.tcl flow/check_supplies.tcl
+
+finish: $(LAYOUT_DIR)/final.odb
+
+$(STAMP_DIR)/finish: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(STAMP_DIR)/finish
+	$(call run_stage,finish,$(LAYOUT_DIR)/$(ROUTED_STAGE).odb)
+
+# GDS
+GDS_INPUTS := $(LAYOUT_DIR)/final.def scripts/gds_merge.py $(GDS_LEFS) $(GDS_CELLS)
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(STAMP_DIR)/gds: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS))
+
+$(LAYOUT_DIR)/final.gds: $(STAMP_DIR)/gds
+	@mkdir -p $(LOG_DIR)
+	@echo "layout: gds"
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_DIR)/final.def --top $(TOP) \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --out $@ \
+		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+# PICTURE OF THE ROUTED LAYOUT
+ROUTE_PICTURE_INPUTS := flow/settings.tcl $(MACRO_VIEWS) $(LAYOUT_DIR)/$(ROUTED_STAGE).def \
+	scripts/layout_picture.tcl
+
+route_picture: $(LAYOUT_DIR)/route.png
+
+$(STAMP_DIR)/route_picture: $(ROUTE_PICTURE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_PICTURE_INPUTS))
+
+$(LAYOUT_DIR)/route.png: $(STAMP_DIR)/route_picture
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen MACRO_TCL=$(MACRO_TCL) DEF_FILE=$(LAYOUT_DIR)/$(ROUTED_STAGE).def \
+	IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
+	test -s $@

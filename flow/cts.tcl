@@ -1,0 +1,176 @@
+set_mode func
+source [file join [file dirname [info script]] setup.tcl]
+set reports $::env(REPORTS_DIR)
+
+# CORNERS AND MODES
+# Setup is repaired at the slow corner and hold at the fast one, in the
+# functional mode and in scan shift. In shift both clocks run in phase, so the
+# crossings between them keep a hold check. The store macros have a typical
+# view only, which serves every corner.
+set FAST_LIB $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty $FAST_LIB
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene ss_100C_1v60 -mode func -liberty [list $SLOW_LIB $STORE_LIB]
+define_scene ff_n40C_1v95 -mode func -liberty [list $FAST_LIB $STORE_LIB]
+define_scene shift_ss_100C_1v60 -mode shift -liberty [list $SLOW_LIB $STORE_LIB]
+define_scene shift_ff_n40C_1v95 -mode shift -liberty [list $FAST_LIB $STORE_LIB]
+
+# PLACEMENT PADDING
+# Tie cells and and2_0 keep a site free on each side, since their npc layer
+# breaks npc.2 when they abut some neighbours (o21ai_0, buf_1).
+set PADDED_CELLS [concat $TIE_CELLS sky130_fd_sc_hd__and2_0]
+set_placement_padding -masters $PADDED_CELLS -left 1 -right 1
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Clock inputs are left to
+# the tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# CLOCK TREE
+# Both clock pins of every bank are sinks of the register tree. The slew limit
+# on clock paths holds the register clock pins under 150 ps at typical. Under
+# that limit and without a list, the builder kept to the buf_1 family, which
+# added a third to the latency.
+set CTS_MAX_SLEW 0.18                   ;# at ss
+set CTS_BUFFERS {
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__bufbuf_16 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
+    sky130_fd_sc_hd__inv_16
+}
+set_max_transition $CTS_MAX_SLEW -clock_path [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $CTS_BUFFERS
+report_cts -out_file $reports/cts.rpt
+
+# MACRO CLOCK PINS
+set unclocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $STORE_MACRO} continue
+    foreach pin {clk0 clk1} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] in {clk_sample pclk}} {
+            lappend unclocked [$inst getName]/$pin
+        }
+    }
+}
+if {[llength $unclocked]} {
+    error "macro clock pins off the tree: $unclocked"
+}
+
+# PORT BUDGETS
+# Port delays count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+foreach sdc_file $::env(SDC_FILE) {
+    read_sdc -mode func $sdc_file
+}
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+set tree $reports/cts_tree.rpt
+report_clock_latency -scenes ss_100C_1v60 > $tree
+report_clock_latency -scenes ff_n40C_1v95 >> $tree
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# ELECTRICAL REPAIR
+# The placement's fanout bound holds in this session too, so that scan enable
+# and the resets stay trees of buffers.
+set_max_fanout $MAX_FANOUT [current_design]
+repair_design
+
+# SCAN ENABLE TREE
+# scan_en must reach every scan flop's SCE through buffers and an even number
+# of inverters, on nets of at most 32 loads. Other gates on the tree (the test
+# enable of the clock gates) are counted only.
+set SCAN_TREE_MAX_LOADS 32
+set block [ord::get_db_block]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match $SCAN_FLOP_MATCH [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set reached 0
+set gates 0
+set faults {}
+set widest 0
+set work [list [list [[$block findBTerm $SCAN_ENABLE_PORT] getNet] 0]]
+while {[llength $work]} {
+    set work [lassign $work item]
+    lassign $item net inverted
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    set widest [expr {max($widest, [llength $loads])}]
+    if {[llength $loads] > $SCAN_TREE_MAX_LOADS} {
+        lappend faults "[$net getName] has [llength $loads] loads"
+    }
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match $SCAN_FLOP_MATCH $master] && $pin eq $SCAN_ENABLE_PIN} {
+            if {$inverted} {
+                lappend faults "[$inst getName] gets scan enable inverted"
+            }
+            incr reached
+        } elseif {[regexp {__(?:clk)?(buf|inv|bufbuf|bufinv)_[0-9]+$} $master -> kind]} {
+            set flip [expr {$kind in {inv bufinv} ? 1 - $inverted : $inverted}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend work [list [$out getNet] $flip]
+                }
+            }
+        } else {
+            incr gates
+        }
+    }
+}
+puts "scan enable tree: $reached of $scan_flops scan flops, $gates other gates, widest net $widest loads"
+if {$reached != $scan_flops || [llength $faults]} {
+    error "scan enable tree: $reached of $scan_flops SCE pins reached; [lrange $faults 0 9]"
+}
+
+# TIMING REPAIR
+# Both margins cover what routing takes. Routed and extracted, hold read 50 ps
+# worse than at global route, and setup without a margin ended anywhere from
+# 0.0 to +0.8 ns over the runs.
+set SETUP_MARGIN 0.10
+set HOLD_MARGIN 0.15
+repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set timing $reports/cts_timing.rpt
+close [open $timing w]
+foreach scene {ss_100C_1v60 ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95} {
+    foreach delay {max min} {
+        report_checks -path_delay $delay -scenes $scene -group_path_count $REPORT_PATHS \
+            -endpoint_path_count 1 -format end >> $timing
+    }
+}
+report_checks -path_delay max -scenes ss_100C_1v60 -fields {slew cap fanout} -digits 3 >> $timing
+report_checks -path_delay min -scenes ff_n40C_1v95 -fields {slew cap fanout} -digits 3 >> $timing
+report_check_types -violators -max_slew -max_capacitance -max_fanout >> $timing
+report_clock_latency -scenes ss_100C_1v60 >> $tree
+report_clock_latency -scenes ff_n40C_1v95 >> $tree
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+# SAVE
+write_db $::env(RESULTS_DIR)/3_cts.odb
+write_def $::env(RESULTS_DIR)/3_cts.def

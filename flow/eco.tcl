@@ -1,0 +1,158 @@
+set_mode func
+source [file join [file dirname [info script]] setup.tcl]
+set reports $::env(REPORTS_DIR)
+
+# CORNERS AND MODES
+# As for the repair after the tree: setup at the slow corner, hold at the fast
+# one, in the functional mode and in scan shift.
+set FAST_LIB $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty $FAST_LIB
+set_mode shift
+set_mode func
+define_scene ss_100C_1v60 -mode func -liberty [list $SLOW_LIB $STORE_LIB]
+define_scene ff_n40C_1v95 -mode func -liberty [list $FAST_LIB $STORE_LIB]
+define_scene shift_ss_100C_1v60 -mode shift -liberty [list $SLOW_LIB $STORE_LIB]
+define_scene shift_ff_n40C_1v95 -mode shift -liberty [list $FAST_LIB $STORE_LIB]
+
+# PARASITICS
+# The sign-off extraction is used where it is given, one file for each
+# corner. Else the routed wires are extracted here.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        set spef $spef_dir/$corner.spef
+        if {![file exists $spef]} {
+            error "no parasitics for $corner: $spef"
+        }
+        read_spef -corner $corner $spef
+        read_spef -corner shift_$corner $spef
+    }
+} else {
+    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
+}
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+foreach sdc_file $::env(SDC_FILE) {
+    read_sdc -mode func $sdc_file
+}
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+puts "before the change"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -violators -max_slew -max_capacitance -max_fanout
+
+# STARTING POINT
+set block [ord::get_db_block]
+set masters {}
+set status {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set status [$inst getName] [$inst getPlacementStatus]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+}
+
+# REPAIR
+# The margin is small, since these parasitics read as sign-off's do.
+set HOLD_MARGIN 0.05
+set PADDED_CELLS [concat $TIE_CELLS sky130_fd_sc_hd__and2_0]
+set_placement_padding -masters $PADDED_CELLS -left 1 -right 1
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin 0.0 -hold_margin $HOLD_MARGIN
+
+# PLACEMENT
+# Only new and resized cells may move, so the rest of the routing stays.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $name
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+        $inst setPlacementStatus [dict get $status $name]
+    }
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net whose pins changed, or that reaches a new or resized cell, loses its
+# wires and is routed again.
+set touched {}
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set now [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now} {
+        dict set touched [$net getName] 1
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again.
+set DIODE_CELL sky130_fd_sc_hd__diode_2
+set antenna_count [check_antennas -report_file $reports/antenna_eco.rpt]
+if {$antenna_count > 0} {
+    repair_antennas $DIODE_CELL -ratio_margin 30
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+        -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+    set antenna_count [check_antennas -report_file $reports/antenna_eco.rpt]
+}
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations, antenna violations: $antenna_count"
+if {$violations > 0 || $antenna_count > 0} {
+    write_db $::env(RESULTS_DIR)/5_eco_faults.odb
+    error "ECO leaves $violations router violations and $antenna_count antenna violations"
+}
+
+# SAVE
+write_db $::env(RESULTS_DIR)/5_eco.odb
+write_def $::env(RESULTS_DIR)/5_eco.def
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
+puts "after the change"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_tns -min -digits 3
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/eco_limits.rpt
