@@ -155,3 +155,6 @@ model:
 
 # BACK END
 include flow/backend.mk
+
+# OWN LAYOUT CHECKS
+include flow/checks.mk

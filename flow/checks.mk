@@ -1,0 +1,66 @@
+# LAYOUT CHECKS
+# CHECK_SPEF_DIR names extracted parasitics (CORNER.spef) for the clock check, which
+# otherwise estimates them from the placement.
+CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+CHECK_DIR ?= $(REPORT_DIR)
+CHECK_SPEF_DIR ?=
+CHECK_CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CHECK_RUN = MACRO_TCL=$(MACRO_TCL) SDC_FILE=$(SDC_FUNC) \
+	openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+# $(1) script, $(2) report name, $(3) settings
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
+	@echo "check: $(2)"
+	@DEF_FILE=$(CHECK_DEF) $(3) $(CHECK_RUN) $(1) > $(CHECK_DIR)/$(2).log 2>&1 && status=0 || status=$$?; \
+	grep -v -E '^\[(INFO|WARNING) ' $(CHECK_DIR)/$(2).log > $(CHECK_DIR)/$(2).rpt || true; \
+	grep -E '^(FAIL|Error)|passed, ' $(CHECK_DIR)/$(2).rpt || echo "no summary in $(CHECK_DIR)/$(2).rpt"; \
+	exit $$status
+endef
+
+# The per-corner clock targets are left off .PHONY, which would stop the pattern rule.
+.PHONY: check_layout check_ir_fast check_clocks check_outline check_layout_bad \
+	check_ir_fast_bad check_clocks_bad check_outline_bad
+
+check_layout: check_ir_fast check_clocks check_outline
+
+check_ir_fast:
+	$(call run_check,scripts/check_ir_drop.tcl,ir_fast,CORNER=ff_n40C_1v95 OUT_DIR=$(CHECK_DIR)/ir_fast \
+		$(if $(IR_LIMIT_PCT),IR_LIMIT_PCT=$(IR_LIMIT_PCT)))
+
+check_clocks: $(addprefix check_clocks_,$(CHECK_CLOCK_CORNERS))
+
+check_clocks_%:
+	$(call run_check,scripts/check_clocks.tcl,clocks_$*,CORNER=$* \
+		SPEF_FILE=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$*.spef))
+
+check_outline:
+	$(call run_check,scripts/check_outline.tcl,outline)
+
+# BAD INPUTS
+# Each check must fail on an input that breaks it: a drop limit below the measured
+# drop, the placed layout before the clock tree, and a die 10 um wider than the settings.
+BAD_DIR := $(CHECK_DIR)/bad
+PLACED_DEF := $(LAYOUT_DIR)/2_3_place_detail.def
+
+check_layout_bad: check_ir_fast_bad check_clocks_bad check_outline_bad
+	@echo "layout checks fail on all three bad inputs, as they must"
+
+check_ir_fast_bad:
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_ir_fast CHECK_DIR=$(BAD_DIR) \
+		IR_LIMIT_PCT=0.01; then echo "IR check passed with a limit of 0.01%" >&2; exit 1; fi
+	grep -q '^FAIL drop:VDD' $(BAD_DIR)/ir_fast.rpt
+
+check_clocks_bad:
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_clocks CHECK_DIR=$(BAD_DIR) \
+		CHECK_DEF=$(PLACED_DEF) CHECK_SPEF_DIR= CHECK_CLOCK_CORNERS=ss_100C_1v60; then \
+		echo "clock check passed a layout without a tree" >&2; exit 1; fi
+	grep -q '^FAIL tree:clk_sample' $(BAD_DIR)/clocks_ss_100C_1v60.rpt
+
+check_outline_bad:
+	@mkdir -p $(BAD_DIR)
+	awk '/^DIEAREA / { $$7 += 10000 } { print }' $(PLACED_DEF) > $(BAD_DIR)/die_wide.def
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_outline CHECK_DIR=$(BAD_DIR) \
+		CHECK_DEF=$(BAD_DIR)/die_wide.def; then echo "outline check passed a wider die" >&2; exit 1; fi
+	grep -q '^FAIL outline:die' $(BAD_DIR)/outline.rpt
