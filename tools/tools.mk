@@ -140,3 +140,64 @@ sim:
 
 sim-gates: $(SIM_NETLIST)
 	poppy sim $(SIM_OPTIONS) -nospecify $(STORE_MODEL) $(SIM_NETLIST) $(BENCH_FILES) +test=$(SIM_TEST)
+
+# FINAL NETLIST CHECKS
+# Scan shift through every chain and a reset from an unknown start, both on the netlist of the final database.
+# The netlist is written on every call instead of depending on the final database, whose own rule would start
+# the layout again in a fresh checkout.
+GATE_DIR ?= build/gate_checks
+FINAL_DB = $(LAYOUT_DIR)/final.odb
+FINAL_NETLIST := $(GATE_DIR)/$(TOP)_final.v
+GATE_SIM_OPTIONS := --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
+	-DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODELS) $(STORE_MODEL)
+SCAN_SIM = poppy sim --top scan_shift_tb --error-exit 0 $(GATE_SIM_OPTIONS)
+RESET_SIM = poppy sim --top reset_x_tb $(GATE_SIM_OPTIONS)
+
+.PHONY: final-netlist scan-sim scan-sim-bad reset-sim reset-sim-bad
+
+final-netlist:
+	@test -f $(FINAL_DB) || { echo "no $(FINAL_DB): the layout must be finished first" >&2; exit 1; }
+	@mkdir -p $(GATE_DIR)
+	LOAD_DB=$(FINAL_DB) NETLIST_OUT=$(FINAL_NETLIST) $(PNR) scripts/final_netlist.tcl > $(GATE_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(GATE_DIR)/netlist.log; exit 1; }
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --top $(TOP) --out $(GATE_DIR)/chains.txt \
+		--order $(GATE_DIR)/chain_order.txt
+
+# The store macros' model reports a row read and written in one cycle, which happens while the chains drive their
+# controls. Shift ignores their read data, so only the testbench's $fatal decides the exit here.
+scan-sim: final-netlist
+	$(SCAN_SIM) $(FINAL_NETLIST) tests/scan_shift_tb.sv +chains=$(GATE_DIR)/chains.txt > $(GATE_DIR)/scan_sim.log 2>&1 \
+		|| { grep -E 'scan shift|FATAL|ERROR' $(GATE_DIR)/scan_sim.log | grep -v 'read and written' | head -40; exit 1; }
+	grep -E '^scan shift: (chain|PASS)' $(GATE_DIR)/scan_sim.log
+	grep -q '^scan shift: PASS' $(GATE_DIR)/scan_sim.log
+	@echo "store row collisions during shift: $$(grep -c 'read and written' $(GATE_DIR)/scan_sim.log || true)"
+
+# Two faulty copies: a flop whose scan enable is tied low must fail the shift, and a flop left off chain 5 must
+# fail both the chain count and the shift against the lengths of the good netlist.
+scan-sim-bad: final-netlist
+	python3 scripts/netlist_fault.py $(FINAL_NETLIST) $(GATE_DIR)/sce_low.v --order $(GATE_DIR)/chain_order.txt \
+		--chain 3 --position 1000 --fault sce-low
+	if $(SCAN_SIM) $(GATE_DIR)/sce_low.v tests/scan_shift_tb.sv +chains=$(GATE_DIR)/chains.txt \
+		> $(GATE_DIR)/sce_low.log 2>&1; then echo "scan shift passed a flop with its scan enable low" >&2; exit 1; fi
+	grep -q 'scan shift: FAIL, 1 of 8 chains' $(GATE_DIR)/sce_low.log
+	python3 scripts/netlist_fault.py $(FINAL_NETLIST) $(GATE_DIR)/skip.v --order $(GATE_DIR)/chain_order.txt \
+		--chain 5 --position 700 --fault skip
+	if python3 scripts/scan_chains.py $(GATE_DIR)/skip.v --top $(TOP) --out $(GATE_DIR)/skip_chains.txt \
+		> $(GATE_DIR)/skip_chains.log 2>&1; then echo "chain count passed a flop left off its chain" >&2; exit 1; fi
+	grep -q 'FAIL 1 scan flops on no chain' $(GATE_DIR)/skip_chains.log
+	if $(SCAN_SIM) $(GATE_DIR)/skip.v tests/scan_shift_tb.sv +chains=$(GATE_DIR)/chains.txt \
+		> $(GATE_DIR)/skip.log 2>&1; then echo "scan shift passed a chain one flop short" >&2; exit 1; fi
+	grep -q 'scan shift: FAIL, 1 of 8 chains' $(GATE_DIR)/skip.log
+	@echo "scan checks fail on both faulty netlists, as they must"
+
+reset-sim: final-netlist
+	$(RESET_SIM) $(FINAL_NETLIST) tests/reset_x_tb.sv > $(GATE_DIR)/reset_sim.log 2>&1 \
+		|| { grep -E 'reset check|FATAL|ERROR' $(GATE_DIR)/reset_sim.log | head -40; exit 1; }
+	grep -E '^reset check' $(GATE_DIR)/reset_sim.log
+	grep -q '^reset check: PASS' $(GATE_DIR)/reset_sim.log
+
+reset-sim-bad: final-netlist
+	if $(RESET_SIM) $(FINAL_NETLIST) tests/reset_x_tb.sv +skip_reset=sample > $(GATE_DIR)/reset_skip.log 2>&1; then \
+		echo "reset check passed a run without the sample reset" >&2; exit 1; fi
+	grep -q 'reset check: FAIL' $(GATE_DIR)/reset_skip.log
+	@echo "reset check fails without the sample reset, as it must"
