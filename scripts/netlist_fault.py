@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def chain_members(order_path, chain):
+    members = []
+    current = None
+    for line in open(order_path):
+        if line.startswith("chain "):
+            current = int(line.split()[1])
+        elif current == chain and not line.strip().endswith("(lockup)"):
+            members.append(line.strip())
+    return members
+
+
+def find_instance(text, name):
+    match = re.search(r"\s" + re.escape(name) + r"\s*\(", text)
+    if not match:
+        sys.exit(f"netlist fault: instance {name} not found")
+    end = text.index(";", match.end())
+    return match.start(), end
+
+
+def pin_net(text, span, pin):
+    match = re.compile(r"\." + pin + r"\(\s*(\\\S+\s|[^()\s]+)\s*\)").search(text, span[0], span[1])
+    if not match:
+        sys.exit(f"netlist fault: no pin {pin} at {text[span[0]:span[0] + 60].strip()}")
+    return match
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy of a netlist with one scan fault, for checks that must fail.")
+    parser.add_argument("netlist")
+    parser.add_argument("out")
+    parser.add_argument("--order", required=True, help="flop order written by scan_chains.py")
+    parser.add_argument("--chain", type=int, required=True)
+    parser.add_argument("--position", type=int, required=True, help="flop index in the chain, from scan_in")
+    parser.add_argument("--fault", choices=["sce-low", "skip"], required=True,
+                        help="sce-low ties the flop's scan enable low, skip feeds the next flop past it")
+    args = parser.parse_args()
+
+    members = chain_members(args.order, args.chain)
+    if not 0 <= args.position < len(members) - 1:
+        sys.exit(f"netlist fault: chain {args.chain} has {len(members)} flops")
+    target = members[args.position]
+    text = open(args.netlist).read()
+
+    if args.fault == "sce-low":
+        span = find_instance(text, target)
+        enable = pin_net(text, span, "SCE")
+        text = text[:enable.start(1)] + "1'b0" + text[enable.end(1):]
+        print(f"netlist fault: {target} SCE tied low")
+    else:
+        follower = members[args.position + 1]
+        skipped_input = pin_net(text, find_instance(text, target), "SCD").group(1)
+        data = pin_net(text, find_instance(text, follower), "SCD")
+        text = text[:data.start(1)] + skipped_input + text[data.end(1):]
+        print(f"netlist fault: {follower} SCD takes {skipped_input.strip()}, {target} left off chain {args.chain}")
+
+    with open(args.out, "w") as out:
+        out.write(text)
+
+
+if __name__ == "__main__":
+    main()
