@@ -158,3 +158,18 @@ include flow/backend.mk
 
 # OWN LAYOUT CHECKS
 include flow/checks.mk
+
+# SIGN-OFF (outside CI)
+# Rebuilds the level to GDS, runs the sign-off command and then the project's own
+# checks, which sign-off does not make. Every step runs; any failure fails the target.
+SIGNOFF_OUT := build/signoff/ppu
+
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	$(SELF_MAKE) check_floorplan || status=1; \
+	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(SELF_MAKE) scan-sim || status=1; \
+	$(SELF_MAKE) reset-sim || status=1; \
+	exit $$status

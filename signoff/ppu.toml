@@ -56,8 +56,25 @@ scheme = "qualified"
 from = ["u_apb.req_addr*", "u_apb.req_wdata*", "u_apb.req_write*", "u_regs.ack_rdata*", "u_regs.ack_error*"]
 reason = "held words without reset, loaded behind the bridge's hold gate and the register file's answer gate, and read only once the synchronized request or acknowledge shows them stable"
 
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out*"]
+reason = "chain 0 ends in the pclk flops; scan_out is read only by the tester while shifting, when both clocks run in phase"
+
 # STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-addressed and no field lies above bit 21; the bridge takes an access at its setup phase and ends it with pready, so penable carries nothing it needs"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch where a scan chain passes from the pclk flops to the clk_sample flops"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_steady_start_ns"
+to_ns = "workload_steady_end_ns"
