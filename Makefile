@@ -130,7 +130,7 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
-	signoff run signoff/ppu.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(TOOL_THREADS)
+	signoff run signoff/ppu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(TOOL_THREADS)
 
 ci-equiv: place report
 	$(SELF_MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/2_3_place_detail.v EQ_SCAN=1 EQ_DIR=$(CI_DIR)/equiv

@@ -607,6 +607,10 @@ The figures below are from the floorplan of the block at depth 16 (run record
      - 3,413.66 x 1,145.12 um, 2.98:1
      - core plus 20.24 um west and east, 10.88 um south and north
 
+This is the outline that the RTL frozen at commit 0171c54 gives by the 45% rule: a die
+of 3,413.66 x 1,145.12 um (3.909 mm2) around a core of 3,373.18 x 1,123.36 um
+(3.789 mm2), 2.98:1. It is the outline proposed as a limit.
+
 We kept 3:1 by growing the bands beside the groups from the plan's 60 um. At depth 24
 the same derivation gave a die of 3,453.68 x 1,158.72 um with bands of 86 to 91 um.
 The outline is derived again whenever the cell area moves by more than a few
@@ -729,18 +733,24 @@ bank as ordinary sinks, balanced with the flops, and the flow stops if a macro c
 pin is left off the tree. ``pclk`` enters on the west edge and clocks only the
 bridge. The clock slew is held to 0.18 ns at ss on the clock paths.
 
-.. list-table:: Clock trees of the routed block at depth 16, at ss
+.. list-table:: Clock trees of the routed block at depth 16, with extracted parasitics (run record *Whole sign-off, first run*)
    :header-rows: 1
 
    * - clock
      - sinks
-     - latency
+     - register arrival at ss
+     - skew at ss
+     - register arrival at ff
    * - ``clk_sample``
      - 15,454
-     - 3.27 to 3.37 ns
+     - 3.34 to 3.62 ns
+     - 0.27 ns
+     - 1.28 to 1.37 ns
    * - ``pclk``
      - 82
-     - 1.50 to 1.53 ns
+     - 1.48 to 1.58 ns
+     - 0.10 ns
+     - 0.56 to 0.61 ns
 
 The long latency comes from the width of the die. Port budgets count from the mean
 clock arrival at the registers, so they follow it. In shift mode the shorter
@@ -752,8 +762,8 @@ The chains are stitched after the first global placement. The ``clk_sample`` flo
 are cut by x into eight strips of equal count. The ``pclk`` flops join the strip
 nearest to them behind a lockup latch, and that strip takes fewer ``clk_sample``
 flops so the chains stay even. Each chain snakes over row bands of 30 um from south
-to north, and ``scan_out`` has its own buffer. At depth 24 the chains held 2,077 or
-2,078 flops each, and the widest ``scan_en`` net drove 23 loads.
+to north, and ``scan_out`` has its own buffer. At depth 16 the chains hold 1,939 or 1,940 flops each (chain 0 with the 82 ``pclk``
+flops), and no ``scan_en`` net drives more than 24 loads.
 
 Routing
 -------
