@@ -40,7 +40,7 @@ reaches the stage that measures them.
      - 814,171 at the start
      - place_d24.rst
    * - placement, depth 16
-     - 0171c54
+     - 55ed608
      - detailed placement
      - -0.132 (functional), -0.760 (scan_en free)
      - -0.132, -14.48
@@ -49,3 +49,33 @@ reaches the stage that measures them.
      - not run
      - 772,461 at the start
      - place_d16.rst
+   * - back end, depth 16
+     - 0b9f076
+     - GDS
+     - +0.192 (routed, flow's extraction)
+     - 0
+     - +0.136
+     - 0 at full capacity
+     - 0 (router)
+     - 879,386 routed
+     - route_d16.rst
+   * - whole sign-off, first run
+     - 1c5cabc
+     - sign-off, both modes
+     - +0.287
+     - 0
+     - +0.094
+     - 0
+     - 0 (KLayout deck)
+     - 879,386
+     - signoff_1.rst
+   * - whole sign-off, second run
+     - 8e43ca7
+     - SIGNOFF PASS
+     - +0.287
+     - 0
+     - +0.094
+     - 0
+     - 0 (KLayout deck)
+     - 879,386
+     - signoff_2.rst
