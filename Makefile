@@ -173,3 +173,6 @@ signoff: gds
 	$(SELF_MAKE) scan-sim || status=1; \
 	$(SELF_MAKE) reset-sim || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+include flow/views.mk

@@ -30,13 +30,17 @@ Views
      - without fill and tap cells
    * - parasitics
      - ``ppu_CORNER.spef``
-     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - ss_100C_1v60 (maximum RC), tt_025C_1v80, ff_n40C_1v95 (minimum RC), from the
+       flow's extraction with the kit's rules
    * - timing
      - ``ppu_CORNER.lib``
-     - one model a corner, each written in a session of its own
+     - one model a corner, each written in a session of its own; the models leave out
+       the exceptions on the clock crossings and resets, so they are tighter there
+       than the block's own timing
    * - constraints
      - ``ppu_func.sdc``, ``ppu_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode; they source the sign-off command's helper for
+       the mean clock arrival
 
 The macros have typical timing views only, so every figure that rests on them (paths
 through the store, power, IR drop) is an estimate.
@@ -48,9 +52,12 @@ Placement and routing
   event stream, time, validation and trigger on the north edge, APB on the west
   edge and the test ports on the east edge.
 - Signals use met1 to met4 inside the block, and the pins are on met2 (north and
-  south) and met3 (east and west). The top may cross the block on met5 only.
+  south) and met3 (east and west). met1 to met4 are obstructed over the whole
+  block.
 - ``VDD`` and ``VSS`` are the block's met5 straps, 1.6 um wide at a 27.2 um pitch
-  over the whole die. The top joins them from above or at the block edge.
+  over the whole die. The met5 between them holds fill and is obstructed in the
+  abstract, so the top crosses the block on no signal layer and joins the supplies
+  on the straps.
 
 Clocks and timing
 -----------------

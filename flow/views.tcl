@@ -1,0 +1,66 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $::env(MACRO_TCL)
+set views $::env(VIEWS_DIR)
+
+# Without CORNER the session writes the abstract and the netlist. With CORNER it
+# writes that corner's parasitics and timing model, and loads no other library.
+# With several corners loaded, the fast model takes the slow clock-to-output and
+# hides hold misses at the top.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+
+# LIBRARIES
+if {$corner ne ""} {
+    read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+    read_liberty $store_lib
+}
+
+# DESIGN
+read_db $::env(LOAD_DB)
+
+# ABSTRACT AND NETLIST
+if {$corner eq ""} {
+    # Every layer in use is closed over the whole die. The met5 obstruction is
+    # narrowed to the bands between the supply straps afterwards.
+    write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
+
+    # Fillers, taps and decaps carry no signal.
+    set physical_cells {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_} [$master getName]]} {
+                lappend physical_cells [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_cells $views/$DESIGN_NAME.v
+    exit
+}
+
+# EXTRACTION
+# The kit's Calibre-fitted OpenRCX rules, max at the slow corner and min at the
+# fast one, with the cut resistances that sign-off's extraction sets. The
+# technology LEF gives the cuts none.
+set rc_rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre
+set spef $views/${DESIGN_NAME}_$corner.spef
+write_spef $spef
+read_spef $spef
+
+# CONSTRAINTS
+# The port budgets are taken against the built tree. The SDC has no driving
+# cell on the inputs, which the model would otherwise add to every arc.
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# TIMING MODEL
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \
+    $views/${DESIGN_NAME}_$corner.lib
