@@ -7,8 +7,10 @@ PDK ?= sky130A
 TOOLS_MK := $(lastword $(MAKEFILE_LIST))
 SELF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# DESIGN_JSON names the design description: design.json for release 1.0, eco/ppu_eco.json for the patched copy.
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 # KIT
 CELL_DIR := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd
@@ -144,7 +146,7 @@ sim:
 
 # The bench's covers of the page-protocol cases reach inside the design, which the sign-off bench must not,
 # so they are built only here, for every run of the bench on the RTL. A run fails when its cover stays at zero.
-BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 COVER_DIR ?= build/covers
 
 sim-covers:
