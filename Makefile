@@ -182,3 +182,6 @@ signoff: gds
 # HAND-OFF VIEWS
 include flow/views.mk
 include flow/reports.mk
+
+# RELEASE 1.1
+include flow/eco_functional.mk
