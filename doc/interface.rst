@@ -505,33 +505,45 @@ Resets
        The stream restarts with a whole event.
    * - ``presetn`` alone
      - clears only the bridge's request and state. ``pready`` is low while it lasts.
+   * - an APB access whose setup cycle begins after ``rst_sample_n`` ends
+     - runs normally. The first access after the reset waits with ``pready`` low until
+       the sample side is ready.
+   * - ``rst_sample_n`` asserted between the start of an access's setup cycle and its
+       completion, or ending within its setup cycle
+     - the access either completes normally or ends with ``pslverr`` high, ``prdata``
+       zero and no write effect left after the reset. It completes normally only when
+       the register file took it before the reset, whose write the reset then clears,
+       or after a reset that ended before the setup phase's closing ``pclk`` edge. The
+       answer can take up to 16 ``pclk`` cycles after the reset ends.
    * - an APB access while the sample domain is in reset
      - completes with ``pslverr`` high, ``prdata`` zero and no write effect.
-   * - ``rst_sample_n`` during an APB access
-     - the access completes with ``pslverr`` high and ``prdata`` zero, or, if the
-       register file had already acknowledged it, as a normal access whose write the
-       reset then clears. A reset that ends before the bridge has raised its request
-       (within about two ``pclk`` cycles of the setup phase) counts as before the access,
-       which then runs normally. The next access runs normally, as does an access in the
-       first ``pclk`` cycle after the reset ends, which waits with ``pready`` low until
-       the sample side is ready. A write of either of these two kinds (a reset ending
-       before the request, or the first cycle after the reset) can be taken twice by the
-       register file, with its own address and data, because the bridge raises its
-       request again when it sees the reset only after raising it. The register then
-       holds the value written, a counter is cleared a second time, and ``prdata``
-       returns the value written instead of the contents before the write.
    * - ``presetn`` during an APB access
      - the access either completes in the register file with its own address and data
        or has no effect. No other register changes. An access in the first ``pclk``
        cycle after ``presetn`` ends runs normally, with ``pready`` low until the cut
        access has been acknowledged and released.
 
+From release 1.1, in every case the register file takes a request at most once, and a write that
+completes without ``pslverr`` returns in ``prdata`` the register's contents before that
+write (for a counter, the count that the write clears).
+
 The bridge keeps its own copy of the sample reset. It is set asynchronously, and
 every bridge flop that uses it reads it through a two-flop synchronizer, so its
-assertion is seen at a ``pclk`` edge like any other input. While the copy is set, the
-bridge ends a waiting access with ``pslverr``, drops its request and waits for the
-acknowledge to fall. The sample side's copy of the request comes out of reset high, so
-a request that was raised before the reset is never taken as a new one after it.
+assertion is seen at a ``pclk`` edge like any other input. A reset first seen within
+two edges of the request began before the request rose, so the bridge holds the
+request until the sample side has been back for three edges and raises it again only
+if no acknowledge came. A reset still seen four edges after the request, or first seen
+later than two edges after it, ends the access with ``pslverr``, and the request is
+dropped and never raised again. The sample side's copy of the request comes out of
+reset high, so a request that was raised before the reset is never taken as a new one
+after it.
+
+Release 1.0 behaves as before this change. There, a write whose reset ends just before
+the bridge raises its request, or that is made in the first ``pclk`` cycle after the
+reset, can be taken twice by the register file, because the bridge drops the request
+when it sees the reset and raises it again. The register then holds the value written,
+a counter is cleared a second time, and ``prdata`` returns the value written instead of
+the contents before the write (*Cactus-PPU design review*, HR-4).
 
 In ``test_mode`` both reset synchronizers are bypassed, so the resets are controlled
 from their ports, and every clock gate is open.
