@@ -122,7 +122,7 @@ clean_layout:
 # Each step stops the run on failure. The floorplan check is also run on a copy of the
 # placed DEF with one converter pin moved to the east edge, where it must fail.
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := ci-function ci-eco-function ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
 .PHONY: ci $(CI_STEPS) model
 
@@ -131,6 +131,10 @@ ci: $(CI_STEPS)
 
 ci-function:
 	signoff run signoff/ppu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(TOOL_THREADS)
+
+# Release 1.1's patched RTL and testbench, with their own mutants.
+ci-eco-function: eco-src
+	signoff run signoff/ppu_eco.toml --only lock,design,bench,mutants --out $(CI_DIR)/eco_function -j $(TOOL_THREADS)
 
 ci-covers:
 	$(SELF_MAKE) sim-covers COVER_DIR=$(CI_DIR)/covers
@@ -163,20 +167,57 @@ include flow/backend.mk
 include flow/checks.mk
 
 # SIGN-OFF (outside CI)
-# Rebuilds the level to GDS, runs the sign-off command and then the project's own
-# checks, which sign-off does not make. Every step runs; any failure fails the target.
-# SIGNOFF_FLAGS passes --record after a change that moves the figures, or --release.
+# Rebuilds release 1.0 to GDS and release 1.1 from it by the functional ECO, checks
+# that release 1.0 is still byte for byte its release, runs the sign-off command on
+# both layouts side by side and then the project's own checks on each, which sign-off
+# does not make. Every step runs; any failure fails the target. SIGNOFF_FLAGS passes
+# --record after a change that moves the figures, or --release.
 SIGNOFF_OUT := build/signoff/ppu
+ECO_SIGNOFF_OUT := build/signoff/ppu_eco
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
 
-.PHONY: signoff
-signoff: gds
+# $(1) configuration, $(2) output folder
+define run_signoff
+	signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(2).log 2>&1
+endef
+
+.PHONY: signoff signoff-1.0 signoff-1.1 own-checks-1.0 own-checks-1.1
+
+signoff: gds eco-layout
 	status=0; \
-	signoff run signoff/ppu.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SELF_MAKE) check_release_1_0 || status=1; \
+	$(SELF_MAKE) signoff-1.0 > build/signoff-1.0.log 2>&1 & first=$$!; \
+	$(SELF_MAKE) signoff-1.1 > build/signoff-1.1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log || status=1; \
+	$(SELF_MAKE) own-checks-1.0 || status=1; \
+	$(SELF_MAKE) own-checks-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	$(call run_signoff,ppu,$(SIGNOFF_OUT))
+
+signoff-1.1:
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	$(call run_signoff,ppu_eco,$(ECO_SIGNOFF_OUT))
+
+own-checks-1.0:
+	status=0; \
 	$(SELF_MAKE) check_floorplan || status=1; \
+	$(SELF_MAKE) check_floorplan_final || status=1; \
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(SELF_MAKE) scan-sim || status=1; \
 	$(SELF_MAKE) reset-sim || status=1; \
+	exit $$status
+
+own-checks-1.1:
+	status=0; \
+	$(SELF_MAKE) eco-own-checks || status=1; \
+	$(SELF_MAKE) eco-equiv || status=1; \
+	$(SELF_MAKE) eco-cone-diff || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -185,3 +226,4 @@ include flow/reports.mk
 
 # RELEASE 1.1
 include flow/eco_functional.mk
+include flow/eco_checks.mk
