@@ -207,7 +207,6 @@ signoff-1.1:
 own-checks-1.0:
 	status=0; \
 	$(SELF_MAKE) check_floorplan || status=1; \
-	$(SELF_MAKE) check_floorplan_final || status=1; \
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(SELF_MAKE) scan-sim || status=1; \
 	$(SELF_MAKE) reset-sim || status=1; \

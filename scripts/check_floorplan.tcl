@@ -5,6 +5,30 @@ read_lef $SC_LEF
 read_lef $store_lef
 read_def $::env(DEF_FILE)
 
+# STAGE
+# A finished layout also holds fill, decap, antenna diodes and the clock, hold and
+# repair buffers of the later stages. Its utilization is shown but not judged, because
+# the target applies to the placement.
+set stage placed
+if {[info exists ::env(FLOORPLAN_STAGE)]} {
+    set stage $::env(FLOORPLAN_STAGE)
+}
+if {$stage ni {placed final}} {
+    error "FLOORPLAN_STAGE is $stage, not placed or final"
+}
+if {$stage eq "final"} {
+    set halo_buffer_pattern {__(bufbuf|bufinv|buf|inv|clkbuf|clkinvlp|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
+    set chain_buffer_pattern $halo_buffer_pattern
+} else {
+    set halo_buffer_pattern {__(buf|inv|clkbuf|clkinv|dlygate)}
+    set chain_buffer_pattern {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)[a-z0-9]*_[0-9]+$}
+}
+proc is_physical {master} {
+    global stage
+    expr {$stage eq "final" && ([$master getType] in {CORE_SPACER CORE_ANTENNACELL}
+        || [regexp {__(fill|decap|lpflow_decapkapwr|diode)_[0-9]+$} [$master getName]])}
+}
+
 # TARGETS
 set target_utilization 45.0             ;# percent of the rows outside macros and halos
 set utilization_tolerance 5.0
@@ -27,6 +51,7 @@ set mirrored_in_x {R0 MX MY R180}
 
 set passed 0
 set failed 0
+set noted 0
 proc verdict {item ok detail} {
     global passed failed
     if {$ok} {
@@ -180,8 +205,9 @@ foreach inst [$block getInsts] {
         incr taps_in_halos $in_halo
         continue
     }
+    if {[is_physical $master]} continue
     if {$in_halo} {
-        if {![regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [$master getName]]} {
+        if {![regexp $halo_buffer_pattern [$master getName]]} {
             lappend logic_in_halos [$inst getName]
         }
     } else {
@@ -196,8 +222,14 @@ verdict keepouts:logic [expr {[llength $logic_in_halos] == 0}] \
 # UTILIZATION
 # Taps are left out, since they stand in the rows from the start.
 set utilization [expr {100.0 * $cell_area / $free_row_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% of %.0f um2 outside macros and halos (target %.0f%%)" $utilization [expr {$free_row_area / $dbu / $dbu}] $target_utilization]
+if {$stage eq "final"} {
+    incr noted
+    puts [format "note utilization: %.1f%% of %.0f um2 outside macros and halos without fill, decap and diodes (placement target %.0f%%), not judged after placement" \
+        $utilization [expr {$free_row_area / $dbu / $dbu}] $target_utilization]
+} else {
+    verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "%.1f%% of %.0f um2 outside macros and halos (target %.0f%%)" $utilization [expr {$free_row_area / $dbu / $dbu}] $target_utilization]
+}
 
 # PINS
 proc edge_of {box} {
@@ -319,8 +351,10 @@ foreach {bank inst} $macros {
 verdict grid:macros [expr {[llength $unfed] == 0}] "macro supply pins without vias: [expr {[llength $unfed] ? $unfed : {none}}]"
 
 # SCAN CHAINS
+# Inverting buffers count, since an inverted chain is traced the same way.
 proc is_buffer {inst} {
-    regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+    global chain_buffer_pattern
+    regexp $chain_buffer_pattern [[$inst getMaster] getName]
 }
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -462,8 +496,9 @@ while {[llength $pending]} {
     set fanout 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        incr fanout
         set inst [$iterm getInst]
+        if {[is_physical [$inst getMaster]]} continue
+        incr fanout
         if {[is_buffer $inst]} {
             lappend pending [output_net $inst]
         } elseif {[[$iterm getMTerm] getName] eq $SCAN_ENABLE_PIN && [dict exists $scan_flops [$inst getName]]} {
@@ -476,7 +511,7 @@ verdict scan:enable_tree [expr {$enable_loads == [dict size $scan_flops] && $wid
     "$enable_loads of [dict size $scan_flops] scan flops reached, widest net $widest loads"
 
 # SUMMARY
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed[expr {$noted ? ", $noted not judged" : ""}]"
 if {$failed > 0} {
     exit 1
 }
