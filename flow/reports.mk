@@ -3,14 +3,14 @@
 # each corner and mode, beside the sign-off IR drop and power at ss and the own IR
 # check at ff. The database is no prerequisite, so that its own rule never starts
 # the layout again, and every report is written anew on each call.
-HANDOFF_DIR ?= $(REPORT_DIR)/handoff
-HANDOFF_DB ?= $(FINAL_DB)
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_DIR ?= $(RELEASE_LAYOUT)/reports/handoff
+HANDOFF_DB ?= $(RELEASE_LAYOUT)/final.odb
+HANDOFF_SIGNOFF ?= $(RELEASE_SIGNOFF)
 HANDOFF_SPEF_DIR ?= $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_IR_DIR ?= $(HANDOFF_SIGNOFF)/ir
 HANDOFF_POWER_DIR ?= $(HANDOFF_SIGNOFF)/power
 HANDOFF_SIGNOFF_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
-HANDOFF_IR_FAST ?= $(REPORT_DIR)/ir_fast.rpt
+HANDOFF_IR_FAST ?= $(RELEASE_LAYOUT)/reports/ir_fast.rpt
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_SETUP_CORNER := ss_100C_1v60
 HANDOFF_MODES := func shift

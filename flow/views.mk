@@ -1,19 +1,39 @@
+# RELEASE
+# The views and the hand-off reports serve release 1.0's layout, or with RELEASE=1.1
+# the functional ECO on it, which is laid out and signed off in folders of its own.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+RELEASE_LAYOUT := $(LAYOUT_DIR)
+RELEASE_SIGNOFF := $(SIGNOFF_OUT)
+else ifeq ($(RELEASE),1.1)
+RELEASE_LAYOUT := build/eco/layout
+RELEASE_SIGNOFF := $(ECO_SIGNOFF_OUT)
+else
+$(error RELEASE must be 1.0 or 1.1, not '$(RELEASE)')
+endif
+ifeq ($(RELEASE_SIGNOFF),)
+$(error no sign-off folder for release $(RELEASE))
+endif
+
 # HAND-OFF VIEWS
 # Written from the final database, DEF and GDS, which are hashed into the stamps but
 # are no prerequisites, so that their own rules never start the layout again. Each
 # input can be pointed elsewhere, such as an earlier layout.
-VIEWS_DB ?= $(FINAL_DB)
-VIEWS_DEF ?= $(LAYOUT_DIR)/final.def
-VIEWS_GDS ?= $(LAYOUT_DIR)/final.gds
-VIEWS_DIR ?= $(LAYOUT_DIR)/views
+VIEWS_DB ?= $(RELEASE_LAYOUT)/final.odb
+VIEWS_DEF ?= $(RELEASE_LAYOUT)/final.def
+VIEWS_GDS ?= $(RELEASE_LAYOUT)/final.gds
+VIEWS_DIR ?= $(RELEASE_LAYOUT)/views
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_COMMON := flow/views.tcl flow/settings.tcl $(MACRO_VIEWS)
 MODEL_SDC := $(VIEWS_DIR)/$(TOP)_model.sdc
+SHIFT_MODEL_SDC := $(VIEWS_DIR)/$(TOP)_shift_model.sdc
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner)_shift.lib)
 MET5_SPACING := 1.6
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+	$(SHIFT_MODELS)
 
 # $(1) log name, $(2) further settings
 define run_views
@@ -29,7 +49,7 @@ endef
 
 # CHECKS
 # The abstract is held to the DEF and the GDS, and the timing models to the netlist
-# and the functional constraints. The fast model's clock-to-output must stay under
+# and the constraints of their mode. The fast model's clock-to-output must stay under
 # 0.7 of the slow one's: the kit's cells are 2.5 to 3 times faster at ff_n40C_1v95,
 # and a model timed with the slow library as well comes out near 1.
 MODEL_RATIO := 0.7
@@ -38,21 +58,27 @@ CHECK_ABSTRACT = $(KLAYOUT_PYTHON) scripts/check_abstract.py --top $(TOP) --def 
 CHECK_MODELS = python3 scripts/check_models.py --top $(TOP) --netlist $(VIEWS_DIR)/$(TOP).v --sdc $(MODEL_SDC) \
 	--ratio $(MODEL_RATIO) --show ev_valid
 MODEL_CORNERS = $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+CHECK_SHIFT_MODELS = python3 scripts/check_models.py --top $(TOP) --netlist $(VIEWS_DIR)/$(TOP).v \
+	--sdc $(SHIFT_MODEL_SDC) --mode shift --ratio $(MODEL_RATIO) --show 'scan_out[1]'
+SHIFT_CORNERS = $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(VIEWS_DIR)/$(TOP)_$(corner)_shift.lib)
 
 views: $(VIEW_FILES) scripts/check_views.py scripts/check_abstract.py scripts/check_models.py
 	python3 scripts/check_views.py $(VIEW_FILES) --top $(TOP) --lef $(VIEWS_DIR)/$(TOP).lef \
 		--netlist $(VIEWS_DIR)/$(TOP).v
 	$(CHECK_ABSTRACT) --lef $(VIEWS_DIR)/$(TOP).lef
 	$(CHECK_MODELS) $(MODEL_CORNERS)
+	$(CHECK_SHIFT_MODELS) $(SHIFT_CORNERS)
 
 # BAD INPUTS
 # Each check must fail on a copy with one fault: a pin of the abstract moved 10 um
 # along its edge, an input's hold arc taken out of the slow model, the slow model
-# handed in as the fast one, and a timing session with the slow library loaded
-# ahead of the fast corner's.
+# handed in as the fast one, a timing session with the slow library loaded ahead
+# of the fast corner's, a scan input's hold arc taken out of the slow shift model,
+# and the slow functional model handed in as the shift one.
 VIEWS_BAD := $(VIEWS_DIR)/bad
 BAD_PIN := ev_valid
 BAD_INPUT := adc_data[20]
+BAD_SCAN_INPUT := scan_in[5]
 BAD_CORNERS = --corner ss_100C_1v60=$(VIEWS_DIR)/$(TOP)_ss_100C_1v60.lib \
 	--corner ff_n40C_1v95=$(VIEWS_DIR)/$(TOP)_ss_100C_1v60.lib
 
@@ -79,7 +105,20 @@ views_bad: $(VIEW_FILES) scripts/view_fault.py scripts/check_abstract.py scripts
 		$(PNR) $(VIEWS_BAD)/two_corners.tcl > $(VIEWS_BAD)/two_corners.log 2>&1; then \
 		echo "timing session went on with two corners loaded" >&2; exit 1; fi
 	grep 'corner ff_n40C_1v95: libraries' $(VIEWS_BAD)/two_corners.log
-	@echo "view checks fail on all four bad inputs, as they must"
+	python3 scripts/view_fault.py drop-arc $(VIEWS_DIR)/$(TOP)_ss_100C_1v60_shift.lib \
+		$(VIEWS_BAD)/shift_no_hold.lib --pin '$(BAD_SCAN_INPUT)' --type hold_rising
+	if $(CHECK_SHIFT_MODELS) --corner ss_100C_1v60=$(VIEWS_BAD)/shift_no_hold.lib \
+		> $(VIEWS_BAD)/shift_no_hold.log 2>&1; then \
+		echo "shift model check passed a scan input without a hold arc" >&2; exit 1; fi
+	grep '^FAIL' $(VIEWS_BAD)/shift_no_hold.log
+	grep -qF 'FAIL ss_100C_1v60: input $(BAD_SCAN_INPUT) has no hold arc' $(VIEWS_BAD)/shift_no_hold.log
+	if $(CHECK_SHIFT_MODELS) --corner ss_100C_1v60=$(VIEWS_DIR)/$(TOP)_ss_100C_1v60.lib \
+		> $(VIEWS_BAD)/func_as_shift.log 2>&1; then \
+		echo "shift model check passed the functional model" >&2; exit 1; fi
+	grep '^FAIL' $(VIEWS_BAD)/func_as_shift.log
+	grep -qF 'FAIL ss_100C_1v60: library $(TOP)_ss_100C_1v60, expected $(TOP)_ss_100C_1v60_shift' \
+		$(VIEWS_BAD)/func_as_shift.log
+	@echo "view checks fail on all six bad inputs, as they must"
 
 # CONSTRAINTS
 # The hand-off copies hold the common constraints in place of their source line.
@@ -90,6 +129,8 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_COMMON)
 	sed -e '/^source \[file join/{r $(SDC_COMMON)' -e 'd}' $< > $@
 
 $(MODEL_SDC): $(VIEWS_DIR)/$(TOP)_func.sdc
+$(SHIFT_MODEL_SDC): $(VIEWS_DIR)/$(TOP)_shift.sdc
+$(MODEL_SDC) $(SHIFT_MODEL_SDC):
 	sed -e '/^set_driving_cell /d' $< > $@
 	! grep -q 'set_driving_cell' $@
 
@@ -128,3 +169,17 @@ $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_STAMPS)/timing_%
 	$(call run_views,$*,CORNER=$* VIEWS_SDC=$(MODEL_SDC) \
 		SPEF_IN=$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$*.spef))
 	@grep -E '^(libraries|worst slack)' $(VIEWS_LOGS)/$*.log
+
+# SHIFT MODELS
+# Each corner's shift session reads the parasitics that its functional session
+# wrote, so that both models rest on one extraction.
+SHIFT_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_STAMPS)/timing_$(corner)_shift)
+SHIFT_INPUTS = $(VIEWS_COMMON) $(SHIFT_MODEL_SDC) $(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib \
+	$(VIEWS_DIR)/$(TOP)_$(1).spef
+
+$(SHIFT_STAMPS): $(VIEWS_STAMPS)/timing_%_shift: $(VIEWS_COMMON) $(SHIFT_MODEL_SDC) $(VIEWS_DIR)/$(TOP)_%.spef FORCE
+	$(call stamp,$(call SHIFT_INPUTS,$*) $(VIEWS_DB))
+
+$(SHIFT_MODELS): $(VIEWS_DIR)/$(TOP)_%_shift.lib: $(VIEWS_STAMPS)/timing_%_shift
+	$(call run_views,$*_shift,CORNER=$* MODE=shift VIEWS_SDC=$(SHIFT_MODEL_SDC))
+	@grep -E '^(libraries|worst slack)' $(VIEWS_LOGS)/$*_shift.log

@@ -9,6 +9,12 @@ set views $::env(VIEWS_DIR)
 # hides hold misses at the top.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 
+# MODE names the constraints' mode. The shift session of a corner reads the
+# parasitics that its functional session wrote, and its model's name ends in _shift.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} { error "unknown mode $mode" }
+set model_name [expr {$mode eq "func" ? "${DESIGN_NAME}_$corner" : "${DESIGN_NAME}_${corner}_$mode"}]
+
 # LIBRARIES
 if {$corner ne ""} {
     set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -54,7 +60,9 @@ if {$corner eq ""} {
 # corner and min at the fast one, with the cut resistances that sign-off's
 # extraction sets. The technology LEF gives the cuts none.
 set spef $views/${DESIGN_NAME}_$corner.spef
-if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
+if {$mode ne "func"} {
+    if {![file isfile $spef]} { error "no $spef: the functional session of $corner writes it" }
+} elseif {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
     # Copied by cp, since file copy keeps the source's date, older than the stamp.
     exec cp $::env(SPEF_IN) $spef
 } else {
@@ -79,5 +87,4 @@ set_propagated_clock [all_clocks]
 # TIMING MODEL
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \
-    $views/${DESIGN_NAME}_$corner.lib
+write_timing_model -library_name $model_name -cell_name $DESIGN_NAME $views/$model_name.lib

@@ -403,6 +403,8 @@ def main():
                         help="slowest first")
     parser.add_argument("--ratio", type=float, required=True,
                         help="largest fastest-to-slowest clock-to-output ratio")
+    parser.add_argument("--mode", default="func",
+                        help="mode of the models; the library of any mode but func carries its name")
     parser.add_argument("--show", default=None, help="output whose clock-to-output is printed")
     parser.add_argument("--load", type=float, default=0.010, help="output load of the printed figures, pF")
     args = parser.parse_args()
@@ -426,18 +428,23 @@ def main():
         except (OSError, ValueError) as error:
             failures.append(f"{corner}: {error}")
             continue
+        before = len(failures)
+
+        # A chip that times both modes loads both models of a corner, which must differ in name.
+        name = f"{args.top}_{corner}" + ("" if args.mode == "func" else f"_{args.mode}")
+        if library[1] != [name]:
+            failures.append(f"{corner}: library {' '.join(library[1])}, expected {name}")
         expected = corner_conditions(corner)
         seen = (float(library[2].get("nom_temperature", "nan")), float(library[2].get("nom_voltage", "nan")))
         if expected is None or abs(seen[0] - expected[0]) > 0.01 or abs(seen[1] - expected[1]) > 0.001:
             failures.append(f"{corner}: model made at {seen[0]:g} C and {seen[1]:g} V")
-        before = len(failures)
         pins = check_ports(corner, cell, types, ports, failures)
         counts = check_arcs(corner, pins, bits, constraints, clock_ports, unclocked, failures, crossings)
         first_pins = first_pins or pins
         delays[corner] = clock_to_output(pins)
         templates[corner] = (templates_of(library), pins)
         state = "PASS" if len(failures) == before else "FAIL"
-        print(f"{corner}: {len(pins)} pins, {counts['setup']} setup, {counts['hold']} hold and "
+        print(f"{corner} {args.mode}: {len(pins)} pins, {counts['setup']} setup, {counts['hold']} hold and "
               f"{counts['output']} clock-to-output arcs, {state}")
 
     # UNCLOCKED PORTS AND CROSSINGS
