@@ -5,7 +5,6 @@ RELEASE_1_0_HASHES := eco/release_1_0.sha256
 ECO_LAYOUT := build/eco/layout
 ECO_GATES := build/eco/gate_checks
 ECO_CHECKS := build/eco/checks
-ECO_REGISTERS := eco/registers.txt
 
 .PHONY: check_release_1_0 check_release_1_0_bad eco-equiv eco-cone-diff eco-cone-diff-bad eco-own-checks \
 	check_floorplan_final

@@ -63,7 +63,8 @@ def tie_lockups(text, top, cell):
             lockups.append((match, name, pins))
 
     # A lockup output may reach scan data pins alone, through buffers, so that tying it low changes nothing
-    # while scan_en is held low. Any other reader is a stitching fault and stops the copy.
+    # while scan_en is held low. An antenna diode on the way reads nothing. Any other reader is a stitching
+    # fault and stops the copy.
     for match, name, pins in lockups:
         if "Q" not in pins:
             fail(f"lockup {name} has no pin Q")
@@ -75,6 +76,8 @@ def tie_lockups(text, top, cell):
             for reader, pin in readers.get(net, []):
                 kind, reader_pins = cells[reader]
                 if reader == driver and pin in ("Q", "X"):
+                    continue
+                if pin == "DIODE":
                     continue
                 if BUFFER.search(kind) and pin == "A" and "X" in reader_pins:
                     pending.append((reader_pins["X"], reader))

@@ -265,9 +265,9 @@ def main():
     expected = set()
     with open(arguments.expect) as handle:
         for line in handle:
-            line = line.split("#", 1)[0].strip()
-            if line:
-                expected.add(line)
+            words = line.split("#", 1)[0].split()
+            if words:
+                expected.add(words[0])
     if not expected:
         sys.exit(f"FAIL {arguments.expect} lists no register")
 
