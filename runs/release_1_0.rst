@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 07bb6638fe1035f1129b03b839ac8d945184a481, tagged
-``release-1.0``. From a clean clone of it with an empty ``build/``,
+Release 1.0 is commit 07bb6638fe1035f1129b03b839ac8d945184a481. A tag is not carried
+with the repository's main line, so the release is named by this hash. From a clean
+clone of it with an empty ``build/``,
 ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the block from the RTL to GDS, ran the
 sign-off command with the release bars and then the project's own checks. It took 27
 minutes and passed. Its synthesized netlist and final DEF are byte for byte those of
@@ -20,11 +21,12 @@ the third whole sign-off (commit e5e5807).
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS ppu: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The tag was first set on commit 3d6d47d, whose release run also passed with the same
-figures (31 minutes). That commit had left out the final figures of
+The release was first made from commit 3d6d47d, whose release run also passed with the
+same figures (31 minutes). That commit had left out the final figures of
 *Cactus-PPU integration notes*, which were edited but not committed, so they were
-committed as 07bb663, the tag moved there and the release run was made again. The two
-commits differ only in the integration notes and one README sentence.
+committed as 07bb663 and the release run was made again on it. The two commits differ
+only in the integration notes and one README sentence. The file tree of 07bb663 still
+holds the first version of this record, which names 3d6d47d.
 
 The own checks in the same run: floorplan and scan 28 of 28, IR drop at ff 7 of 7,
 clock trees 8 of 8 at ss and at ff, outline 5 of 5, scan shift PASS with the store
@@ -96,3 +98,21 @@ Not run in the release run
 - Not computed by any check: the dynamic IR drop, current density and the technology
   LEF's windowed density rule. The macros' timing and power views are typical only,
   so every figure through them is an estimate.
+
+Found after the release
+-----------------------
+
+- The write taken twice next to a sample reset (HR-4), listed at the release, is fixed
+  in release 1.1 by a functional ECO on this release's database (run record
+  *Release 1.1*).
+- The floorplan check in its mode for a finished layout, added for release 1.1, finds
+  43 cells of this release's final layout in the macro halos, where the floorplan
+  allows only repair buffers after placement: 40 tie cells, each beside the SRAM pin
+  it drives (``web0`` or ``wmask0``), and 3 gates whose centres lie 0.44 to 1.13 um
+  inside a halo edge. The clock-tree stage's legalization put them there once the
+  blockages had turned soft. The placed layout passes the check in full.
+- The integration notes gave the workload power of the second whole run (142.9 mW).
+  This release draws 145.1 mW, 90.7 mA on each rail, in the third run and in its
+  release run.
+- The timing models of this release hold the functional mode only. The views of a
+  later commit (``make views``) also write a shift-mode model for each corner.
