@@ -5,10 +5,16 @@ The plan was reviewed before design work, from the requirements and the plan alo
 The first review (DR) worked ordinary operation, limits and mode changes, and the
 budgets. A second review (SR) worked the plan again after the first round of fixes.
 A reading of the signed-off hand-off (HR) worked the layout, the test mode and the
-documents, and the testbench added one finding to it.
-Every finding below was shown with a concrete failing case. Each was fixed in the plan,
-except HR-4, whose outcome is specified as the design gives it. *Cactus-PPU plan* and
-*Cactus-PPU interface* describe the design as fixed.
+documents, and the testbench added one finding to it. The fix of HR-4 for release 1.1
+was reviewed once more (ER), from the requirements, the plan, the interface and the
+proposed change alone, working the reset's end through every ``pclk`` and
+``clk_sample`` phase of the request and acknowledge, ``presetn`` during an access and
+the first access after each reset, with a model of the bridge and the register file's
+handshake under random reset pulses and random synchronizer resolution.
+Every finding below was shown with a concrete failing case. Each was fixed in the plan
+or, from release 1.1, in the design, except where the fix column says that the
+interface states the outcome. *Cactus-PPU plan* and *Cactus-PPU interface* describe
+the design as fixed.
 
 .. list-table::
    :header-rows: 1
@@ -174,10 +180,55 @@ except HR-4, whose outcome is specified as the design gives it. *Cactus-PPU plan
        that is made in the first ``pclk`` cycle after the reset, is taken twice by the
        register file, and its ``prdata`` returns the value written.
      - minor
-     - None in the RTL: the bridge raises the request again because the register
-       file may have taken it across the reset's end. *Cactus-PPU interface* (Resets)
-       states the outcome.
-     - ``+test=rst_sample``, with ``prdata`` checked on every write
+     - Release 1.1 (functional ECO on release 1.0's database): a request whose reset
+       is first seen within two edges of its launch began before it, so the bridge
+       holds the request until the sample side has been back for three edges and
+       raises it again only if no acknowledge came. A reset first seen later ends the
+       access with ``pslverr`` and the request is never raised again. Release 1.0 keeps
+       the outcome that *Cactus-PPU interface* (Resets) states for it.
+     - ``+test=rst_phase`` (fails on release 1.0, 114 errors), and ``+test=rst_sample``
+       without the double-take allowance
+   * - ER-1
+     - The interface's condition for a normal completion after a reset named the setup
+       phase's closing edge. The bound is the edge at which the bridge raises its
+       request, which is later when the access waits for an earlier acknowledge to
+       fall, so a correct completion read as a violation.
+     - minor
+     - *Cactus-PPU interface* (Resets) states which of the two outcomes occurs only as
+       depending on the reset's phase against the request.
+     - the review's model, about 200 such accesses in each random run
+   * - ER-2
+     - An access whose setup cycle begins within the synchronizer's resolution window
+       after ``rst_sample_n`` ends (0.5 ns in the model) can end with ``pslverr``,
+       because the bridge fails a waiting access at the edge at which it first sees the
+       sample side back. Release 1.0 behaves the same.
+     - minor
+     - None in the RTL, to keep the ECO to the bridge's request path. The interface
+       guarantees a normal run only to an access set up at least one ``pclk`` cycle
+       after the reset ends.
+     - the review's model; the testbench keeps a 2 ns guard at the reset's end
+   * - ER-3
+     - A master that holds its transfer through a short ``presetn`` gets its write
+       raised again as a new access, and the register file takes it twice.
+     - minor
+     - *Cactus-PPU interface* states the master's duty to end its transfer while
+       ``presetn`` is asserted, as an APB master reset with the bus does.
+     - the review's model with a master kept out of reset
+   * - ER-4
+     - The comment on the bridge's late-reset term gave as its only reason that the
+       register file never takes the request. With two resets in a row the register
+       file can take it between them, and the second reset clears the write.
+     - minor
+     - Comment corrected in the patch. The outcome (``pslverr``, no write effect left)
+       was already right.
+     - the review's model, 13 such cases in one random run
+   * - ER-5
+     - No minimum width was stated for the resets. A runt that clears one
+       synchronizer and not the other can leave the bridge waiting.
+     - minor
+     - *Cactus-PPU interface* (Resets) states a minimum of 4 ns for each reset.
+     - not simulated: a runt below the flops' minimum pulse width is outside every
+       model
 
 The first review also worked these through and found them sound: the bank map and the
 slot schedule over every phase, no row read and written in one cycle after a page is

@@ -505,27 +505,33 @@ Resets
        The stream restarts with a whole event.
    * - ``presetn`` alone
      - clears only the bridge's request and state. ``pready`` is low while it lasts.
-   * - an APB access whose setup cycle begins after ``rst_sample_n`` ends
+   * - an APB access whose setup cycle begins at least one ``pclk`` cycle after
+       ``rst_sample_n`` ends
      - runs normally. The first access after the reset waits with ``pready`` low until
-       the sample side is ready.
-   * - ``rst_sample_n`` asserted between the start of an access's setup cycle and its
-       completion, or ending within its setup cycle
-     - the access either completes normally or ends with ``pslverr`` high, ``prdata``
-       zero and no write effect left after the reset. It completes normally only when
-       the register file took it before the reset, whose write the reset then clears,
-       or after a reset that ended before the setup phase's closing ``pclk`` edge. The
-       answer can take up to 16 ``pclk`` cycles after the reset ends.
+       the bridge has seen the sample side back, up to five ``pclk`` edges after the
+       reset ends.
+   * - ``rst_sample_n`` asserted at any time from one ``pclk`` cycle before an access's
+       setup cycle until its completion
+     - the access either completes normally, with the register file taking it exactly
+       once, or ends with ``pslverr`` high, ``prdata`` zero and no write effect left
+       after the reset. Which of the two occurs depends on the phase of the reset
+       against the bridge's request and is not specified. ``pready`` is asserted at
+       most 16 ``pclk`` cycles after ``rst_sample_n`` ends, so the transfer completes
+       within 17.
    * - an APB access while the sample domain is in reset
      - completes with ``pslverr`` high, ``prdata`` zero and no write effect.
    * - ``presetn`` during an APB access
      - the access either completes in the register file with its own address and data
        or has no effect. No other register changes. An access in the first ``pclk``
        cycle after ``presetn`` ends runs normally, with ``pready`` low until the cut
-       access has been acknowledged and released.
+       access has been acknowledged and released. The master must end its transfer
+       while ``presetn`` is asserted (``psel`` low until ``presetn`` ends), as an APB
+       master reset with the bus does. A transfer held across ``presetn`` is started
+       again as a new access, and its write can then be taken twice.
 
-From release 1.1, in every case the register file takes a request at most once, and a write that
-completes without ``pslverr`` returns in ``prdata`` the register's contents before that
-write (for a counter, the count that the write clears).
+From release 1.1, in every case the register file takes a request at most once, and a
+write that completes without ``pslverr`` returns in ``prdata`` the register's contents
+before that write (for a counter, the count that the write clears).
 
 The bridge keeps its own copy of the sample reset. It is set asynchronously, and
 every bridge flop that uses it reads it through a two-flop synchronizer, so its
@@ -534,16 +540,20 @@ two edges of the request began before the request rose, so the bridge holds the
 request until the sample side has been back for three edges and raises it again only
 if no acknowledge came. A reset still seen four edges after the request, or first seen
 later than two edges after it, ends the access with ``pslverr``, and the request is
-dropped and never raised again. The sample side's copy of the request comes out of
-reset high, so a request that was raised before the reset is never taken as a new one
-after it.
+dropped and never raised again, unless the acknowledge has already been seen, in
+which case the access completes normally. The sample side's copy of the request comes
+out of reset high, so a request that was raised before the reset is never taken as a
+new one after it.
 
-Release 1.0 behaves as before this change. There, a write whose reset ends just before
-the bridge raises its request, or that is made in the first ``pclk`` cycle after the
-reset, can be taken twice by the register file, because the bridge drops the request
-when it sees the reset and raises it again. The register then holds the value written,
-a counter is cleared a second time, and ``prdata`` returns the value written instead of
-the contents before the write (*Cactus-PPU design review*, HR-4).
+Each reset must be asserted for at least 4 ns, so that every synchronizer it clears
+sees it.
+
+In release 1.0 a write whose reset ends just before the bridge raises its request, or
+that is made in the first ``pclk`` cycle after the reset, can be taken twice by the
+register file, because the bridge drops the request when it sees the reset and raises
+it again. The register then holds the value written, a counter is cleared a second
+time, and ``prdata`` returns the value written instead of the contents before the
+write (*Cactus-PPU design review*, HR-4).
 
 In ``test_mode`` both reset synchronizers are bypassed, so the resets are controlled
 from their ports, and every clock gate is open.
