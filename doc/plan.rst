@@ -49,10 +49,17 @@ Each reset asserts asynchronously and is released through its own ``reset_sync``
   further ``sync_2ff`` before any bridge logic uses it, so its assertion reaches the
   bridge at a ``pclk`` edge like any other input. The bridge state sees the assertion
   two to three ``pclk`` edges after the port and the release four to five edges after.
-- A reset seen within two edges of raising the request may have ended before the
-  register file saw the request. The bridge then drops the request and raises it
-  again, and the access completes normally. A reset seen later ends the access with
-  ``pslverr``.
+- A reset seen within two edges of raising the request began before the request
+  rose, so the register file cannot have taken it before the reset, but may take it
+  once after, if its own reset ended before the request reached it. From release 1.1
+  the bridge then holds the request (``held``) until the sample side has been back
+  for three edges (``settle``), long enough for that acknowledge to arrive, and drops
+  and raises it again only if none came. If the sample side is still down four edges
+  after the request, the access ends with ``pslverr``. A reset first seen later may
+  have followed a take whose acknowledge it cleared, so the access ends with
+  ``pslverr`` at once and the request is never raised again. Release 1.0 drops and
+  raises the request at once in the first case, which lets the register file take
+  it twice (*Cactus-PPU design review*, HR-4).
 - The register file's request synchronizer and the flop behind it reset to 1, and an
   access is taken on a rising edge of the synchronized request. After a sample reset
   the register file therefore waits to see the request low, and a request raised
