@@ -65,3 +65,16 @@ eco-own-checks:
 	$(SELF_MAKE) scan-sim LAYOUT_DIR=$(ECO_LAYOUT) GATE_DIR=$(ECO_GATES) || status=1; \
 	$(SELF_MAKE) reset-sim LAYOUT_DIR=$(ECO_LAYOUT) GATE_DIR=$(ECO_GATES) || status=1; \
 	exit $$status
+
+# Timing of the paths through the ECO's new cells, with the sign-off run's parasitics.
+ECO_PATH_REPORTS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(ECO_CHECKS)/eco_paths_$(corner).rpt)
+
+.PHONY: eco_path_reports
+eco_path_reports: $(ECO_PATH_REPORTS)
+
+$(ECO_CHECKS)/eco_paths_%.rpt: scripts/report_eco_paths.tcl FORCE | $(MACRO_VIEWS)
+	@mkdir -p $(ECO_CHECKS)/logs
+	@MACRO_TCL=$(MACRO_TCL) LOAD_DB=$(ECO_LAYOUT)/final.odb SPEF_FILE=$(ECO_SIGNOFF_OUT)/parasitics/$*.spef \
+		SDC_FILE=$(ECO_SYNTH_DIR)/$(TOP).sdc CORNER=$* REPORT_FILE=$@ $(PNR) scripts/report_eco_paths.tcl \
+		> $(ECO_CHECKS)/logs/eco_paths_$*.log 2>&1 || { tail -20 $(ECO_CHECKS)/logs/eco_paths_$*.log; exit 1; }
+	@grep '^new cells' $(ECO_CHECKS)/logs/eco_paths_$*.log
