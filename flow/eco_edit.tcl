@@ -18,12 +18,42 @@ remove_fillers
 puts "removed $fill_count fill shapes and the filler cells"
 
 # STARTING POINT
-set start_file $results/eco_start.txt
-write_start_record $block $start_file
-set record [read_start_record $start_file]
+set record [placement_record $block]
+write_record $record $results/eco_start.txt
 set snapshot [layout_snapshot $block]
 set rerouted_file $reports/eco_edit_nets.txt
 close [open $rerouted_file w]
+set PADDED_CELLS [concat $TIE_CELLS sky130_fd_sc_hd__and2_0]
+set_placement_padding -masters $PADDED_CELLS -left 1 -right 1
+
+# HALOS
+# The released layout has tie cells of the macros' constant pins and a few
+# gates in the halos, left there by its clock-tree stage. Only these cells
+# are freed and legalized outside the keep-outs. Their nets are routed again
+# with the ECO's own.
+set halo_cells [logic_in_keepouts $block]
+if {[llength $halo_cells]} {
+    with_hard_keepouts $block {
+        with_start_cells_locked $block $record {
+            detailed_placement
+        } $halo_cells
+    }
+}
+set stuck [logic_in_keepouts $block]
+if {[llength $stuck]} {
+    error "[llength $stuck] released cells still in the halos, such as [lrange $stuck 0 4]"
+}
+set moved [moved_cells $block $record]
+set moved_record [dict filter [placement_record $block] script {name entry} {
+    expr {$name in $halo_cells}
+}]
+write_record $moved_record $results/eco_moved.txt
+set record [dict merge $record $moved_record]
+set channel [open $reports/eco_moved_cells.txt w]
+puts $channel [join [moved_table $moved] \n]
+close $channel
+puts "halos: [llength $moved] released cells moved out"
+puts [join [moved_table $moved] \n]
 
 # CONES
 # The cone file lists new flops, cone leaves, cone cells and the registers
@@ -382,7 +412,8 @@ if {$anchor ne "NULL"} {
 }
 
 # PLACEMENT
-# The places are found again with the scan links in, and then legalized.
+# The places are found again with the scan links in, and then legalized
+# outside the keep-outs.
 if {$anchor ne "NULL"} {
     set positions [spread $new_cells [centre $anchor]]
 }
@@ -392,12 +423,16 @@ foreach inst $new_cells {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
-set PADDED_CELLS [concat $TIE_CELLS sky130_fd_sc_hd__and2_0]
-set_placement_padding -masters $PADDED_CELLS -left 1 -right 1
-with_start_cells_locked $block $record {
-    detailed_placement
+with_hard_keepouts $block {
+    with_start_cells_locked $block $record {
+        detailed_placement
+    }
 }
 check_placement -verbose
+set stray [logic_in_keepouts $block]
+if {[llength $stray]} {
+    error "[llength $stray] new cells placed in the halos, such as [lrange $stray 0 4]"
+}
 
 # ROUTING
 set touched [changed_nets $block $snapshot]

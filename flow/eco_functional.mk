@@ -98,12 +98,13 @@ $(ECO_STAMP_DIR)/eco_edit: $(ECO_EDIT_INPUTS) FORCE
 	@test -f $(ECO_START_DB) || { echo "no release database $(ECO_START_DB)" >&2; exit 1; }
 	$(call stamp,$(ECO_EDIT_INPUTS) $(ECO_START_DB))
 
-$(ECO_LAYOUT_DIR)/6_1_eco_edit.odb $(ECO_LAYOUT_DIR)/eco_start.txt &: $(ECO_STAMP_DIR)/eco_edit
+$(ECO_LAYOUT_DIR)/6_1_eco_edit.odb $(ECO_LAYOUT_DIR)/eco_start.txt $(ECO_LAYOUT_DIR)/eco_moved.txt &: \
+		$(ECO_STAMP_DIR)/eco_edit
 	$(call eco_stage,eco_edit,$(ECO_START_DB))
 
 # REPAIR, ANTENNAS AND FINAL ROUTE
 ECO_REPAIR_INPUTS := $(ECO_COMMON) $(ECO_LAYOUT_DIR)/6_1_eco_edit.odb $(ECO_LAYOUT_DIR)/eco_start.txt \
-	flow/eco_repair.tcl
+	$(ECO_LAYOUT_DIR)/eco_moved.txt flow/eco_repair.tcl
 
 $(ECO_STAMP_DIR)/eco_repair: $(ECO_REPAIR_INPUTS) FORCE
 	$(call stamp,$(ECO_REPAIR_INPUTS))
@@ -114,9 +115,10 @@ $(ECO_LAYOUT_DIR)/$(ECO_ROUTED_STAGE).odb $(ECO_LAYOUT_DIR)/$(ECO_ROUTED_STAGE).
 
 # SUMMARY
 # The released and the finished layout are timed alike, with the functional
-# mode's sign-off constraints, in which scan_en is held low.
+# mode's sign-off constraints, in which scan_en is held low. The released
+# layout is also timed through the cells that the edit moves out of the halos.
 ECO_SIGNOFF_SDC := $(ECO_SYNTH_DIR)/$(TOP).sdc
-ECO_BEFORE_INPUTS := $(ECO_COMMON) $(ECO_SIGNOFF_SDC) flow/eco_before.tcl
+ECO_BEFORE_INPUTS := $(ECO_COMMON) $(ECO_SIGNOFF_SDC) $(ECO_LAYOUT_DIR)/eco_moved.txt flow/eco_before.tcl
 
 $(ECO_STAMP_DIR)/eco_before: $(ECO_BEFORE_INPUTS) FORCE
 	@test -f $(ECO_START_DB) || { echo "no release database $(ECO_START_DB)" >&2; exit 1; }
@@ -126,7 +128,8 @@ $(ECO_REPORT_DIR)/eco_timing_before.txt: $(ECO_STAMP_DIR)/eco_before
 	$(call eco_stage,eco_before,$(ECO_START_DB),SDC_FILE=$(ECO_SIGNOFF_SDC))
 
 ECO_SUMMARY_INPUTS := $(ECO_COMMON) $(ECO_SIGNOFF_SDC) $(ECO_LAYOUT_DIR)/final.odb \
-	$(ECO_LAYOUT_DIR)/eco_start.txt $(ECO_REPORT_DIR)/eco_timing_before.txt $(ECO_CONES) flow/eco_summary.tcl
+	$(ECO_LAYOUT_DIR)/eco_start.txt $(ECO_LAYOUT_DIR)/eco_moved.txt $(ECO_REPORT_DIR)/eco_timing_before.txt \
+	$(ECO_CONES) flow/eco_summary.tcl
 
 $(ECO_STAMP_DIR)/eco_summary: $(ECO_SUMMARY_INPUTS) FORCE
 	$(call stamp,$(ECO_SUMMARY_INPUTS))

@@ -1,17 +1,27 @@
 # START RECORD
-# The cells of the released layout, without fillers, as name, master and
-# location. Later stages lock these cells and check that none has moved.
-proc write_start_record {block file} {
-    set channel [open $file w]
+# Cells without the fillers, as name, master, location and orientation. The
+# record of the released layout is kept, and later stages lock its cells and
+# check that none has moved.
+proc placement_record {block {type ""}} {
+    set record {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-        puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+        set inst_type [[$inst getMaster] getType]
+        if {$inst_type eq "CORE_SPACER" || ($type ne "" && $inst_type ne $type)} continue
+        dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
             [$inst getOrient]]
+    }
+    return $record
+}
+
+proc write_record {record file} {
+    set channel [open $file w]
+    dict for {name entry} $record {
+        puts $channel [list $name {*}$entry]
     }
     close $channel
 }
 
-proc read_start_record {file} {
+proc read_record {file} {
     set record {}
     set channel [open $file]
     while {[gets $channel line] >= 0} {
@@ -81,12 +91,13 @@ proc destroy_wires {block names file} {
 
 # LOCKED PLACEMENT
 # Cells of the released layout are locked while a step places new cells, and
-# get their status back afterwards. A released cell that moved stops the run.
-proc with_start_cells_locked {block record script} {
+# get their status back afterwards. A released cell that moved stops the run,
+# unless it is one of the free cells that the step is meant to move.
+proc with_start_cells_locked {block record script {free {}}} {
     set status {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $record $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $record $name] && $name ni $free && [$inst getPlacementStatus] eq "PLACED"} {
             dict set status $name PLACED
             $inst setPlacementStatus LOCKED
         }
@@ -95,14 +106,14 @@ proc with_start_cells_locked {block record script} {
     dict for {name value} $status {
         [$block findInst $name] setPlacementStatus $value
     }
-    check_start_cells $block $record
+    check_start_cells $block $record $free
 }
 
-proc check_start_cells {block record} {
+proc check_start_cells {block record {free {}}} {
     set moved {}
     dict for {name entry} $record {
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || $name in $free} continue
         if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $entry 1 3]} {
             lappend moved $name
         }
@@ -112,11 +123,104 @@ proc check_start_cells {block record} {
     }
 }
 
+# KEEP-OUTS
+# The blockages of the macro groups are soft after placement, and a soft
+# blockage does not stop the legalizer. They are made hard for the ECO's own
+# legalizations and soft again before check_placement, which flags the taps
+# under a hard blockage. odb cannot clear the soft flag, so every blockage is
+# replaced by a copy, in the same order, to keep the DEF as it was.
+proc replace_keepouts {block soft_flags} {
+    set old {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getInstance] ne "NULL" || [$blockage isPushedDown] || [$blockage getMaxDensity] != 0} {
+            error "blockage [$blockage getId] is not a plain placement blockage"
+        }
+        set box [$blockage getBBox]
+        lappend old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$blockage isSoft]
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach {box soft} $old new_soft $soft_flags {
+        set blockage [odb::dbBlockage_create $block {*}$box]
+        if {$new_soft} {
+            $blockage setSoft
+        }
+    }
+    return [lmap {box soft} $old {set soft}]
+}
+
+proc with_hard_keepouts {block script} {
+    set count [llength [$block getBlockages]]
+    if {$count == 0} {
+        error "no placement blockage over the macro groups"
+    }
+    set soft_flags [replace_keepouts $block [lrepeat $count 0]]
+    uplevel 1 $script
+    replace_keepouts $block $soft_flags
+}
+
+# LOGIC IN THE HALOS
+# The floorplan's rule for a finished layout: a cell whose centre lies in a
+# placement blockage must be a buffer, inverter or delay cell, a tap, fill,
+# decap or an antenna diode.
+set HALO_BUFFER_PATTERN {__(bufbuf|bufinv|buf|inv|clkbuf|clkinvlp|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
+set HALO_PHYSICAL_PATTERN {__(fill|decap|lpflow_decapkapwr|diode)_[0-9]+$}
+
+proc logic_in_keepouts {block} {
+    global HALO_BUFFER_PATTERN HALO_PHYSICAL_PATTERN
+    set keepouts [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    set names {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]
+            || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+            || [regexp $HALO_PHYSICAL_PATTERN [$master getName]]
+            || [regexp $HALO_BUFFER_PATTERN [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach keepout $keepouts {
+            if {$x >= [$keepout xMin] && $x < [$keepout xMax] && $y >= [$keepout yMin] && $y < [$keepout yMax]} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# MOVED CELLS
+# Released cells whose place or orientation differs from the record, with
+# their shift in um.
+proc moved_cells {block record} {
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    dict for {name entry} $record {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $entry master x y orient
+        lassign [$inst getLocation] new_x new_y
+        if {[list $new_x $new_y [$inst getOrient]] eq [list $x $y $orient]} continue
+        set dx [expr {($new_x - $x) / double($dbu)}]
+        set dy [expr {($new_y - $y) / double($dbu)}]
+        lappend moved [list $name $master [format %.2f $dx] [format %.2f $dy] \
+            [format %.2f [expr {hypot($dx, $dy)}]]]
+    }
+    return $moved
+}
+
+proc moved_table {moved} {
+    set lines [list [format "  %-40s %-28s %8s %8s %8s" cell master "dx (um)" "dy (um)" "shift"]]
+    foreach entry $moved {
+        lappend lines [format "  %-40s %-28s %8s %8s %8s" {*}$entry]
+    }
+    return $lines
+}
+
 # REPAIR OF THE NEW LOGIC
 # Every released cell and every net that the ECO left alone is marked
 # dont_touch during repair, so that only new nets are buffered and only new
 # cells are sized. The marks are lifted again before the database is saved.
-proc repair_new_logic {block record touched hold_margin} {
+proc repair_new_logic {block record touched hold_margin limit_margin} {
     set held_cells {}
     foreach inst [$block getInsts] {
         if {[dict exists $record [$inst getName]]} {
@@ -134,7 +238,7 @@ proc repair_new_logic {block record touched hold_margin} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
-    repair_design
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
     repair_timing -setup_margin 0.0 -hold_margin $hold_margin -skip_cell_moves
     foreach inst $held_cells {
         $inst setDoNotTouch 0
@@ -146,8 +250,10 @@ proc repair_new_logic {block record touched hold_margin} {
 
 # SLACK
 # Worst setup slack at the slow corner and hold slack at the fast one, in
-# both modes, for the whole block or for paths through the given pins.
-proc worst_slacks {{through {}}} {
+# both modes, for the whole block or for paths through the given pins. An
+# empty list of pins has no paths.
+proc worst_slacks {args} {
+    set through [lindex $args 0]
     set slacks {}
     foreach {label scene delay} {
         "setup func ss" ss_100C_1v60 max
@@ -156,7 +262,11 @@ proc worst_slacks {{through {}}} {
         "hold shift ff" shift_ff_n40C_1v95 min
     } {
         set options [list -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
-        if {[llength $through]} {
+        if {[llength $args]} {
+            if {![llength $through]} {
+                dict set slacks $label none
+                continue
+            }
             lappend options -through $through
         }
         set worst ""
@@ -181,6 +291,10 @@ proc new_cell_pins {block record} {
         if {[dict exists $record [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
         lappend names [$inst getName]
     }
+    return [cell_pins $names]
+}
+
+proc cell_pins {names} {
     return [expr {[llength $names] ? [get_pins -of_objects [get_cells $names]] : {}}]
 }
 

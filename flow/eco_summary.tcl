@@ -5,7 +5,7 @@ source $flow_dir/eco_procs.tcl
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
-set record [read_start_record $results/eco_start.txt]
+set record [read_record $results/eco_start.txt]
 
 # CELLS
 # New cells are sorted by where they came from: the copied cones, the new
@@ -21,7 +21,6 @@ close $channel
 
 set added {logic 0 flops 0 repair 0 diodes 0}
 set resized {}
-set moved {}
 set present {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -29,12 +28,9 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "CORE_SPACER"} continue
     dict set present $name 1
     if {[dict exists $record $name]} {
-        lassign [dict get $record $name] start_master x y orient
+        set start_master [lindex [dict get $record $name] 0]
         if {[$master getName] ne $start_master} {
             lappend resized "$name ($start_master to [$master getName])"
-        }
-        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-            lappend moved $name
         }
     } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
         dict incr added diodes
@@ -50,6 +46,15 @@ set removed [lsort [lmap name [dict keys $record] {
     if {[dict exists $present $name]} continue
     set name
 }]]
+set moved [moved_cells $block $record]
+set allowed [dict keys [read_record $results/eco_moved.txt]]
+set stray [lmap entry $moved {
+    if {[lindex $entry 0] in $allowed} continue
+    lindex $entry 0
+}]
+if {[llength $stray]} {
+    error "released cells moved outside the halo step: [lrange $stray 0 4]"
+}
 
 # NETS
 set rerouted {}
@@ -67,6 +72,7 @@ set channel [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antenna_count [check_antennas -report_file $reports/antenna_eco_summary.rpt]
+set halo_logic [logic_in_keepouts $block]
 
 # TIMING
 define_scenes
@@ -77,6 +83,7 @@ set before [read $channel]
 close $channel
 set block_after [worst_slacks]
 set new_after [worst_slacks [new_cell_pins $block $record]]
+set moved_after [worst_slacks [cell_pins [lmap entry $moved {lindex $entry 0}]]]
 set limits_after [limit_violations]
 
 # REPORT
@@ -90,10 +97,12 @@ lappend lines [format "%-34s %d" "cells moved" [llength $moved]]
 lappend lines [format "%-34s %d" "nets routed again" [llength $rerouted]]
 lappend lines [format "%-34s %d" "router violations" $violations]
 lappend lines [format "%-34s %d" "antenna violations" $antenna_count]
-lappend lines "" [format "%-18s %12s %12s %12s" "worst slack (ns)" "block 1.0" "block 1.1" "new cells"]
+lappend lines [format "%-34s %d" "logic cells in the halos" [llength $halo_logic]]
+lappend lines "" [format "%-18s %12s %12s %12s %12s %12s" "worst slack (ns)" "block 1.0" "block 1.1" \
+    "new cells" "moved 1.0" "moved 1.1"]
 dict for {label slack} $block_after {
-    lappend lines [format "%-18s %12s %12s %12s" $label [dict get $before slack $label] $slack \
-        [dict get $new_after $label]]
+    lappend lines [format "%-18s %12s %12s %12s %12s %12s" $label [dict get $before slack $label] $slack \
+        [dict get $new_after $label] [dict get $before moved $label] [dict get $moved_after $label]]
 }
 lappend lines "" [format "%-18s %12s %12s" "limit violations" "block 1.0" "block 1.1"]
 dict for {label count} $limits_after {
@@ -104,7 +113,7 @@ if {[llength $resized]} {
     lappend lines "" "cells resized:" {*}[lmap entry $resized {string cat "  " $entry}]
 }
 if {[llength $moved]} {
-    lappend lines "" "cells moved:" {*}[lmap name $moved {string cat "  " $name}]
+    lappend lines "" "cells moved:" {*}[moved_table $moved]
 }
 set channel [open $reports/eco_summary.txt w]
 puts $channel [join $lines \n]
