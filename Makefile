@@ -175,7 +175,7 @@ include flow/checks.mk
 SIGNOFF_OUT := build/signoff/ppu
 ECO_SIGNOFF_OUT := build/signoff/ppu_eco
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 6
 
 # $(1) configuration, $(2) output folder
 define run_signoff

@@ -33,11 +33,15 @@ Views
      - ``ppu_CORNER.spef``
      - ss_100C_1v60 (maximum RC), tt_025C_1v80, ff_n40C_1v95 (minimum RC), from the
        flow's extraction with the kit's rules
-   * - timing
+   * - timing, functional mode
      - ``ppu_CORNER.lib``
      - one model a corner, each written in a session of its own; the models leave out
        the exceptions on the clock crossings and resets, so they are tighter there
        than the block's own timing
+   * - timing, shift mode
+     - ``ppu_CORNER_shift.lib``
+     - one model a corner, each in a session of its own, from the shift constraints
+       and the same parasitics (library ``ppu_CORNER_shift``)
    * - constraints
      - ``ppu_func.sdc``, ``ppu_shift.sdc``
      - the block's constraints by mode; they source the sign-off command's helper for
@@ -101,8 +105,13 @@ Clocks and timing
 Constraints outside the timing models
 -------------------------------------
 
-The timing models hold the functional mode, with ``scan_en`` and ``test_mode`` at 0.
-The model writer leaves out exceptions given with ``-to`` or ``-through``, and a
+The functional models hold ``scan_en`` and ``test_mode`` at 0, the shift models hold
+both at 1 with both clocks in phase at 50 ns. The chip loads the model of the mode it
+times. In the shift models the reset arcs are the recovery checks of the flops that
+the bypassed synchronizers expose (``rst_sample_n`` to ``clk_sample`` is a 7.2 ns setup
+arc at ss_100C_1v60, against -3.1 ns in the functional model), and the data and scan
+arcs equal the functional ones, because the kit's scan flops tie neither their data
+nor their scan-data checks to the scan enable. The model writer leaves out exceptions given with ``-to`` or ``-through``, and a
 bound on a port's delay is no arc, so the models carry neither the reset bounds nor
 the bounds between ``clk_sample`` and ``pclk``. Every other input has a setup and a
 hold arc to its clock and every output a clock-to-output arc, which ``make views``

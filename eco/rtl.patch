@@ -9,37 +9,39 @@
      logic       launch;
      logic       answered;
      logic       cut;
-@@ -73,15 +75,22 @@
+@@ -73,15 +75,24 @@
  
      assign finish_normal = pending & answered;
  
 -    assign cut = req & ~ack_sync & ~sample_up;
--
-     // The synchronized copy lags the port by two edges on assertion and four on release.
--    // A reset first seen within two edges of the request may have ended before it, and the
--    // register file may then take the request, so it is raised again rather than failed.
--    // A reset still seen three edges after the start, with no request in flight, overlapped the access.
--    assign late_reset = req ? (launch_age >= 2'd2) : ((age == 2'd3) & (launch_age == 2'd3));
++    // The synchronized copy lags the port by two edges on assertion and four on release,
++    // one more when its first stage resolves late.
 +    // A reset first seen within two edges of the launch began before the request rose, so the
 +    // register file cannot have taken it before the reset, but may take it once after. The
 +    // request is then held until the sample side has been back for three edges, long enough
-+    // for that acknowledge to arrive, and is raised again only if none came. If the reset
-+    // still lasts four edges after the launch, the register file was in reset when the
-+    // request rose and never takes it, so the access fails.
++    // for that acknowledge to arrive, and is raised again only if none came. If the sample
++    // side is still down four edges after the launch, the access fails: either the register
++    // file was in reset when the request rose and never takes it, or a second reset has
++    // cleared a take together with its acknowledge.
 +    // A reset first seen later may have followed a take whose acknowledge it cleared, so the
 +    // access fails at once and the request is never raised again.
 +    assign late_reset = held ? (launch_age == 2'd3) : (launch_age >= 2'd2);
  
--    assign finish_error = pending & ~sample_up & ~answered & late_reset;
+-    // The synchronized copy lags the port by two edges on assertion and four on release.
+-    // A reset first seen within two edges of the request may have ended before it, and the
+-    // register file may then take the request, so it is raised again rather than failed.
+-    // A reset still seen three edges after the start, with no request in flight, overlapped the access.
+-    assign late_reset = req ? (launch_age >= 2'd2) : ((age == 2'd3) & (launch_age == 2'd3));
 +    assign cut = req & ~ack_sync & (sample_up ? (held & (settle == 2'd3)) : late_reset);
-+
+ 
+-    assign finish_error = pending & ~sample_up & ~answered & late_reset;
 +    // A reset still seen three edges after the start, with no request in flight, overlapped the access.
 +    assign finish_error = pending & ~answered & ~sample_up &
 +                          (req ? late_reset : ((age == 2'd3) & (launch_age == 2'd3)));
  
      assign launch = pending & ~req & sample_up & ~ack_sync & (guard == 2'd0);
  
-@@ -119,6 +128,26 @@
+@@ -119,6 +130,26 @@
          end
      end
  
