@@ -169,13 +169,17 @@ include flow/checks.mk
 # SIGN-OFF (outside CI)
 # Rebuilds release 1.0 to GDS and release 1.1 from it by the functional ECO, checks
 # that release 1.0 is still byte for byte its release, runs the sign-off command on
-# both layouts side by side and then the project's own checks on each, which sign-off
-# does not make. Every step runs; any failure fails the target. SIGNOFF_FLAGS passes
-# --record after a change that moves the figures, or --release.
+# both layouts and then the project's own checks on each, which sign-off does not
+# make. Every step runs; any failure fails the target. SIGNOFF_FLAGS passes --record
+# after a change that moves the figures, or --release.
 SIGNOFF_OUT := build/signoff/ppu
 ECO_SIGNOFF_OUT := build/signoff/ppu_eco
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 6
+
+# The two sign-offs side by side peaked at 44.8 GB of 47 GB on this machine, so they
+# run one after the other unless SIGNOFF_SIDE_BY_SIDE=1 is given on a larger one.
+SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),6,8)
 
 # $(1) configuration, $(2) output folder
 define run_signoff
@@ -187,10 +191,15 @@ endef
 signoff: gds eco-layout
 	status=0; \
 	$(SELF_MAKE) check_release_1_0 || status=1; \
-	$(SELF_MAKE) signoff-1.0 > build/signoff-1.0.log 2>&1 & first=$$!; \
-	$(SELF_MAKE) signoff-1.1 > build/signoff-1.1.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
+	if [ $(SIGNOFF_SIDE_BY_SIDE) = 1 ]; then \
+		$(SELF_MAKE) signoff-1.0 > build/signoff-1.0.log 2>&1 & first=$$!; \
+		$(SELF_MAKE) signoff-1.1 > build/signoff-1.1.log 2>&1 & second=$$!; \
+		wait $$first || status=1; \
+		wait $$second || status=1; \
+	else \
+		$(SELF_MAKE) signoff-1.1 > build/signoff-1.1.log 2>&1 || status=1; \
+		$(SELF_MAKE) signoff-1.0 > build/signoff-1.0.log 2>&1 || status=1; \
+	fi; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log || status=1; \
 	$(SELF_MAKE) own-checks-1.0 || status=1; \
 	$(SELF_MAKE) own-checks-1.1 || status=1; \

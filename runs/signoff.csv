@@ -20,3 +20,24 @@ ppu,setup_slack_ns,0.294841
 ppu,synth_cells,58950
 ppu,timed_endpoints,86675
 ppu,wire_length_um,4.63244e+06
+ppu_eco,bench_capture_words_per_cycle,4
+ppu_eco,bench_cycles,7647
+ppu_eco,bench_drain_latency_cycles,4
+ppu_eco,bench_event_cycles_32,20
+ppu_eco,bench_free_pages_at_drop,0
+ppu_eco,bench_link_idle_cycles,0
+ppu_eco,bench_workload_steady_end_ns,56078.1
+ppu_eco,bench_workload_steady_start_ns,16076.1
+ppu_eco,cell_area_um2,889463
+ppu_eco,core_area_um2,3.7893e+06
+ppu_eco,die_area_um2,3.90905e+06
+ppu_eco,excepted_endpoints,25780
+ppu_eco,exceptions,12
+ppu_eco,hold_slack_ns,0.090977
+ppu_eco,max_delays_ns,33.333
+ppu_eco,period_ns,13.333
+ppu_eco,power_mw,145.067
+ppu_eco,setup_slack_ns,0.294841
+ppu_eco,synth_cells,58885
+ppu_eco,timed_endpoints,86693
+ppu_eco,wire_length_um,4.63652e+06
