@@ -4,14 +4,19 @@ Cactus-PPU integration notes
 ``ppu`` is delivered as a hard block of 3413.66 x 1145.12 um with eight store macros
 inside. Its ports, registers and behaviour are in *Cactus-PPU interface*, its
 structure in *Cactus-PPU plan*. These notes give what the chip top needs to place,
-route, time and test it. The figures are from the signed-off layout (run record
-*Whole sign-off, third run*).
+route, time and test it. The block handed off is release 1.1, a functional ECO on
+release 1.0's routed database that fixes the bridge's handling of a sample reset
+(*Cactus-PPU design review*, HR-4). Its outline, pins, pin order and clock tree are
+release 1.0's, so views of either release fit the same place in the chip. The
+figures are from release 1.1's closing sign-off run (run record *Release 1.1:
+functional ECO*), and where release 1.0 differs it is said.
 
 Views
 -----
 
-``make gds`` builds the layout and ``make views`` writes the hand-off views into
-``build/ppu/views/``.
+``make eco-layout`` builds release 1.1 from release 1.0's layout (``make gds``), and
+``make views RELEASE=1.1`` writes its hand-off views into ``build/eco/layout/views/``.
+``make views`` writes release 1.0's into ``build/ppu/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +26,7 @@ Views
      - note
    * - layout
      - ``ppu.gds``
-     - a copy of ``build/ppu/final.gds``; macros merged; pin shapes on the pin and
+     - a copy of the release's final GDS; macros merged; pin shapes on the pin and
        drawing datatypes
    * - abstract
      - ``ppu.lef``
@@ -70,13 +75,14 @@ Clocks and timing
 - ``clk_sample`` (13.333 ns) enters at the south centre, ``pclk`` (40 ns) on the
   west edge. They are asynchronous.
 - Insertion delay at the registers: ``clk_sample`` 3.92 to 4.28 ns at ss and 1.48 to
-  1.61 ns at ff, ``pclk`` 2.01 to 2.04 ns at ss and 0.76 to 0.77 ns at ff. The top's
-  tree must allow for it when it times the block's ports against its own registers.
+  1.61 ns at ff, ``pclk`` 2.04 to 2.07 ns at ss and 0.76 to 0.78 ns at ff (release
+  1.0: 2.01 to 2.04 and 0.76 to 0.77 ns). The top's tree must allow for it when it
+  times the block's ports against its own registers.
 - Port budgets count from the mean clock arrival at the registers, as the
   specification asks, and are met with the specification's drivers (buf_2) and
   loads (10 fF). The table gives the worst slack left inside the block.
 
-.. list-table:: Port budgets in the functional mode (``make handoff_reports``)
+.. list-table:: Port budgets in the functional mode, release 1.1 (``make handoff_reports RELEASE=1.1``)
    :header-rows: 1
 
    * - ports
@@ -93,11 +99,11 @@ Clocks and timing
      - +0.15 ns
    * - ``ev_data``, ``ev_valid``, ``ev_last``, ``trig_out``
      - output 5.3 ns, ``trig_out`` 6.0 ns
-     - +4.82 ns
-     - +0.29 ns
+     - +4.69 ns (release 1.0: +4.82 ns)
+     - +0.37 ns (release 1.0: +0.29 ns)
    * - APB ports
      - input and output 16 ns
-     - +18.95 ns
+     - +18.64 ns (release 1.0: +18.95 ns)
      - +0.12 ns
 - The resets assert asynchronously and are released by synchronizers inside the
   block, so they need only a bounded arrival.
@@ -108,14 +114,15 @@ Constraints outside the timing models
 The functional models hold ``scan_en`` and ``test_mode`` at 0, the shift models hold
 both at 1 with both clocks in phase at 50 ns. The chip loads the model of the mode it
 times. In the shift models the reset arcs are the recovery checks of the flops that
-the bypassed synchronizers expose (``rst_sample_n`` to ``clk_sample`` is a 7.2 ns setup
-arc at ss_100C_1v60, against -3.1 ns in the functional model), and the data and scan
-arcs equal the functional ones, because the kit's scan flops tie neither their data
-nor their scan-data checks to the scan enable. The model writer leaves out exceptions given with ``-to`` or ``-through``, and a
-bound on a port's delay is no arc, so the models carry neither the reset bounds nor
-the bounds between ``clk_sample`` and ``pclk``. Every other input has a setup and a
-hold arc to its clock and every output a clock-to-output arc, which ``make views``
-checks against the netlist and the constraints. The ports below are the exceptions.
+the bypassed synchronizers expose (``rst_sample_n`` to ``clk_sample`` is a 7.2 ns
+setup arc at ss_100C_1v60, against -3.1 ns in the functional model), and the data and
+scan arcs equal the functional ones, because the kit's scan flops tie neither their
+data nor their scan-data checks to the scan enable. The model writer leaves out
+exceptions given with ``-to`` or ``-through``, and a bound on a port's delay is no
+arc, so the models carry neither the reset bounds nor the bounds between
+``clk_sample`` and ``pclk``. Every other input has a setup and a hold arc to its clock
+and every output a clock-to-output arc, which ``make views`` checks against the
+netlist and the constraints. The ports below are the exceptions.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +177,9 @@ in phase at one period, so ``scan_out[0]`` needs no bound.
 Test
 ----
 
-- Eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,939 and 1,940 flops. Chain 0
-  holds the 82 ``pclk`` flops at its end, behind a lockup latch.
+- Eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,942 (chain 0) and 1,940
+  flops. Chain 0 holds the 85 ``pclk`` flops at its end, behind a lockup latch
+  (release 1.0: 1,939 and 82, without the bridge's three new flops).
 - Shift with ``test_mode`` and ``scan_en`` high and both clocks in phase at up to
   20 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
 - While ``scan_en`` is high both ports of every store bank are deselected, so the
@@ -184,8 +192,9 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.60 V at ss_100C_1v60. The
-sustained workload (``+test=workload``) draws 142.9 mW there, 89 mA on each rail, of
-which 63.1 mW is the macros' estimate.
+sustained workload (``+test=workload``) draws 145.1 mW there, 90.7 mA on each rail, of
+which 63.1 mW is the macros' estimate (release 1.1's closing run; release 1.0 draws
+the same to 0.01 mW).
 
 The specification's 3% (48 mV) per rail is shared between the block and the chip.
 The block keeps 0.5% (8 mV) from its met5 pins down to the cell rails and the macro
@@ -195,7 +204,7 @@ rings. The chip gets 2.5% (40 mV) from its supply pads up to those pins.
   27.2 um (VSS and VDD 13.6 um apart), running the whole width of the die.
 - Met5 is the kit's top layer, so the chip joins the straps at the west and east
   edges of the block. Each strap is 30.4 ohm from edge to edge and carries about
-  2.2 mA, so a strap fed only at its two ends drops 8.4 to 9.8 mV to its middle,
+  2.2 mA, so a strap fed only at its two ends drops 8.5 to 10.0 mV to its middle,
   depending on how much of the logic's current lies in the centre. That drop is part
   of the chip's 40 mV.
 - The block's own drop, measured with every strap held at the supply over its whole
