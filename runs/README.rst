@@ -129,3 +129,13 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 889,274 (1.0), 889,463 (1.1)
      - eco_1_1.rst
+   * - release 1.1, clean clone, ``--release``, both releases one after the other
+     - 2e27daf
+     - SIGNOFF PASS for ppu and ppu_eco (release bars)
+     - +0.295 (both)
+     - 0
+     - +0.082 (1.0), +0.091 (1.1)
+     - no overflow; the ECO rerouted 142 nets
+     - 0 (KLayout deck, density on)
+     - 889,274 (1.0), 889,463 (1.1)
+     - release_1_1.rst

@@ -59,6 +59,9 @@ the listed registers). Release 1.0's own checks passed as at its release.
 .. image:: route_eco.png
    :alt: routed layout of release 1.1
 
+The picture is ``scripts/layout_picture.tcl`` on release 1.1's routed DEF
+(``6_2_eco_repair.def``) at 700 pixels.
+
 Release 1.0 against release 1.1
 -------------------------------
 
