@@ -168,6 +168,7 @@ sim-gates: $(SIM_NETLIST)
 # The netlist is written on every call instead of depending on the final database, whose own rule would start
 # the layout again in a fresh checkout.
 GATE_DIR ?= build/gate_checks
+SCAN_OFF_CHAIN ?=
 FINAL_DB = $(LAYOUT_DIR)/final.odb
 FINAL_NETLIST := $(GATE_DIR)/$(TOP)_final.v
 GATE_SIM_OPTIONS := --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
@@ -183,7 +184,7 @@ final-netlist:
 	LOAD_DB=$(FINAL_DB) NETLIST_OUT=$(FINAL_NETLIST) $(PNR) scripts/final_netlist.tcl > $(GATE_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(GATE_DIR)/netlist.log; exit 1; }
 	python3 scripts/scan_chains.py $(FINAL_NETLIST) --top $(TOP) --out $(GATE_DIR)/chains.txt \
-		--order $(GATE_DIR)/chain_order.txt
+		--order $(GATE_DIR)/chain_order.txt $(if $(SCAN_OFF_CHAIN),--off-chain $(SCAN_OFF_CHAIN))
 
 scan-sim: final-netlist
 	$(SCAN_SIM) $(FINAL_NETLIST) tests/scan_shift_tb.sv +chains=$(GATE_DIR)/chains.txt > $(GATE_DIR)/scan_sim.log 2>&1 \
