@@ -70,3 +70,24 @@ set MAX_FANOUT 24
 set REPORT_PATHS 20
 set DENSITY_BIN 100.0
 set DENSITY_BIN_LIMIT 0.70
+
+# SPARE CELLS
+set SPARE_TIE_CELL sky130_fd_sc_hd__conb_1
+set SPARE_PADDED_CELLS sky130_fd_sc_hd__and2_0
+set SPARE_PITCH 135.0                   ;# diamond lattice over the centre zone
+set SPARE_BAND_PITCH 180.0              ;# along the middle of each band
+set SPARE_PIN_ZONE 30.0                 ;# around every signal pin
+set SPARE_STRAP_MARGIN 1.0              ;# either side of a met4 strap
+set SPARE_EDGE 20.0                     ;# lattice points kept this far inside the centre zone
+set SPARE_SEARCH 50.0                   ;# from a cluster's place to its cells
+set SPARE_UNITS {
+    bridge {^u_apb\.} 6
+    registers {^u_regs\.} 2
+    pages {^u_page_mgr\.} 2
+    readout {^u_readout\.} 1
+}
+for {set channel 0} {$channel < 8} {incr channel} {
+    lappend SPARE_UNITS trigger$channel \
+        "^g_channel\\\\?\\\[$channel\\\\?\\\]\\.u_channel\\.(?!u_capture|u_energy|u_cfd|raw_line)" 1
+    lappend SPARE_UNITS timing$channel "^g_channel\\\\?\\\[$channel\\\\?\\\]\\.u_channel\\.u_cfd\\." 1
+}

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/eco_procs.tcl
+source $flow_dir/spare_procs.tcl
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# STARTING POINT
+set record [placement_record $block]
+write_record $record $results/spare_start.txt
+set kinds [read_spare_kinds $::env(SPARE_CELLS)]
+set core [$block getCoreArea]
+puts "spare kinds: [expr {[llength $kinds] / 3}], cells per cluster: [cluster_size $kinds]"
+
+# KEEP-OUTS
+# The macro groups' blockages, a zone around every signal pin and a strip
+# along each met4 strap, where the via stacks down to the rails leave a later
+# fix too few tracks to reach a spare's pins.
+set keepouts [lmap blockage [$block getBlockages] {box_um [$blockage getBBox]}]
+if {![llength $keepouts]} {
+    error "no placement blockage over the macro groups"
+}
+set pin_zones {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pin_zones [grow [box_um $box] $SPARE_PIN_ZONE]
+        }
+    }
+}
+set straps {}
+foreach net_name [list $POWER_NET $GROUND_NET] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
+            lappend straps [grow [box_um $wire] $SPARE_STRAP_MARGIN 0]
+        }
+    }
+}
+if {![llength $pin_zones] || ![llength $straps]} {
+    error "found [llength $pin_zones] pin zones and [llength $straps] met4 straps"
+}
+puts "keep-outs: [llength $keepouts] blockages, [llength $pin_zones] pin zones, [llength $straps] met4 straps"
+
+# REGULAR PATTERN
+# The centre zone between the macro groups takes a diamond lattice, whose
+# points lie within SPARE_PITCH of every place (Manhattan). Each band beside
+# a group takes a line of clusters along its middle.
+set core_box [box_um $core]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set blockages [lsort -real -index 0 $keepouts]
+set west [lindex $blockages 0]
+set east [lindex $blockages end]
+set centre_zone [list [lindex $west 2] $core_y0 [lindex $east 0] $core_y1]
+set places [lattice $centre_zone $SPARE_PITCH $SPARE_EDGE]
+foreach group [list $west $east] {
+    lassign $group x0 y0 x1 y1
+    lappend places {*}[band_line [list $x0 $core_y0 $x1 $y0] $SPARE_BAND_PITCH]
+    lappend places {*}[band_line [list $x0 $y1 $x1 $core_y1] $SPARE_BAND_PITCH]
+}
+set clusters [lmap place $places {list $place lattice}]
+puts "regular pattern: [llength $clusters] clusters"
+
+# DENSER WHERE FIXES ARE LIKELY
+# Each unit gets extra clusters at the medians of equal shares of its cells,
+# split along its longer side.
+set centres [logic_centres $block]
+foreach {label pattern count} $SPARE_UNITS {
+    set points [cell_centres $centres $pattern]
+    if {![llength $points]} {
+        error "no cell matches $pattern for $label"
+    }
+    foreach place [share_medians $points $count] {
+        lappend clusters [list $place $label]
+    }
+}
+puts "with the units: [llength $clusters] clusters"
+
+# FREE SITES
+# Only sites under fillers can be taken. The search grows from each cluster's
+# place, row by row, and keeps every cell out of the keep-outs.
+set rows [row_index $block]
+set taken [occupied_index $block [concat $TIE_CELLS $SPARE_PADDED_CELLS]]
+set removed_fillers 0
+set removed_sites 0
+set plan [open $reports/spare_plan.txt w]
+puts $plan [format "%-8s %-12s %10s %10s %10s %10s" cluster origin target_x target_y place_x place_y]
+set index 0
+foreach cluster $clusters {
+    lassign $cluster place origin
+    set name [format "spare_c%03d" $index]
+    set cells {}
+    foreach {kind master count} $kinds {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            lappend cells [list ${name}_${kind}_$copy $master]
+        }
+    }
+    lappend cells [list ${name}_tie_0 $SPARE_TIE_CELL]
+    set cells [lsort -decreasing -command [list compare_width $db] $cells]
+    set boxes {}
+    foreach cell $cells {
+        lassign $cell cell_name master_name
+        set master [$db findMaster $master_name]
+        set padding [expr {$master_name in $TIE_CELLS ? 1 : 0}]
+        set spot [free_spot $rows $taken $master $padding $place \
+            [concat $keepouts $pin_zones $straps] $SPARE_SEARCH]
+        if {$spot eq ""} {
+            error "no free sites for $cell_name within $SPARE_SEARCH um of $place"
+        }
+        lassign $spot x y orient site
+        lassign [remove_fillers_under $block $x $y [$master getWidth]] filler_count site_count
+        incr removed_fillers $filler_count
+        incr removed_sites $site_count
+        set inst [odb::dbInst_create $block $master $cell_name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        mark_taken taken $y $x [$master getWidth] $padding $site
+        lappend boxes [box_um [$inst getBBox]]
+    }
+    lassign [centre_of $boxes] place_x place_y
+    puts $plan [format "%-8s %-12s %10.2f %10.2f %10.2f %10.2f" [format c%03d $index] $origin \
+        {*}$place $place_x $place_y]
+    incr index
+}
+close $plan
+puts "spares: $index clusters placed, $removed_fillers fillers removed over $removed_sites sites"
+
+# CHECKS
+check_placement -verbose
+check_start_cells $block $record
+set stray [logic_in_keepouts $block]
+if {[llength $stray]} {
+    error "[llength $stray] cells in the halos, such as [lrange $stray 0 4]"
+}
+
+# SAVE
+write_db $results/7_1_spare_place.odb
