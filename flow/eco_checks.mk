@@ -11,9 +11,11 @@ ECO_CHECKS := build/eco/checks
 
 # The floorplan check on a finished layout: fill, diodes and every buffer kind of the
 # later stages are allowed for, and the placement's utilization is not judged.
+# FLOORPLAN_SPARES names the prefix of spare cells, whose flops stay off the chains.
+FLOORPLAN_SPARES ?=
 check_floorplan_final: $(MACRO_VIEWS)
 	@test -f $(LAYOUT_DIR)/final.def || { echo "$(LAYOUT_DIR)/final.def is missing" >&2; exit 1; }
-	MACRO_TCL=$(MACRO_TCL) DEF_FILE=$(LAYOUT_DIR)/final.def FLOORPLAN_STAGE=final \
+	MACRO_TCL=$(MACRO_TCL) DEF_FILE=$(LAYOUT_DIR)/final.def FLOORPLAN_STAGE=final SPARE_PREFIX=$(FLOORPLAN_SPARES) \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check_release_1_0:

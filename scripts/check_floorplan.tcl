@@ -412,18 +412,28 @@ proc clock_root {net} {
     return ""
 }
 
+# Spare flops stay off the chains and the enable tree until a fix uses them.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match $SCAN_FLOP_MATCH $master]} {
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} {
+        if {[string match $SCAN_FLOP_MATCH $master]} {
+            incr spare_flops
+        }
+    } elseif {[string match $SCAN_FLOP_MATCH $master]} {
         dict set scan_flops [$inst getName] 0
     } elseif {[regexp $SCAN_FLOP_PATTERN $master]} {
         incr plain_flops
     }
 }
 verdict scan:swap [expr {$plain_flops == 0 && [dict size $scan_flops] > 0}] \
-    "[dict size $scan_flops] scan flops, $plain_flops plain flops"
+    "[dict size $scan_flops] scan flops, $plain_flops plain flops, $spare_flops spare flops"
+if {$spare_prefix ne "" && $spare_flops == 0} {
+    verdict scan:spares 0 "no spare flops named $spare_prefix*"
+}
 
 set lengths {}
 set chain_faults {}

@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--out", required=True, help="lengths for the testbench")
     parser.add_argument("--order", help="flop order of every chain")
+    parser.add_argument("--off-chain", default="", help="name prefix of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     cells, drivers = read_netlist(args.netlist, args.top)
@@ -128,7 +129,15 @@ def main():
         on_chain.update(flops)
         results.append((chain, order, len(flops), inverted, latches))
 
-    missing = scan_flops - on_chain
+    # SPARE FLOPS
+    # They stay off the chains until a fix takes one into use.
+    spares = {name for name in scan_flops if args.off_chain and name.startswith(args.off_chain)}
+    if spares & on_chain:
+        errors.append(f"{len(spares & on_chain)} spare flops on a chain, first {sorted(spares & on_chain)[0]}")
+    if args.off_chain and not spares:
+        errors.append(f"no spare flops named {args.off_chain}*")
+
+    missing = scan_flops - on_chain - spares
     if missing and len(results) == args.chains:
         errors.append(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
 
@@ -136,7 +145,7 @@ def main():
     print(f"{'chain':>5} {'flops':>6} {'latches':>7} {'inverted':>8}")
     for chain, _, length, inverted, latches in results:
         print(f"{chain:>5} {length:>6} {latches:>7} {'yes' if inverted else 'no':>8}")
-    print(f"scan flops {len(scan_flops)}, on chains {len(on_chain)}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(on_chain)}, spares off the chains {len(spares)}")
     if errors:
         for error in errors:
             print(f"FAIL {error}", file=sys.stderr)

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+import numpy as np
+
+from layout_cells import is_logic, read_def, read_lef
+from layout_png import Canvas
+
+SPARE_NAME = re.compile(r"^spare_c(\d{3})_([a-z0-9]+)_(\d+)$")
+SPARE_PREFIX = "spare_"
+TIE_KIND = "tie"
+TIE_MASTER = "sky130_fd_sc_hd__conb_1"
+
+
+def read_kinds(path):
+    kinds = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3 or not words[2].isdigit() or words[0] in kinds or words[0] == TIE_KIND:
+            raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+        kinds[words[0]] = (words[1], int(words[2]))
+    if not kinds:
+        raise ValueError(f"{path} lists no spare kinds")
+    return kinds
+
+
+class Cluster:
+    def __init__(self, number, cells, kinds):
+        self.number = number
+        self.cells = cells
+        self.counts = Counter(kind for kind, _ in cells)
+        self.full = self.counts[TIE_KIND] >= 1 and all(self.counts[kind] >= count for kind, (_, count) in kinds.items())
+        x0 = min(cell.x for _, cell in cells)
+        y0 = min(cell.y for _, cell in cells)
+        x1 = max(cell.x + cell.width for _, cell in cells)
+        y1 = max(cell.y + cell.height for _, cell in cells)
+        self.place = ((x0 + x1) / 2, (y0 + y1) / 2)
+        self.spread = max(abs(cell.centre[0] - self.place[0]) + abs(cell.centre[1] - self.place[1])
+                          for _, cell in cells)
+
+
+def find_clusters(cells, kinds, problems):
+    members = defaultdict(list)
+    for cell in cells:
+        if not cell.name.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_NAME.match(cell.name)
+        if not match:
+            problems.append(f"spare name {cell.name} does not parse")
+            continue
+        number, kind = match.group(1), match.group(2)
+        if kind != TIE_KIND and kind not in kinds:
+            problems.append(f"{cell.name} is of unknown kind {kind}")
+            continue
+        master = TIE_MASTER if kind == TIE_KIND else kinds[kind][0]
+        if cell.master != master:
+            problems.append(f"{cell.name} is a {cell.master}, not a {master}")
+        members[number].append((kind, cell))
+    return [Cluster(number, members[number], kinds) for number in sorted(members)]
+
+
+def inside(point, boxes):
+    x, y = point
+    return any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1, _ in boxes)
+
+
+def nearest_cluster(logic, clusters):
+    """Manhattan distance from every logic cell centre to the nearest cluster place, and which one."""
+    centres = np.array([cell.centre for cell in logic])
+    places = np.array([cluster.place for cluster in clusters])
+    best = np.full(len(centres), np.inf)
+    which = np.zeros(len(centres), int)
+    for index, place in enumerate(places):
+        distance = np.abs(centres - place).sum(axis=1)
+        closer = distance < best
+        best[closer] = distance[closer]
+        which[closer] = index
+    return centres, best, which
+
+
+def table_lines(clusters, kinds):
+    names = list(kinds) + [TIE_KIND]
+    widths = [max(len(name), 3) for name in names]
+    header = f"{'cluster':>7} {'x (um)':>9} {'y (um)':>9} {'spread (um)':>11} {'cells':>5} {'full':>4}  "
+    lines = [header + " ".join(f"{name:>{width}}" for name, width in zip(names, widths))]
+    for cluster in clusters:
+        row = (f"{cluster.number:>7} {cluster.place[0]:9.2f} {cluster.place[1]:9.2f} {cluster.spread:11.2f} "
+               f"{len(cluster.cells):5d} {'yes' if cluster.full else 'no':>4}  ")
+        lines.append(row + " ".join(f"{cluster.counts[name]:>{width}d}" for name, width in zip(names, widths)))
+    return lines
+
+
+# PICTURE COLOURS
+DIE = (0, 0, 0)
+CORE = (110, 110, 110)
+LOGIC = (70, 90, 150)
+MACRO = (232, 218, 186)
+MACRO_EDGE = (150, 120, 70)
+BLOCKAGE = (210, 110, 20)
+FULL = (0, 140, 60)
+PARTIAL = (220, 30, 30)
+FARTHEST = (200, 0, 200)
+
+
+def core_box(cells):
+    """The rows are filled from end to end, so the standard cells span the core."""
+    standard = [cell for cell in cells if cell.kind.startswith("CORE")]
+    return (min(cell.x for cell in standard), min(cell.y for cell in standard),
+            max(cell.x + cell.width for cell in standard), max(cell.y + cell.height for cell in standard))
+
+
+def draw(path, layout, logic, clusters, farthest, beyond, width):
+    canvas = Canvas(layout.die, width)
+    core = core_box(layout.cells)
+    areas = np.array([cell.width * cell.height for cell in logic])
+    canvas.shade(np.array([cell.centre for cell in logic]), areas, LOGIC)
+    for cell in layout.cells:
+        if cell.kind.startswith("BLOCK"):
+            canvas.fill(cell.x, cell.y, cell.x + cell.width, cell.y + cell.height, MACRO)
+            canvas.outline(cell.x, cell.y, cell.x + cell.width, cell.y + cell.height, MACRO_EDGE)
+    for x0, y0, x1, y1, _ in layout.blockages:
+        canvas.outline(x0, y0, x1, y1, BLOCKAGE, 2)
+    canvas.outline(*core, CORE)
+    canvas.outline(*layout.die, DIE, 2)
+
+    for x, y in beyond:
+        canvas.disc(x, y, 2, FARTHEST)
+    if farthest:
+        (x, y), cluster = farthest
+        canvas.line(x, y, *cluster.place, FARTHEST, 2)
+        canvas.cross(x, y, 6, FARTHEST)
+    for cluster in clusters:
+        x, y = cluster.place
+        canvas.disc(x, y, 6, FULL if cluster.full else PARTIAL, ring=(0, 0, 0))
+        canvas.text(x, y + 14 / canvas.scale, str(int(cluster.number)), (0, 0, 0))
+    canvas.write(path)
+    return canvas.width, canvas.height
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", nargs="+", required=True, help="tech, cell and macro LEF")
+    parser.add_argument("--def", dest="def_file", default="build/spare/layout/final.def")
+    parser.add_argument("--spares", default="flow/spare_cells.txt")
+    parser.add_argument("--limit", type=float, default=150.0, help="reach limit, um")
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--picture")
+    parser.add_argument("--width", type=int, default=1600)
+    args = parser.parse_args()
+
+    try:
+        kinds = read_kinds(args.spares)
+        layout = read_def(args.def_file, read_lef(args.lef))
+    except (OSError, ValueError) as error:
+        print(f"FAIL spare report: {error}")
+        sys.exit(1)
+
+    # CLUSTERS
+    problems = []
+    clusters = find_clusters(layout.cells, kinds, problems)
+    full = [cluster for cluster in clusters if cluster.full]
+    if not clusters:
+        problems.append("no spare clusters")
+    for cluster in clusters:
+        if not cluster.full:
+            missing = [kind for kind, (_, count) in kinds.items() if cluster.counts[kind] < count]
+            if cluster.counts[TIE_KIND] < 1:
+                missing.append(TIE_KIND)
+            problems.append(f"cluster {cluster.number} is partial, short of {' '.join(missing)}")
+
+    # TOTALS
+    # The macro groups' blockages hold only the buffers and inverters of the
+    # read buses, clock trees and antenna loads, and no cluster may stand
+    # there, so their cells are measured but not held to the reach.
+    logic = [cell for cell in layout.cells if is_logic(cell, SPARE_PREFIX)]
+    if not layout.blockages:
+        problems.append("no placement blockages over the macro groups")
+    kept_out = [cell for cell in logic if inside(cell.centre, layout.blockages)]
+    logic_outside = [cell for cell in logic if not inside(cell.centre, layout.blockages)]
+    spare_count = sum(len(cluster.cells) - cluster.counts[TIE_KIND] for cluster in clusters)
+    tie_count = sum(cluster.counts[TIE_KIND] for cluster in clusters)
+    if not logic:
+        problems.append("no logic cells")
+    share = 100.0 * spare_count / len(logic) if logic else 0.0
+    totals = (f"totals: {len(clusters)} clusters, {spare_count} spare cells, {tie_count} tie cells, "
+              f"spare cells {share:.2f}% of {len(logic)} logic cells")
+
+    # REACH
+    reach = None
+    farthest = None
+    beyond_centres = []
+    kept_out_line = "keep-outs: no logic cells in the blockages"
+    if full and kept_out:
+        _, kept_best, _ = nearest_cluster(kept_out, full)
+        kept_out_line = (f"keep-outs: {len(kept_out)} buffers and inverters in the blockages, not held to the "
+                         f"reach, farthest {kept_best.max():.2f} um from a full cluster, "
+                         f"{int((kept_best > args.limit).sum())} beyond {args.limit:g} um")
+    logic_all = logic
+    logic = logic_outside
+    if full and logic:
+        centres, best, which = nearest_cluster(logic, full)
+        worst = int(best.argmax())
+        reach = float(best[worst])
+        cluster = full[which[worst]]
+        farthest = (tuple(centres[worst]), cluster)
+        reach_line = (f"reach: {reach:.2f} um over the {len(logic)} logic cells outside the blockages, "
+                      f"from logic cell {logic[worst].name} at "
+                      f"({centres[worst][0]:.2f}, {centres[worst][1]:.2f}) to cluster {cluster.number} at "
+                      f"({cluster.place[0]:.2f}, {cluster.place[1]:.2f}), limit {args.limit:g} um")
+        beyond_centres = centres[best > args.limit]
+        beyond = len(beyond_centres)
+        reach_line += f", {beyond} logic cells beyond it"
+        if reach > args.limit:
+            problems.insert(0, f"reach {reach:.2f} um over the limit of {args.limit:g} um, "
+                               f"logic cell {logic[worst].name} to cluster {cluster.number}, "
+                               f"{beyond} logic cells beyond the limit")
+    else:
+        reach_line = "reach: not measured, no full cluster"
+        if clusters:
+            problems.append("no full cluster to measure the reach from")
+
+    # PICTURE
+    if args.picture:
+        width, height = draw(args.picture, layout, logic_all, clusters, farthest, beyond_centres, args.width)
+        print(f"picture {args.picture}: {width} x {height} px")
+
+    if problems:
+        verdict = "FAIL spare report: " + "; ".join(problems)
+    else:
+        verdict = (f"PASS spare report: {len(clusters)} clusters, all full, reach {reach:.2f} um "
+                   f"(limit {args.limit:g} um)")
+    with open(args.table, "w") as handle:
+        handle.write("\n".join(table_lines(clusters, kinds) + ["", totals, reach_line, kept_out_line, verdict])
+                     + "\n")
+    print(totals)
+    print(reach_line)
+    print(kept_out_line)
+    print(verdict)
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()
