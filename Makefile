@@ -122,7 +122,7 @@ clean_layout:
 # Each step stops the run on failure. The floorplan check is also run on a copy of the
 # placed DEF with one converter pin moved to the east edge, where it must fail.
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-eco-function ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := ci-function ci-eco-function ci-spare-lock ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
 .PHONY: ci $(CI_STEPS) model
 
@@ -135,6 +135,10 @@ ci-function:
 # Release 1.1's patched RTL and testbench, with their own mutants.
 ci-eco-function: eco-src
 	signoff run signoff/ppu_eco.toml --only lock,design,bench,mutants --out $(CI_DIR)/eco_function -j $(TOOL_THREADS)
+
+# Release 1.2's configuration against the locked limits.
+ci-spare-lock:
+	signoff run signoff/ppu_spare.toml --only lock --out $(CI_DIR)/spare_lock
 
 ci-covers:
 	$(SELF_MAKE) sim-covers COVER_DIR=$(CI_DIR)/covers
@@ -167,51 +171,52 @@ include flow/backend.mk
 include flow/checks.mk
 
 # SIGN-OFF (outside CI)
-# Rebuilds release 1.0 to GDS and release 1.1 from it by the functional ECO, checks
-# that release 1.0 is still byte for byte its release, runs the sign-off command on
-# both layouts and then the project's own checks on each, which sign-off does not
-# make. Every step runs; any failure fails the target. SIGNOFF_FLAGS passes --record
-# after a change that moves the figures, or --release.
+# Rebuilds release 1.0 to GDS, release 1.1 from it by the functional ECO and release
+# 1.2 from that by the spare-cell ECO, checks that releases 1.0 and 1.1 are still byte
+# for byte their releases, and signs off the newest release with the sign-off command
+# and the project's own checks, which sign-off does not make. SIGNOFF_ALL=1 signs off
+# every release, one after the other, since two sign-offs side by side came within
+# 2.2 GB of this machine's 47 GB. Every step runs; any failure fails the target.
+# SIGNOFF_FLAGS passes --record after a change that moves the figures, or --release.
 SIGNOFF_OUT := build/signoff/ppu
 ECO_SIGNOFF_OUT := build/signoff/ppu_eco
+SPARE_SIGNOFF_OUT := build/signoff/ppu_spare
 SIGNOFF_FLAGS ?=
-
-# The two sign-offs side by side peaked at 44.8 GB of 47 GB on this machine, so they
-# run one after the other unless SIGNOFF_SIDE_BY_SIDE=1 is given on a larger one.
-SIGNOFF_SIDE_BY_SIDE ?= 0
-SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),6,8)
+SIGNOFF_ALL ?= 0
+SIGNOFF_JOBS ?= 8
 
 # $(1) configuration, $(2) output folder
 define run_signoff
-	signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(2).log 2>&1
+	@mkdir -p $(dir $(2))
+	signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
+		status=$$?; cat $(2).log; exit $$status
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 own-checks-1.0 own-checks-1.1
+SIGNOFF_RELEASES := 1.2 $(if $(filter 1,$(SIGNOFF_ALL)),1.1 1.0)
 
-signoff: gds eco-layout
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 own-checks-1.0 own-checks-1.1 own-checks-1.2
+
+signoff: gds eco-layout spare-layout
 	status=0; \
 	$(SELF_MAKE) check_release_1_0 || status=1; \
-	if [ $(SIGNOFF_SIDE_BY_SIDE) = 1 ]; then \
-		$(SELF_MAKE) signoff-1.0 > build/signoff-1.0.log 2>&1 & first=$$!; \
-		$(SELF_MAKE) signoff-1.1 > build/signoff-1.1.log 2>&1 & second=$$!; \
-		wait $$first || status=1; \
-		wait $$second || status=1; \
-	else \
-		$(SELF_MAKE) signoff-1.1 > build/signoff-1.1.log 2>&1 || status=1; \
-		$(SELF_MAKE) signoff-1.0 > build/signoff-1.0.log 2>&1 || status=1; \
-	fi; \
-	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log || status=1; \
-	$(SELF_MAKE) own-checks-1.0 || status=1; \
-	$(SELF_MAKE) own-checks-1.1 || status=1; \
+	$(SELF_MAKE) check_release_1_1 || status=1; \
+	for release in $(SIGNOFF_RELEASES); do \
+		$(SELF_MAKE) signoff-$$release > build/signoff-$$release.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-$$release.log || status=1; \
+	done; \
+	for release in $(SIGNOFF_RELEASES); do \
+		$(SELF_MAKE) own-checks-$$release || status=1; \
+	done; \
 	exit $$status
 
 signoff-1.0:
-	@mkdir -p $(dir $(SIGNOFF_OUT))
 	$(call run_signoff,ppu,$(SIGNOFF_OUT))
 
 signoff-1.1:
-	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
 	$(call run_signoff,ppu_eco,$(ECO_SIGNOFF_OUT))
+
+signoff-1.2:
+	$(call run_signoff,ppu_spare,$(SPARE_SIGNOFF_OUT))
 
 own-checks-1.0:
 	status=0; \
@@ -228,6 +233,8 @@ own-checks-1.1:
 	$(SELF_MAKE) eco-cone-diff || status=1; \
 	exit $$status
 
+own-checks-1.2: spare-own-checks
+
 # HAND-OFF VIEWS
 include flow/views.mk
 include flow/reports.mk
@@ -235,3 +242,9 @@ include flow/reports.mk
 # RELEASE 1.1
 include flow/eco_functional.mk
 include flow/eco_checks.mk
+
+# RELEASE 1.2
+include flow/spare.mk
+include flow/spare_checks.mk
+include flow/spare_report.mk
+include flow/spare_map.mk
