@@ -60,7 +60,23 @@ the listed registers). Release 1.0's own checks passed as at its release.
    :alt: routed layout of release 1.1
 
 The picture is ``scripts/layout_picture.tcl`` on release 1.1's routed DEF
-(``6_2_eco_repair.def``) at 700 pixels.
+(``6_2_eco_repair.def``) at 700 pixels. At that size the ECO's cells cannot be told
+apart, so a close-up of the bridge follows.
+
+.. image:: eco_1_1_bridge.png
+   :alt: release 1.1's changes at the bridge, and over the whole die
+
+``make eco-closeup`` draws it from release 1.0's and release 1.1's final DEFs alone
+(fillers, taps and diodes aside). The upper part shows the south band of the west
+group around the bridge, from (127.2, 31.7) to (278.1, 117.9) um, with release 1.1's
+cells outlined in grey, the added cells filled green, and the removed cells outlined
+in red at their release 1.0 places. The strip below is the whole die, with the window
+boxed and the moved cells in blue. The window holds 31 of the 34 added cells and 12 of
+the 17 removed ones. The other three added cells are two slew buffers on the long net
+to ``u_apb.pslverr`` (at x 505.5 um) and ``eco_u_apb_119`` beside that register in the
+north band, and the other five removed cells lie at the west edge and in the north
+band. None of the 43 moved cells is near the bridge: 40 are the macro-pin tie cells
+and 3 are gates, each moved out of a halo.
 
 Release 1.0 against release 1.1
 -------------------------------
