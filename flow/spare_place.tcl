@@ -55,13 +55,14 @@ set blockages [lsort -real -index 0 $keepouts]
 set west [lindex $blockages 0]
 set east [lindex $blockages end]
 set centre_zone [list [lindex $west 2] $core_y0 [lindex $east 0] $core_y1]
-set places [lattice $centre_zone $SPARE_PITCH $SPARE_EDGE]
+set clusters [lmap place [lattice $centre_zone $SPARE_PITCH $SPARE_EDGE] {list $place centre}]
 foreach group [list $west $east] {
     lassign $group x0 y0 x1 y1
-    lappend places {*}[band_line [list $x0 $core_y0 $x1 $y0] $SPARE_BAND_PITCH]
-    lappend places {*}[band_line [list $x0 $y1 $x1 $core_y1] $SPARE_BAND_PITCH]
+    foreach place [concat [band_line [list $x0 $core_y0 $x1 $y0] $SPARE_BAND_PITCH] \
+        [band_line [list $x0 $y1 $x1 $core_y1] $SPARE_BAND_PITCH]] {
+        lappend clusters [list $place band]
+    }
 }
-set clusters [lmap place $places {list $place lattice}]
 puts "regular pattern: [llength $clusters] clusters"
 
 # DENSER WHERE FIXES ARE LIKELY
