@@ -4,19 +4,22 @@ Cactus-PPU integration notes
 ``ppu`` is delivered as a hard block of 3413.66 x 1145.12 um with eight store macros
 inside. Its ports, registers and behaviour are in *Cactus-PPU interface*, its
 structure in *Cactus-PPU plan*. These notes give what the chip top needs to place,
-route, time and test it. The block handed off is release 1.1, a functional ECO on
-release 1.0's routed database that fixes the bridge's handling of a sample reset
-(*Cactus-PPU design review*, HR-4). Its outline, pins, pin order and clock tree are
-release 1.0's, so views of either release fit the same place in the chip. The
-figures are from release 1.1's closing sign-off run (run record *Release 1.1:
-functional ECO*), and where release 1.0 differs it is said.
+route, time and test it. The block handed off is release 1.2. It is release 1.1, a
+functional ECO on release 1.0's routed database that fixes the bridge's handling of a
+sample reset (*Cactus-PPU design review*, HR-4), with clusters of spare cells added
+for later metal-only fixes. Its outline, pins, pin order and clock tree are release
+1.0's, so views of any release fit the same place in the chip. The figures are from
+release 1.2's closing sign-off run (run record *Release 1.2: spare cells*), and where
+an earlier release differs it is said.
 
 Views
 -----
 
-``make eco-layout`` builds release 1.1 from release 1.0's layout (``make gds``), and
-``make views RELEASE=1.1`` writes its hand-off views into ``build/eco/layout/views/``.
-``make views`` writes release 1.0's into ``build/ppu/views/``.
+``make spare-layout`` builds release 1.2 from release 1.1's layout (``make
+eco-layout``), which is built from release 1.0's (``make gds``). ``make views
+RELEASE=1.2`` writes release 1.2's hand-off views into ``build/spare/layout/views/``,
+``RELEASE=1.1`` release 1.1's into ``build/eco/layout/views/``, and ``make views``
+release 1.0's into ``build/ppu/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -76,13 +79,14 @@ Clocks and timing
   west edge. They are asynchronous.
 - Insertion delay at the registers: ``clk_sample`` 3.92 to 4.28 ns at ss and 1.48 to
   1.61 ns at ff, ``pclk`` 2.04 to 2.07 ns at ss and 0.76 to 0.78 ns at ff (release
-  1.0: 2.01 to 2.04 and 0.76 to 0.77 ns). The top's tree must allow for it when it
-  times the block's ports against its own registers.
+  1.0: 2.01 to 2.04 and 0.76 to 0.77 ns). The spares add no sink to either tree. The
+  top's tree must allow for the insertion delay when it times the block's ports
+  against its own registers.
 - Port budgets count from the mean clock arrival at the registers, as the
   specification asks, and are met with the specification's drivers (buf_2) and
   loads (10 fF). The table gives the worst slack left inside the block.
 
-.. list-table:: Port budgets in the functional mode, release 1.1 (``make handoff_reports RELEASE=1.1``)
+.. list-table:: Port budgets in the functional mode, release 1.2 (``make handoff_reports RELEASE=1.2``)
    :header-rows: 1
 
    * - ports
@@ -91,7 +95,7 @@ Clocks and timing
      - hold slack at ff
    * - ``adc_data``
      - input 4.7 ns
-     - +4.73 ns
+     - +4.72 ns
      - +0.13 ns
    * - ``ts_time``, ``ext_valid``, ``ev_ready``
      - input 6.0 ns
@@ -100,10 +104,10 @@ Clocks and timing
    * - ``ev_data``, ``ev_valid``, ``ev_last``, ``trig_out``
      - output 5.3 ns, ``trig_out`` 6.0 ns
      - +4.69 ns (release 1.0: +4.82 ns)
-     - +0.37 ns (release 1.0: +0.29 ns)
+     - +0.35 ns (release 1.1: +0.37 ns, release 1.0: +0.29 ns)
    * - APB ports
      - input and output 16 ns
-     - +18.64 ns (release 1.0: +18.95 ns)
+     - +18.62 ns (release 1.0: +18.95 ns)
      - +0.12 ns
 - The resets assert asynchronously and are released by synchronizers inside the
   block, so they need only a bounded arrival.
@@ -180,6 +184,8 @@ Test
 - Eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,942 (chain 0) and 1,940
   flops. Chain 0 holds the 85 ``pclk`` flops at its end, behind a lockup latch
   (release 1.0: 1,939 and 82, without the bridge's three new flops).
+- The 208 spare flops are on no chain. Their scan pins are tied low, and they stay
+  cleared in every mode, so pattern generation can take them as constant 0.
 - Shift with ``test_mode`` and ``scan_en`` high and both clocks in phase at up to
   20 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
 - While ``scan_en`` is high both ports of every store bank are deselected, so the
@@ -188,13 +194,95 @@ Test
   data reaches the capture registers, so pattern generation must model the macros or
   mask those registers.
 
+Spare cells
+-----------
+
+Release 1.2 holds 104 clusters of spare cells for fixes made in metal alone, placed as
+*Cactus-PPU plan* (Spare cells) describes. Each cluster has the same 18 spares and a
+tie cell:
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - inv_2
+     - 3
+   * - nand2_2, nor2_2, sdfrtp_2
+     - 2 each
+   * - buf_4, and2_2, or2_2, nand3_2, a21oi_2, o21ai_2, mux2_2, xor2_2, xnor2_2
+     - 1 each
+   * - conb_1 (tie)
+     - 1
+
+The spares are in the block's netlist and in every view: the GDS, the netlist view
+``ppu.v`` and the parasitics carry them. They join no port, so they add no pin to the
+abstract and no arc to the timing models. They are unconnected: every input is tied low by
+the cluster's tie cell, the spare flops' clock, reset and scan pins included, and
+every output is open. So they never switch and draw only leakage, 9 uW in the
+sign-off power at ss_100C_1v60. The names (``spare_cNNN_KIND_INDEX``, tie cell
+``spare_cNNN_tie_0``, tie net ``spare_cNNN_lo``) all match ``spare_*``. A fix in metal
+alone leaves the base layers of the block as they are, so the chip's base masks stay
+valid after it.
+
+.. image:: ../runs/spare_clusters.png
+   :alt: the die with the spare clusters marked by number
+
+The map shows each full cluster as a green dot with its number over the logic's
+density, the macros and the blockages of the two macro groups. The table gives the
+centre of each cluster in um, from the spare stage's plan report
+(``build/spare/layout/reports/spare_plan.txt``). ``make spare-report`` writes the same
+places with the cells by kind.
+
+.. list-table:: Spare clusters of release 1.2
+   :header-rows: 1
+
+   * - group
+     - clusters and centres (x, y)
+   * - centre zone, lattice of 135 um
+     - 000 (1311, 44), 001 (1568, 30), 002 (1840, 42), 003 (2128, 41), 004 (1165, 78),
+       005 (1438, 87), 006 (1708, 80), 007 (1978, 78), 008 (2254, 87), 009 (1121, 214),
+       010 (1309, 215), 011 (1568, 214), 012 (1842, 215), 013 (2112, 214), 014 (2294,
+       214), 015 (1163, 344), 016 (1438, 347), 017 (1710, 344), 018 (1976, 348), 019
+       (2250, 350), 020 (1121, 483), 021 (1295, 483), 022 (1576, 484), 023 (1841, 484),
+       024 (2109, 484), 025 (2298, 483), 026 (1166, 619), 027 (1436, 617), 028 (1709,
+       619), 029 (1979, 617), 030 (2249, 620), 031 (1125, 753), 032 (1305, 748), 033
+       (1573, 751), 034 (1843, 752), 035 (2119, 755), 036 (2290, 755), 037 (1167, 888),
+       038 (1438, 888), 039 (1707, 888), 040 (1977, 888), 041 (2250, 884), 042 (1122,
+       1023), 043 (1303, 1021), 044 (1576, 1028), 045 (1846, 1027), 046 (2109, 1024),
+       047 (2294, 1023), 048 (1165, 1114), 049 (1433, 1099), 050 (1708, 1098), 051
+       (1979, 1115), 052 (2246, 1104)
+   * - bands beside the macro groups
+     - 053 (110, 53), 054 (289, 52), 055 (472, 54), 056 (654, 50), 057 (827, 54), 058
+       (1006, 52), 059 (110, 1095), 060 (288, 1095), 061 (473, 1096), 062 (649, 1093),
+       063 (830, 1096), 064 (1010, 1095), 065 (2392, 52), 066 (2583, 53), 067 (2762,
+       57), 068 (2942, 52), 069 (3123, 52), 070 (3304, 53), 071 (2403, 1093), 072
+       (2585, 1096), 073 (2764, 1098), 074 (2935, 1099), 075 (3124, 1088), 076 (3303,
+       1095)
+   * - bridge
+     - 077 (203, 56), 078 (227, 65), 079 (178, 68), 080 (274, 1066), 081 (268, 1080),
+       082 (250, 1091)
+   * - register file
+     - 083 (1284, 600), 084 (1430, 575)
+   * - page manager
+     - 085 (2126, 895), 086 (2673, 1091)
+   * - readout arbiter
+     - 087 (2228, 702)
+   * - channels' trigger and timing stages
+     - 088 (1189, 842) trigger 0, 089 (1180, 743) timing 0, 090 (1831, 885) trigger 1,
+       091 (1381, 936) timing 1, 092 (1227, 370) trigger 2, 093 (1178, 498) timing 2,
+       094 (1402, 143) trigger 3, 095 (1039, 54) timing 3, 096 (1814, 216) trigger 4,
+       097 (1615, 137) timing 4, 098 (2226, 72) trigger 5, 099 (2067, 101) timing 5,
+       100 (2106, 514) trigger 6, 101 (2198, 578) timing 6, 102 (1549, 955) trigger 7,
+       103 (1352, 1080) timing 7
+
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.60 V at ss_100C_1v60. The
 sustained workload (``+test=workload``) draws 145.1 mW there, 90.7 mA on each rail, of
-which 63.1 mW is the macros' estimate (release 1.1's closing run; release 1.0 draws
-the same to 0.01 mW).
+which 63.1 mW is the macros' estimate (release 1.2's closing run; releases 1.0 and 1.1
+draw the same to 0.03 mW).
 
 The specification's 3% (48 mV) per rail is shared between the block and the chip.
 The block keeps 0.5% (8 mV) from its met5 pins down to the cell rails and the macro

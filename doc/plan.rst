@@ -999,3 +999,297 @@ for it.
   ``wmask0``, which no cell meets. Only these three are listed as macro pins with
   that reason. The flow reads a copy of the Liberty without that limit, and the
   constraints hold them, like every other pin, to the design limit of 1.0 ns.
+
+Spare cells
+-----------
+
+Release 1.2 adds clusters of spare cells to the routed block of release 1.1, so that a
+later fix can be made in metal and vias alone, after the base layers are made. The
+spares are added by a stage on release 1.1's final database (``make spare-layout``),
+which takes only sites held by fillers and leaves every cell of release 1.1 where it
+is, with its connections.
+
+Kinds and drives
+~~~~~~~~~~~~~~~~
+
+The kinds follow the fixes that this block is likely to take. The one fix made so far,
+HR-4 in release 1.1, replaced the next-state cones of the bridge's request logic with
+28 gates and 3 flops:
+
+.. list-table:: Cells of the HR-4 cones (release 1.1)
+   :header-rows: 1
+
+   * - kind
+     - count
+     - kind
+     - count
+   * - inv
+     - 6
+     - a21o
+     - 2
+   * - and3
+     - 4
+     - a31oi
+     - 2
+   * - nand2b
+     - 3
+     - o21ai
+     - 2
+   * - nor2
+     - 3
+     - a211oi, nand4, nor3b, o211a, o21bai, or2
+     - 1 each
+   * - dfrtp (scan twin sdfrtp)
+     - 3
+     -
+     -
+
+The other likely places add a few functions. The register file's write enables and
+read selects need multiplexers and AND-OR terms, the counters need XOR and XNOR for
+increment and compare, the page manager's pointer compares need XNOR and 3-input
+NAND, and the readout's state decode needs NAND, NOR and the AND-OR-invert pair.
+Every kit cell can be built from the set below, and the mapper (see Readiness) builds
+the larger ones, such as and3 from nand3 and an inverter, or a31oi from and2 and a21oi.
+
+.. list-table:: Spare cells of one cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - typical use
+   * - inv
+     - inv_2
+     - 3
+     - polarity, the second half of an AND or OR
+   * - buf
+     - buf_4
+     - 1
+     - a long net, or a delay for hold
+   * - nand2, nor2
+     - nand2_2, nor2_2
+     - 2 each
+     - any small function
+   * - and2, or2
+     - and2_2, or2_2
+     - 1 each
+     - enables and merges
+   * - nand3
+     - nand3_2
+     - 1
+     - 3-input AND terms, decodes
+   * - a21oi, o21ai
+     - a21oi_2, o21ai_2
+     - 1 each
+     - next-state logic
+   * - mux2
+     - mux2_2
+     - 1
+     - register write and read selects
+   * - xor2, xnor2
+     - xor2_2, xnor2_2
+     - 1 each
+     - counters and compares
+   * - flop
+     - sdfrtp_2
+     - 2
+     - a new register
+   * - tie
+     - conb_1
+     - 1
+     - holds the cluster's inputs low
+
+Most registers of the block clear to 0 through an asynchronous reset (sdfrtp, 11,585
+of them), a few set to 1 (sdfstp, 219) and the held words have no reset (sdfxtp,
+3,718). The spare flop is the scan twin with asynchronous clear. A flop that sets is
+built from it between two inverters, and a flop without reset takes the tie's HI on
+``RESET_B``. The spare flop is a scan flop, so that a fix can put it on a chain.
+
+A spare must drive a wire as long as the reach (150 um), and a fix that joins two
+places at the far ends of it can need twice that. We sized for 150 um of wire at
+0.2 fF/um plus three loads (38 fF), with an input slew of 0.3 ns at ss_100C_1v60. The
+design's slew limit is 1.0 ns, and the flow repairs with a fifth in hand, so a spare
+should stay under 0.8 ns:
+
+.. list-table:: Output slew at ss with 150 um of wire (Liberty tables)
+   :header-rows: 1
+
+   * - cell
+     - drive 1
+     - drive 2
+   * - inv
+     - 0.47 ns
+     - 0.29 ns
+   * - nand2
+     - 0.61 ns
+     - 0.33 ns
+   * - nor2
+     - 1.10 ns
+     - 0.68 ns
+   * - a21oi
+     - 1.23 ns
+     - 0.75 ns
+   * - o21ai
+     - 1.19 ns
+     - 0.73 ns
+   * - xnor2
+     - 1.34 ns
+     - 0.78 ns
+   * - mux2
+     - 0.53 ns
+     - 0.33 ns
+   * - sdfrtp
+     - 0.50 ns
+     - 0.31 ns
+
+Drive 1 misses the bound for every NOR-type and complex gate, and drive 2 meets it for
+every kind. nor3_2 (1.04 ns) does not, so the set has no 3-input NOR. The buffer is
+buf_4, which drives 300 um (68 fF) with 0.31 ns.
+
+Clusters and places
+~~~~~~~~~~~~~~~~~~~
+
+A cluster holds 18 spares and its tie cell, 72.7 um of row in all. The centre zone
+takes a diamond lattice with a pitch of 135 um (rows of points 270 um apart, the
+rows 135 um apart and each offset by half a step), which puts every place of the
+zone within 135 um (Manhattan) of a lattice point. Points outside the zone that still reach it are pulled onto its edge,
+which brings them no further from any place inside, and then 20 um in, where the rows
+near the converter pins have room. Each of the four bands beside the macro groups
+takes a line of clusters along its middle at about 180 um, so no place of a band is
+more than 42 + 90 um from one. The stage places a cluster's cells within 50 um of its
+point, and they end up within 43 um (Manhattan) of the cluster's centre. The reach is
+measured to that centre, and the lattice and lines leave about 10 um of it for the
+offset between a cluster's point and its centre.
+
+The pattern is denser where a fix is most likely. Each of these units gets extra
+clusters at the medians of equal shares of its cells, cut along the unit's longer
+side:
+
+.. list-table:: Extra clusters
+   :header-rows: 1
+
+   * - unit
+     - clusters
+   * - bridge (three in each of its two bands)
+     - 6
+   * - register file
+     - 2
+   * - page manager
+     - 2
+   * - readout arbiter
+     - 1
+   * - each channel's trigger stage (its own logic outside capture, energy and
+       timing) and timing stage (``u_cfd``)
+     - 1 each, 16 in all
+
+The total follows from the reach and the kinds: 77 clusters of the regular pattern and
+27 extra ones, 104 clusters of 18 spares, 1,872 spares and 104 tie cells. The spares
+are 2.5% of release 1.1's 74,944 logic cells.
+
+The clusters keep out of three kinds of area. No spare overlaps the placement
+blockage of a macro group, which covers the halos and channels. None lies within
+30 um of a signal pin, where the port buffers and the pin wires are. None lies within
+1 um of a met4 strap, where the via stacks down to the rails leave a later fix too few
+tracks to reach a spare's pins. Only sites under fillers are taken. The stage places
+the widest cells first at the free spot nearest to the cluster's point, and keeps the
+tie cell one site from its neighbours, as placement does for every tie cell (npc.2).
+
+The reach is measured from every logic cell's centre to the centre of the nearest full
+cluster. It is 140.7 um over the 74,037 logic cells outside the blockages. The 907
+cells inside the blockages are buffers and inverters of the read buses, the clock
+trees and antenna loads, which the floorplan allows there, and they are up to 600 um
+from a cluster, since no cluster may stand in a halo. A fix to one of them would take
+a buf_4 from a band, which drives 600 um of wire with about 0.5 ns of slew.
+
+Tie-off
+~~~~~~~
+
+Each cluster's ``conb_1`` holds every input of the cluster's spares low through the
+net ``spare_cNNN_lo``, and the outputs are left open. A fix cuts the tie wire at the
+pins it frees and routes them to their new nets, and the rest of the tie net is
+routed again in metal where the cut broke it.
+
+The spare flops have their clock, reset, scan data and scan enable tied low, so they
+are held cleared, their outputs are 0 and they do not switch. The clock pin was left
+off the tree for three reasons:
+
+- On the tree now, the 208 flops would add their clock pins (2.4 fF each) and about
+  15 fF of wire each to the leaf nets, about 3.6 pF that switches with
+  ``clk_sample``. That is about 0.9 mW at 75 MHz and 1.8 V, 0.6% of the block's
+  145 mW, and the tree would have to be balanced again, which moves and resizes the
+  clock cells of release 1.1.
+- Tied off, the spares cost no clock power or skew. A fix that uses a spare flop
+  joins its clock pin to the nearest leaf net of the right clock, which adds about
+  17 fF to that leaf and delays its other sinks by some 10 to 20 ps at ss. The leaf
+  buffer cannot be resized in metal, so the fix's sign-off must show the skew and hold
+  slack of that leaf.
+- A tied-off flop can serve either clock, and a fix decides which.
+
+Spare flops are outside the scan chains. A fix that uses one stitches it into a chain
+in metal: it cuts one link of a chain of the same clock within reach (a flop's ``Q``
+to the next flop's ``SCD``), routes that ``Q`` to the spare's ``SCD`` and the spare's
+``Q`` to the next flop's ``SCD``, and joins the spare's ``SCE`` to the scan-enable net
+of that segment. The chain grows by one flop, and the scan-shift check runs with the
+new lengths. Every scan flop of the block lies within reach of a cluster, so such a
+link is always near. A new flop that cannot be stitched this way is listed as
+untested in that release's run record.
+
+Names
+~~~~~
+
+Every spare is named ``spare_cNNN_KIND_INDEX`` (for example ``spare_c012_nand2_1``),
+the tie cell ``spare_cNNN_tie_0`` and its net ``spare_cNNN_lo``, where NNN is the
+cluster's number. The pattern ``spare_*`` matches all of them and nothing else of the
+block, and the sign-off configuration, the scan checks and the spare-cell report find
+them by it.
+
+Readiness
+~~~~~~~~~
+
+The mapper (``make spare-map``) is the first half of a metal-only ECO. It reads a
+change as the cones that the functional ECO extracts, builds each gate from spare
+kinds by its Liberty function (a spare of the same function, one with inputs tied
+together or to the tie's HI or LO, or a decomposition into several spares, each
+checked against the gate's truth table), and assigns the nearest free spares within
+the reach of the cone's anchor. The anchor is the median place of the cells and
+ports that the cone joins, so that a few far ends do not pull it into a macro group.
+It writes the spare for every gate and the net for every spare pin.
+
+For HR-4 the anchor is (210.4, 55.8) um in the south band beside the bridge, and the
+five clusters within 150 um of it (053, 054, 077, 078, 079) hold 90 spares. The 28
+gates and 3 flops take 44 of them, the farthest 104.6 um from the anchor (release 1.2's
+closing run):
+
+.. list-table:: HR-4 on the spares near the bridge
+   :header-rows: 1
+
+   * - kind
+     - used
+     - within reach
+   * - inv
+     - 13
+     - 15
+   * - nand3, a21oi, mux2
+     - 5 each
+     - 5 each
+   * - nor2, o21ai
+     - 4 each
+     - 10 and 5
+   * - and2, flop
+     - 3 each
+     - 5 and 10
+   * - or2
+     - 2
+     - 5
+   * - buf, nand2, xor2, xnor2
+     - none
+     - 5, 10, 5, 5
+
+Twelve gates map onto a spare of the same function, three nand2b onto a mux2 with one
+input tied high, and thirteen gates onto two spares each (and3 as nand3 and an
+inverter, nand4 as and2 and nand3, a31oi as and2 and a21oi, and so on). The register
+``u_apb.pslverr`` and the leaf ``u_regs.ack_error`` lie in the north band, over 1 mm
+from the anchor, and are joined by long nets, which a fix would drive with a buf_4 on
+the way. The nand3, a21oi and mux2 within reach are all used, so a second fix of this
+size at the bridge would reach for the next clusters or build those functions from
+nand2 and nor2.

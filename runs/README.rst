@@ -139,3 +139,13 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 889,274 (1.0), 889,463 (1.1)
      - release_1_1.rst
+   * - release 1.2 spare cells, closing run, clean clone
+     - 373c3f4
+     - SIGNOFF PASS for ppu_spare
+     - +0.289
+     - 0
+     - +0.090
+     - no overflow; the ECO rerouted 948 nets (104 tie nets)
+     - 0 (KLayout deck, density on)
+     - 910,023
+     - spare_1_2.rst

@@ -41,3 +41,24 @@ ppu_eco,setup_slack_ns,0.294841
 ppu_eco,synth_cells,58885
 ppu_eco,timed_endpoints,86693
 ppu_eco,wire_length_um,4.63652e+06
+ppu_spare,bench_capture_words_per_cycle,4
+ppu_spare,bench_cycles,7647
+ppu_spare,bench_drain_latency_cycles,4
+ppu_spare,bench_event_cycles_32,20
+ppu_spare,bench_free_pages_at_drop,0
+ppu_spare,bench_link_idle_cycles,0
+ppu_spare,bench_workload_steady_end_ns,56078.1
+ppu_spare,bench_workload_steady_start_ns,16076.1
+ppu_spare,cell_area_um2,910023
+ppu_spare,core_area_um2,3.7893e+06
+ppu_spare,die_area_um2,3.90905e+06
+ppu_spare,excepted_endpoints,25780
+ppu_spare,exceptions,12
+ppu_spare,hold_slack_ns,0.090413
+ppu_spare,max_delays_ns,33.333
+ppu_spare,period_ns,13.333
+ppu_spare,power_mw,145.096
+ppu_spare,setup_slack_ns,0.288853
+ppu_spare,synth_cells,60861
+ppu_spare,timed_endpoints,86693
+ppu_spare,wire_length_um,4.64948e+06
