@@ -73,7 +73,7 @@ set DENSITY_BIN_LIMIT 0.70
 
 # SPARE CELLS
 set SPARE_TIE_CELL sky130_fd_sc_hd__conb_1
-set SPARE_PADDED_CELLS sky130_fd_sc_hd__and2_0
+set SPARE_PADDED_CELLS sky130_fd_sc_hd__and2_0 ;# npc.2 beside o21ai_0 and buf_1, as in placement
 set SPARE_PITCH 135.0                   ;# diamond lattice over the centre zone
 set SPARE_BAND_PITCH 180.0              ;# along the middle of each band
 set SPARE_PIN_ZONE 30.0                 ;# around every signal pin

@@ -40,3 +40,34 @@ spare-own-checks:
 	$(SELF_MAKE) spare-map || status=1; \
 	$(SELF_MAKE) spare-equiv || status=1; \
 	exit $$status
+
+# BAD INPUTS
+# The chain count and the floorplan check must fail on release 1.2 when they are
+# not told the spares' prefix, and the chain count must fail on release 1.1's
+# netlist when told of spares that are not there.
+.PHONY: spare-chains-bad spare-layout-bad
+
+spare-chains-bad: $(SPARE_GATES)/$(TOP)_final.v
+	@mkdir -p $(SPARE_DIR)/bad
+	if python3 scripts/scan_chains.py $(SPARE_GATES)/$(TOP)_final.v --top $(TOP) --out $(SPARE_DIR)/bad/chains.txt \
+		> $(SPARE_DIR)/bad/chains.log 2>&1; then echo "chain count passed spare flops on no chain" >&2; exit 1; fi
+	grep 'FAIL 208 scan flops on no chain' $(SPARE_DIR)/bad/chains.log
+	if $(SELF_MAKE) check_floorplan_final LAYOUT_DIR=$(SPARE_LAYOUT_DIR) > $(SPARE_DIR)/bad/floorplan.log 2>&1; then \
+		echo "floorplan check passed spare flops on no chain" >&2; exit 1; fi
+	grep 'FAIL scan:chains: .*208 scan flops on no chain' $(SPARE_DIR)/bad/floorplan.log
+	$(SELF_MAKE) final-netlist LAYOUT_DIR=$(ECO_LAYOUT) GATE_DIR=$(ECO_GATES)
+	if python3 scripts/scan_chains.py $(ECO_GATES)/$(TOP)_final.v --top $(TOP) --out $(SPARE_DIR)/bad/chains_1_1.txt \
+		--off-chain $(SPARE_PREFIX) > $(SPARE_DIR)/bad/chains_1_1.log 2>&1; then \
+		echo "chain count passed a netlist without the spare flops it was told of" >&2; exit 1; fi
+	grep 'FAIL no spare flops named $(SPARE_PREFIX)\*' $(SPARE_DIR)/bad/chains_1_1.log
+	@echo "chain count and floorplan check fail on all three bad inputs, as they must"
+
+# The placement stage must stop on a kind whose cell the kit lacks.
+spare-layout-bad:
+	@mkdir -p $(SPARE_DIR)/bad
+	sed 's/sky130_fd_sc_hd__nand2_2/sky130_fd_sc_hd__nand2_9/' $(SPARE_CELLS) > $(SPARE_DIR)/bad/spare_cells.txt
+	if $(SELF_MAKE) $(SPARE_DIR)/bad/layout/7_1_spare_place.odb SPARE_LAYOUT_DIR=$(SPARE_DIR)/bad/layout \
+		SPARE_CELLS=$(SPARE_DIR)/bad/spare_cells.txt > $(SPARE_DIR)/bad/layout.log 2>&1; then \
+		echo "the spare stage passed a kind without a cell" >&2; exit 1; fi
+	grep -q 'no cell sky130_fd_sc_hd__nand2_9 for spare kind nand2' $(SPARE_DIR)/bad/layout/logs/spare_place.log
+	@echo "the spare stage stops on a kind without a cell, as it must"

@@ -20,8 +20,9 @@ spare-picture:
 	-$(SELF_MAKE) spare-report
 	cp $(SPARE_CHECKS)/spare_clusters.png runs/spare_clusters.png
 
-# BAD INPUT
-# The layout without one cluster must fail the reach rule.
+# BAD INPUTS
+# The layout without one cluster must fail the reach rule, and one with a gate
+# moved into a macro group's blockage must fail the rule for what stands there.
 spare-report-bad:
 	@rm -rf $(SPARE_CHECKS)/bad
 	@mkdir -p $(SPARE_CHECKS)/bad
@@ -33,6 +34,14 @@ spare-report-bad:
 	grep '^FAIL spare report: reach .* over the limit' $(SPARE_CHECKS)/bad/spare_report.log
 	@rm -f $(SPARE_CHECKS)/bad/final.def
 	@echo "spare report fails on a layout without cluster $(SPARE_BAD_CLUSTER), as it must"
+	awk '!done && / sky130_fd_sc_hd__nand2_1 \+/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 500000 500000 )"); done = 1 } \
+		{ print }' $(SPARE_LAYOUT_DIR)/final.def > $(SPARE_CHECKS)/bad/gate_in_halo.def
+	if $(SPARE_REPORT) --def $(SPARE_CHECKS)/bad/gate_in_halo.def --table $(SPARE_CHECKS)/bad/gate_in_halo.txt \
+		> $(SPARE_CHECKS)/bad/gate_in_halo.log 2>&1; then \
+		echo "spare report passed a gate in a blockage" >&2; exit 1; fi
+	grep '^FAIL spare report: .* is no buffer or inverter' $(SPARE_CHECKS)/bad/gate_in_halo.log
+	@rm -f $(SPARE_CHECKS)/bad/gate_in_halo.def
+	@echo "spare report fails on a gate in a blockage, as it must"
 
 # RELEASE 1.1 CLOSE-UP
 # Cells added, removed and moved by release 1.1's change, at the bridge and over the whole die.

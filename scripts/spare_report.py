@@ -13,6 +13,7 @@ SPARE_NAME = re.compile(r"^spare_c(\d{3})_([a-z0-9]+)_(\d+)$")
 SPARE_PREFIX = "spare_"
 TIE_KIND = "tie"
 TIE_MASTER = "sky130_fd_sc_hd__conb_1"
+REPEATER = re.compile(r"__(bufbuf|bufinv|buf|inv|clkbuf|clkinvlp|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
 
 
 def read_kinds(path):
@@ -174,13 +175,16 @@ def main():
             problems.append(f"cluster {cluster.number} is partial, short of {' '.join(missing)}")
 
     # TOTALS
-    # The macro groups' blockages hold only the buffers and inverters of the
-    # read buses, clock trees and antenna loads, and no cluster may stand
-    # there, so their cells are measured but not held to the reach.
+    # The macro groups' blockages may hold only buffers and inverters, of the
+    # read buses and clock trees, and no cluster may stand there, so their
+    # cells are measured but not held to the reach.
     logic = [cell for cell in layout.cells if is_logic(cell, SPARE_PREFIX)]
     if not layout.blockages:
         problems.append("no placement blockages over the macro groups")
     kept_out = [cell for cell in logic if inside(cell.centre, layout.blockages)]
+    for cell in kept_out:
+        if not REPEATER.search(cell.master):
+            problems.append(f"logic cell {cell.name} ({cell.master}) in a blockage is no buffer or inverter")
     logic_outside = [cell for cell in logic if not inside(cell.centre, layout.blockages)]
     spare_count = sum(len(cluster.cells) - cluster.counts[TIE_KIND] for cluster in clusters)
     tie_count = sum(cluster.counts[TIE_KIND] for cluster in clusters)

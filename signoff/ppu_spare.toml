@@ -33,11 +33,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Only fillers make room for the clusters: 3,727 of them over 20,053 sites. This
-# comparison counts no filler, so any removed cell would be one of release 1.1's.
+# The clusters took 20,053 sites from 3,727 fillers and nothing else. This comparison
+# counts no filler, so the sites they took allow no removed cell.
 [[goal]]
 figure = "cells_removed"
-max = 3727
+max = 0
 
 # The plan's 104 clusters of 18 spares and a tie cell.
 [[goal]]
