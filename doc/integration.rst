@@ -215,24 +215,36 @@ tie cell:
    * - conb_1 (tie)
      - 1
 
-The spares are in the block's netlist and in every view: the GDS, the netlist view
+The spares are in the block's netlist and in every view. The GDS, the netlist view
 ``ppu.v`` and the parasitics carry them. They join no port, so they add no pin to the
-abstract and no arc to the timing models. They are unconnected: every input is tied low by
-the cluster's tie cell, the spare flops' clock, reset and scan pins included, and
-every output is open. So they never switch and draw only leakage, 9 uW in the
-sign-off power at ss_100C_1v60. The names (``spare_cNNN_KIND_INDEX``, tie cell
-``spare_cNNN_tie_0``, tie net ``spare_cNNN_lo``) all match ``spare_*``. A fix in metal
-alone leaves the base layers of the block as they are, so the chip's base masks stay
-valid after it.
+abstract and no arc to the timing models. They join no net of the design either.
+Every input is tied low by the cluster's tie cell, the spare flops' clock, reset and
+scan pins included, and every output is open, as is each tie cell's ``HI``. So they
+never switch and draw only leakage, 9 uW at ss_100C_1v60 in the sign-off power and
+about 0.01 uW at tt_025C_1v80 by the kit's Liberty. The names
+(``spare_cNNN_KIND_INDEX``, tie cell ``spare_cNNN_tie_0``, tie net ``spare_cNNN_lo``)
+all match ``spare_*``.
+
+- A fix made on the spares changes mcon, met1 to met4 and the vias between them, and
+  leaves every layer up to li1 as it is, so the chip's base masks stay valid. It
+  issues a new GDS, netlist, parasitics and timing models. The outline, pins and
+  abstract stay the same.
+- A chip-level tool that reads the block's netlist flat (timing, equivalence, an ECO)
+  must keep ``u_ppu/spare_*``, for example with ``set_dont_touch``, and must not
+  sweep cells without loads.
+- Chip-level equivalence sees the 208 spare flops as registers without a partner in
+  the RTL. They are held cleared and drive nothing.
+- Pattern generation sees the spare flops with their clock and reset tied low. The
+  faults of the spare and tie cells cannot be tested (inputs tied, outputs open), so
+  ``spare_*`` is left out of the fault list, or counted as untestable.
 
 .. image:: ../runs/spare_clusters.png
    :alt: the die with the spare clusters marked by number
 
 The map shows each full cluster as a green dot with its number over the logic's
 density, the macros and the blockages of the two macro groups. The table gives the
-centre of each cluster in um, from the spare stage's plan report
-(``build/spare/layout/reports/spare_plan.txt``). ``make spare-report`` writes the same
-places with the cells by kind.
+centre of each cluster in um, grouped as the spare stage places them. ``make
+spare-report`` writes the same places with the cells by kind.
 
 .. list-table:: Spare clusters of release 1.2
    :header-rows: 1

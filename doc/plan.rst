@@ -1004,7 +1004,9 @@ Spare cells
 -----------
 
 Release 1.2 adds clusters of spare cells to the routed block of release 1.1, so that a
-later fix can be made in metal and vias alone, after the base layers are made. The
+later fix can be made in the contacts, metals and vias alone (mcon and met1 to met4),
+after the base layers up to li1 are made. The cells' pins are on li1, so a fix that
+takes a spare's output or a tie cell's HI adds the mcon to it. The
 spares are added by a stage on release 1.1's final database (``make spare-layout``),
 which takes only sites held by fillers and leaves every cell of release 1.1 where it
 is, with its connections.
@@ -1048,7 +1050,8 @@ The other likely places add a few functions. The register file's write enables a
 read selects need multiplexers and AND-OR terms, the counters need XOR and XNOR for
 increment and compare, the page manager's pointer compares need XNOR and 3-input
 NAND, and the readout's state decode needs NAND, NOR and the AND-OR-invert pair.
-Every kit cell can be built from the set below, and the mapper (see Readiness) builds
+Every combinational kit cell without a tristate output can be built from the set
+below, and the mapper (see Readiness) builds
 the larger ones, such as and3 from nand3 and an inverter, or a31oi from and2 and a21oi.
 
 .. list-table:: Spare cells of one cluster
@@ -1143,8 +1146,12 @@ should stay under 0.8 ns:
      - 0.31 ns
 
 Drive 1 misses the bound for every NOR-type and complex gate, and drive 2 meets it for
-every kind. nor3_2 (1.04 ns) does not, so the set has no 3-input NOR. The buffer is
-buf_4, which drives 300 um (68 fF) with 0.31 ns.
+every kind (and2_2, or2_2 and nand3_2 give 0.33, 0.31 and 0.51 ns, xor2_2 0.71 ns).
+Where drive 1 passes at 150 um (inv, nand2, mux2, sdfrtp), it fails at 300 um (0.83 to
+1.07 ns) while drive 2 stays under 0.6 ns there, so the whole set takes drive 2 and a
+fix need not weigh the length of each new net. nor3_2 (1.04 ns) misses the bound, so
+the set has no 3-input NOR. The buffer is buf_4, which drives 300 um (68 fF) with
+0.31 ns.
 
 Clusters and places
 ~~~~~~~~~~~~~~~~~~~
@@ -1153,13 +1160,16 @@ A cluster holds 18 spares and its tie cell, 72.7 um of row in all. The centre zo
 takes a diamond lattice with a pitch of 135 um (rows of points 270 um apart, the
 rows 135 um apart and each offset by half a step), which puts every place of the
 zone within 135 um (Manhattan) of a lattice point. Points outside the zone that still reach it are pulled onto its edge,
-which brings them no further from any place inside, and then 20 um in, where the rows
-near the converter pins have room. Each of the four bands beside the macro groups
+which brings them no further from any place inside, and then 20 um in, so that the
+search starts near rows with room beside the converter pins. Each of the four bands beside the macro groups
 takes a line of clusters along its middle at about 180 um, so no place of a band is
-more than 42 + 90 um from one. The stage places a cluster's cells within 50 um of its
-point, and they end up within 43 um (Manhattan) of the cluster's centre. The reach is
-measured to that centre, and the lattice and lines leave about 10 um of it for the
-offset between a cluster's point and its centre.
+more than 42 + 90 um from one. The stage looks for a cluster's sites within 50 um of
+its point in x and in y, and the cells end up within 44 um (Manhattan) of the
+cluster's centre. The reach is measured to that centre. The lattice and the lines
+leave 15 and 18 um of it for the offset between a point and its cluster's centre,
+but points near the converter pins, moved in from the edge and then out of the pin
+zones, land up to 25 um from their centres (31 um at the bridge), so the rule rests
+on the measured reach below and not on the pattern alone.
 
 The pattern is denser where a fix is most likely. Each of these units gets extra
 clusters at the medians of equal shares of its cells, cut along the unit's longer
@@ -1178,9 +1188,18 @@ side:
      - 2
    * - readout arbiter
      - 1
-   * - each channel's trigger stage (its own logic outside capture, energy and
-       timing) and timing stage (``u_cfd``)
+   * - each channel's trigger stage (its own logic outside capture, energy, timing
+       and the raw sample line) and timing stage (``u_cfd``)
      - 1 each, 16 in all
+
+The counts follow HR-4, which took 44 spares (see Readiness), 13 of them inverters
+and 3 flops, about two and a half clusters' worth. A cluster therefore holds the most
+inverters, two each of the general gates and two flops. The bridge gets six clusters,
+so that five lie within reach of its request logic. They hold twice as many spares as
+HR-4 took, though HR-4 used every nand3, a21oi and mux2 among them.
+The register file (3,586 cells) and the page manager (5,317) get two each, the
+readout arbiter (804) one, and each channel's trigger and timing stage one, which
+puts a full cluster beside each of them on top of the pattern.
 
 The total follows from the reach and the kinds: 77 clusters of the regular pattern and
 27 extra ones, 104 clusters of 18 spares, 1,872 spares and 104 tie cells. The spares
@@ -1188,18 +1207,20 @@ are 2.5% of release 1.1's 74,944 logic cells.
 
 The clusters keep out of three kinds of area. No spare overlaps the placement
 blockage of a macro group, which covers the halos and channels. None lies within
-30 um of a signal pin, where the port buffers and the pin wires are. None lies within
-1 um of a met4 strap, where the via stacks down to the rails leave a later fix too few
-tracks to reach a spare's pins. Only sites under fillers are taken. The stage places
+30 um of a signal pin, where each port's own buffer stands and the pin wires run into
+the rows, since a spare there would crowd the wires that every port needs. None lies
+within 1 um of a met4 strap (1.6 um wide), because the via stacks from the strap down
+to the rails block met2 and met3 over the strap and a margin beside it, and a spare
+there would leave a later fix too few tracks to its pins. Only sites under fillers are taken. The stage places
 the widest cells first at the free spot nearest to the cluster's point, and keeps the
 tie cell one site from its neighbours, as placement does for every tie cell (npc.2).
 
 The reach is measured from every logic cell's centre to the centre of the nearest full
 cluster. It is 140.7 um over the 74,037 logic cells outside the blockages. The 907
-cells inside the blockages are buffers and inverters of the read buses, the clock
-trees and antenna loads, which the floorplan allows there, and they are up to 600 um
+cells inside the blockages are buffers and inverters, of the read buses and the clock
+trees, which the floorplan allows there, and they are up to 600 um
 from a cluster, since no cluster may stand in a halo. A fix to one of them would take
-a buf_4 from a band, which drives 600 um of wire with about 0.5 ns of slew.
+a buf_4 from a band, which drives 600 um of wire with about 0.6 ns of slew.
 
 Tie-off
 ~~~~~~~
@@ -1215,9 +1236,9 @@ off the tree for three reasons:
 
 - On the tree now, the 208 flops would add their clock pins (2.4 fF each) and about
   15 fF of wire each to the leaf nets, about 3.6 pF that switches with
-  ``clk_sample``. That is about 0.9 mW at 75 MHz and 1.8 V, 0.6% of the block's
-  145 mW, and the tree would have to be balanced again, which moves and resizes the
-  clock cells of release 1.1.
+  ``clk_sample``. That is about 0.7 mW at 75 MHz and 1.60 V, 0.5% of the block's
+  145 mW at ss_100C_1v60, and the tree would have to be balanced again, which moves
+  and resizes the clock cells of release 1.1.
 - Tied off, the spares cost no clock power or skew. A fix that uses a spare flop
   joins its clock pin to the nearest leaf net of the right clock, which adds about
   17 fF to that leaf and delays its other sinks by some 10 to 20 ps at ss. The leaf
@@ -1225,14 +1246,16 @@ off the tree for three reasons:
   slack of that leaf.
 - A tied-off flop can serve either clock, and a fix decides which.
 
-Spare flops are outside the scan chains. A fix that uses one stitches it into a chain
-in metal: it cuts one link of a chain of the same clock within reach (a flop's ``Q``
-to the next flop's ``SCD``), routes that ``Q`` to the spare's ``SCD`` and the spare's
-``Q`` to the next flop's ``SCD``, and joins the spare's ``SCE`` to the scan-enable net
-of that segment. The chain grows by one flop, and the scan-shift check runs with the
-new lengths. Every scan flop of the block lies within reach of a cluster, so such a
-link is always near. A new flop that cannot be stitched this way is listed as
-untested in that release's run record.
+Spare flops are outside the scan chains. A fix that uses one can stitch it into a
+chain in metal. It cuts one link of a chain of the same clock, from a flop's ``Q`` to
+the next flop's ``SCD``, and routes that ``Q`` to the spare's ``SCD`` and the spare's
+``Q`` on to the next flop's ``SCD``. The spare's ``SCE`` joins the scan-enable net of
+that segment, the chain grows by one flop, and the scan-shift check runs with the new
+lengths. Every ``clk_sample`` flop lies within reach of a cluster, so for that clock a
+link is near every cluster. The 85 ``pclk`` flops lie at the end of chain 0, in the
+bridge's bands, so a ``pclk`` spare far from the bridge cannot be stitched this way.
+The mapper leaves new flops off the chains, and a fix lists every new flop that it
+does not stitch as untested in its run record.
 
 Names
 ~~~~~

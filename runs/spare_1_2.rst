@@ -119,9 +119,9 @@ typical-only macros). Power is the sustained workload at ss_100C_1v60.
      - 142
      - 948
 
-The spares add 9 uW of leakage. Their inputs are held low, so they do not switch, and
-the rest of the rise, 19 uW of switching power, comes from the wires that the router
-moved. The setup path lost 6 ps to the same cause. Of the 948
+The spares add 9 uW of leakage. Their inputs are held low, so they do not switch. The
+rest of the rise, 19 uW of switching power, and the 6 ps of setup slack most likely
+come from the wires that the router moved, which were not traced path by path. Of the 948
 rerouted nets, 104 are the new tie nets and 844 are neighbours that the router moved
 off the new cells' pins, about 8 a cluster, which the goal allows up to 10.
 
@@ -141,7 +141,7 @@ four checks, each fixed before the closing run:
   the tie nets alone. The bound is now the tie nets and 10 neighbours a cluster.
 - ``record``: no row for ``ppu_spare`` until the closing run wrote it.
 
-The own checks found three faults of their own first runs. The spare-cell report
+The own checks and the first layouts showed four faults. The spare-cell report
 measured a reach of 600 um, to the buffers in the macro groups' blockages where no
 cluster may stand, and now measures the reach outside them and reports those cells
 apart. The readiness map took the centroid of the cone's ends as its anchor, which the
@@ -149,12 +149,18 @@ north-band end of ``pslverr`` pulled into the west blockage, and it now takes th
 median. With four bridge clusters only four clusters lay within reach, and HR-4 used
 every inverter, nand3, a21oi and mux2 of them, so the bridge has six clusters now and
 five lie within reach. The floorplan and chain checks counted the spare flops as scan
-flops on no chain, and now keep them apart by their prefix, and still fail when that
-prefix is not given.
+flops on no chain, and now keep them apart by their prefix. ``make spare-chains-bad``
+shows both failing on release 1.2 without the prefix (208 scan flops on no chain) and
+the chain count failing on release 1.1 with it (no spare flops), and ``make
+spare-layout-bad`` shows the stage stopping on a kind whose cell the kit lacks.
 
 What was not run
 ----------------
 
+- After the closing run the goal on removed cells was set to 0 (the run had 3,727,
+  with 0 removed), and the spare report was made to fail on any cell but a buffer or
+  inverter in a blockage (``make spare-report-bad`` shows it). The release run ran
+  with both.
 - Releases 1.0 and 1.1 were not signed off again. Their netlists and final DEFs match
   their release hashes, so their release runs stand (``SIGNOFF_ALL=1`` would run all
   three).
