@@ -149,3 +149,13 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 910,023
      - spare_1_2.rst
+   * - release 1.2, clean clone, ``--release``
+     - bd8c2da
+     - SIGNOFF PASS for ppu_spare (release bars)
+     - +0.289
+     - 0
+     - +0.090
+     - no overflow; the ECO rerouted 948 nets (104 tie nets)
+     - 0 (KLayout deck, density on)
+     - 910,023
+     - release_1_2.rst
