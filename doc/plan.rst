@@ -1211,9 +1211,11 @@ blockage of a macro group, which covers the halos and channels. None lies within
 the rows, since a spare there would crowd the wires that every port needs. None lies
 within 1 um of a met4 strap (1.6 um wide), because the via stacks from the strap down
 to the rails block met2 and met3 over the strap and a margin beside it, and a spare
-there would leave a later fix too few tracks to its pins. Only sites under fillers are taken. The stage places
-the widest cells first at the free spot nearest to the cluster's point, and keeps the
-tie cell one site from its neighbours, as placement does for every tie cell (npc.2).
+there would leave a later fix too few tracks to its pins. Only sites under fillers are
+taken. The finished layout has no decap cells, because the finish stage places plain
+fillers only. The stage places the widest cells first at the free spot nearest to the
+cluster's point, and keeps the tie cell one site from its neighbours, as placement
+does for every tie cell (npc.2).
 
 The reach is measured from every logic cell's centre to the centre of the nearest full
 cluster. It is 140.7 um over the 74,037 logic cells outside the blockages. The 907
