@@ -203,10 +203,16 @@ the design as fixed.
        because the bridge fails a waiting access at the edge at which it first sees the
        sample side back. Release 1.0 behaves the same.
      - minor
-     - None in the RTL, to keep the ECO to the bridge's request path. The interface
-       guarantees a normal run only to an access set up at least one ``pclk`` cycle
+     - Release 1.3 (metal-only fix): a waiting access without a request fails only if
+       the sample side is still down four edges after it began, one edge more than the
+       synchronized copy can lag a reset that ended before the setup cycle. One flop
+       (``overdue``) and one AND term, made from four spares. Releases 1.1 and 1.2
+       guarantee a normal run only to an access set up at least one ``pclk`` cycle
        after the reset ends.
-     - the review's model; the testbench keeps a 2 ns guard at the reset's end
+     - ``+test=rst_phase``, setup sweep: the reset's end stepped over the ``pclk``
+       cycle before the setup edge in 0.25 ns steps, with late resolution modelled
+       within 0.5 ns of the edge. Release 1.2's RTL fails it (12 errors), release
+       1.3's passes (0)
    * - ER-3
      - A master that holds its transfer through a short ``presetn`` gets its write
        raised again as a new access, and the register file takes it twice.

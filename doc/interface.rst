@@ -505,13 +505,15 @@ Resets
        The stream restarts with a whole event.
    * - ``presetn`` alone
      - clears only the bridge's request and state. ``pready`` is low while it lasts.
-   * - an APB access whose setup cycle begins at least one ``pclk`` cycle after
-       ``rst_sample_n`` ends
-     - runs normally. The first access after the reset waits with ``pready`` low until
-       the bridge has seen the sample side back, up to five ``pclk`` edges after the
-       reset ends.
-   * - ``rst_sample_n`` asserted at any time from one ``pclk`` cycle before an access's
-       setup cycle until its completion
+   * - an APB access whose setup cycle begins at or after the end of ``rst_sample_n``,
+       at any phase
+     - runs normally: it completes without ``pslverr``, the register file takes it
+       exactly once, and ``prdata`` is as for any access. The first access after the
+       reset waits with ``pready`` low until the bridge has seen the sample side back,
+       up to six ``pclk`` edges after the reset ends (five unless the bridge's
+       synchronizer resolves the reset's end late).
+   * - ``rst_sample_n`` asserted at the start of an access's setup cycle, or at any
+       time after it until the access completes
      - the access either completes normally, with the register file taking it exactly
        once, or ends with ``pslverr`` high, ``prdata`` zero and no write effect left
        after the reset. Which of the two occurs depends on the phase of the reset
@@ -531,7 +533,9 @@ Resets
 
 From release 1.1, in every case the register file takes a request at most once, and a
 write that completes without ``pslverr`` returns in ``prdata`` the register's contents
-before that write (for a counter, the count that the write clears).
+before that write (for a counter, the count that the write clears). From release 1.3,
+the phase of the reset decides the outcome only for an access set up while the reset
+is asserted.
 
 The bridge keeps its own copy of the sample reset. It is set asynchronously, and
 every bridge flop that uses it reads it through a two-flop synchronizer, so its
@@ -541,7 +545,11 @@ request until the sample side has been back for three edges and raises it again 
 if no acknowledge came. A reset still seen four edges after the request, or first seen
 later than two edges after it, ends the access with ``pslverr``, and the request is
 dropped and never raised again, unless the acknowledge has already been seen, in
-which case the access completes normally. The sample side's copy of the request comes
+which case the access completes normally. An access that has not raised its request
+fails only if the sample side is still down four edges after the access began (three
+in releases 1.1 and 1.2). The copy sees the end of a reset at most four edges after
+it, the fourth only when its first stage resolves late, so an access set up after the
+reset ended always waits for it. The sample side's copy of the request comes
 out of reset high, so a request that was raised before the reset is never taken as a
 new one after it.
 
@@ -554,6 +562,15 @@ register file, because the bridge drops the request when it sees the reset and r
 it again. The register then holds the value written, a counter is cleared a second
 time, and ``prdata`` returns the value written instead of the contents before the
 write (*Cactus-PPU design review*, HR-4).
+
+Releases 1.1 and 1.2 guarantee a normal run only to an access whose setup cycle
+begins at least one ``pclk`` cycle after ``rst_sample_n`` ends, and give the outcome of
+the second row to a reset asserted at any time from one ``pclk`` cycle before the
+setup cycle. In them, an access whose setup cycle begins within the resolution window
+of the bridge's synchronizer after the reset ends can end with ``pslverr``: when the
+synchronizer's first stage resolves the end late, the bridge still sees the sample
+side down three edges into the access and fails it (*Cactus-PPU design review*,
+ER-2). Release 1.3 removes that case.
 
 In ``test_mode`` both reset synchronizers are bypassed, so the resets are controlled
 from their ports, and every clock gate is open.

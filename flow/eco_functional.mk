@@ -5,7 +5,8 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := eco/ppu_eco.json
-ECO_PATCHES := $(wildcard eco/*.patch)
+# Release 1.1's patches, in order. Later releases patch further in copies of their own.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 .PHONY: eco-src eco-synth
