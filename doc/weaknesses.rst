@@ -1,0 +1,96 @@
+Cactus-PPU known weaknesses
+===========================
+
+All three releases are signed off. We know of the weaknesses below in the design, its
+layout and its views, and of the faults that the checks would miss. Each stays listed.
+
+Spare cells
+-----------
+
+- The spare clusters keep out of the macro groups' blockages, as the plan asks, so the
+  907 buffers and inverters that repair and the clock-tree stage put there (read-bus
+  repeaters and clock buffers) are not all within 150 um of a cluster. 510 of them lie
+  farther, up to 600 um. The reach of 140.7 um holds for every other logic cell, every
+  gate and flop included. A fix to one of those repeaters would take a buf_4 from a
+  band.
+- The spares near the bridge hold HR-4 with every nand3, a21oi and mux2 used, so a
+  second fix of that size there would draw on farther clusters or on decompositions.
+  The map lists the cone's long nets to the north band but does not plan their
+  buffers, and no metal-only fix has been made with it yet.
+- The router moved 844 neighbouring nets off the new cells' pins besides the 104 tie
+  nets. Setup slack fell by 6 ps and switching power rose by 19 uW, most likely from
+  those moves, which were not traced path by path.
+- The sign-off configuration of release 1.2 names no ``[[allow]]`` for the spares'
+  constant outputs and no ``except`` for the displaced fillers, although both were
+  planned. The structure check reports nothing on an open output and the frozen
+  comparison counts no filler, and an entry that matches nothing fails the check.
+- The spare flops' clock pins are tied low. Joining one to a leaf of the clock tree
+  would add about 17 fF to that leaf, estimated at 10 to 20 ps, which is not timed
+  here and must be at that fix's sign-off.
+
+Register bridge and resets
+--------------------------
+
+- Release 1.0 takes a write twice when its sample reset ends just before the bridge
+  raises its request, or when it is made in the first ``pclk`` cycle after the reset
+  (HR-4). Release 1.1 fixes it. Release 1.0 is frozen, and the interface keeps its
+  outcome.
+- The counter sweeps of ``+test=rst_phase`` cannot see a double take when both takes
+  follow the reset, because the reset turns every channel off and both takes read 0.
+  The register sweeps catch it. Near the setup edge and its closing edge a 2 ns guard
+  accepts either outcome, so a bridge that misjudges a reset ending that close to
+  those edges would not be caught.
+- An access set up within the synchronizer's resolution window after the sample reset
+  ends can end with ``pslverr`` (ER-2, in release 1.0 as well). The interface
+  guarantees a normal run from one ``pclk`` cycle after the reset, and the RTL was not
+  changed for it, to keep the ECO to the request path.
+- A master that holds its transfer across ``presetn`` has its write taken twice
+  (ER-3). The interface states the master's duty.
+- A runt reset below the flops' minimum pulse width is outside every model (ER-5). The
+  interface asks for 4 ns.
+
+Equivalence and scan
+--------------------
+
+- Equivalence of release 1.0's synthesized netlist with the patched RTL cannot name
+  the changed registers, because the three new flops have no partner. The list rests
+  on a random comparison of both synthesized netlists (``make eco-registers``) and on
+  the cone comparison of the final netlists.
+- The equivalence check of the placed netlist in CI pairs registers one to one with
+  ``scan_en`` held low. The scan lockup latches are tied low in the netlist's copy,
+  because the checker counts them as registers without a partner. Nothing the netlist
+  does in shift is compared, the store banks' deselection included. The scan shift
+  simulation covers the chains and the idle store.
+- The flow's own timing leaves ``scan_en`` free, so its paths to the ``pclk`` flops
+  under the crossing bound fail in the flow's reports (down to -0.53 ns) and repair
+  spends buffers on them. The ECO's three new flops show the same (-0.09 ns).
+  Sign-off holds ``scan_en`` at 0 in the functional mode, where the paths do not
+  exist.
+
+Store and coverage
+------------------
+
+- The bench runs the chain closed at the last request in the same cycle as a
+  completion, but a fault that closes the chain there is not caught. In this RTL the
+  link is read in the next cycle, before the freed page can be handed out again, so
+  it shows only with a nearly empty free list and ``ev_ready`` low at that moment.
+- Three lines of ``ppu_page_mgr`` are never reached by the bench: the start of the
+  holding register (two lines) and the splice of a return into a busy walker.
+
+Layout and views
+----------------
+
+- Release 1.0's finished layout has 43 cells in the macro halos, found by the
+  floorplan check's mode for a finished layout, which came after its release. Its
+  placed layout passes in full, and release 1.1 moves them out.
+- The timing models carry no exceptions. The crossing and reset exceptions that they
+  leave out are given to the chip as SDC lines in *Cactus-PPU integration notes*
+  (``doc/integration.rst``). Release 1.0's views as released hold the functional mode
+  only, and ``make views`` now writes a shift-mode model for each corner of either
+  release.
+- The technology LEF's windowed density rule is checked by neither the router nor
+  sign-off, and the kit's density deck judges the whole die. A throwaway measurement
+  on the layout of the previous grid found at most 34% in any 700 um window on met1,
+  against 70%.
+- The dynamic IR drop is not computed.
+- It is a flat block, so there is no flat-timing script across levels.
