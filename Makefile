@@ -122,7 +122,7 @@ clean_layout:
 # Each step stops the run on failure. The floorplan check is also run on a copy of the
 # placed DEF with one converter pin moved to the east edge, where it must fail.
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-eco-function ci-spare-lock ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := ci-function ci-metal-function ci-release-locks ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
 .PHONY: ci $(CI_STEPS) model
 
@@ -132,12 +132,15 @@ ci: $(CI_STEPS)
 ci-function:
 	signoff run signoff/ppu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(TOOL_THREADS)
 
-# Release 1.1's patched RTL and testbench, with their own mutants.
-ci-eco-function: eco-src
-	signoff run signoff/ppu_eco.toml --only lock,design,bench,mutants --out $(CI_DIR)/eco_function -j $(TOOL_THREADS)
+# Release 1.3's patched RTL and testbench, with their own mutants. Releases 1.1 and
+# 1.2 share an RTL that release 1.3 replaces, and the sign-off of release 1.3 plants
+# its bridge back to show that the bench fails on it.
+ci-metal-function: metal-src
+	signoff run signoff/ppu_metal.toml --only lock,design,bench,mutants --out $(CI_DIR)/metal_function -j $(TOOL_THREADS)
 
-# Release 1.2's configuration against the locked limits.
-ci-spare-lock:
+# The configurations of releases 1.1 and 1.2 against the locked limits.
+ci-release-locks:
+	signoff run signoff/ppu_eco.toml --only lock --out $(CI_DIR)/eco_lock
 	signoff run signoff/ppu_spare.toml --only lock --out $(CI_DIR)/spare_lock
 
 ci-covers:
@@ -171,9 +174,10 @@ include flow/backend.mk
 include flow/checks.mk
 
 # SIGN-OFF (outside CI)
-# Rebuilds release 1.0 to GDS, release 1.1 from it by the functional ECO and release
-# 1.2 from that by the spare-cell ECO, checks that releases 1.0 and 1.1 are still byte
-# for byte their releases, and signs off the newest release with the sign-off command
+# Rebuilds release 1.0 to GDS, release 1.1 from it by the functional ECO, release 1.2
+# from that by the spare-cell ECO and release 1.3 from that by the metal-only fix,
+# checks that releases 1.0 to 1.2 are still byte for byte their releases, and signs
+# off the newest release with the sign-off command
 # and the project's own checks, which sign-off does not make. SIGNOFF_ALL=1 signs off
 # every release, one after the other, since two sign-offs side by side came within
 # 2.2 GB of this machine's 47 GB. Every step runs; any failure fails the target.
@@ -181,6 +185,7 @@ include flow/checks.mk
 SIGNOFF_OUT := build/signoff/ppu
 ECO_SIGNOFF_OUT := build/signoff/ppu_eco
 SPARE_SIGNOFF_OUT := build/signoff/ppu_spare
+METAL_SIGNOFF_OUT := build/signoff/ppu_metal
 SIGNOFF_FLAGS ?=
 SIGNOFF_ALL ?= 0
 SIGNOFF_JOBS ?= 8
@@ -192,14 +197,16 @@ define run_signoff
 		status=$$?; cat $(2).log; exit $$status
 endef
 
-SIGNOFF_RELEASES := 1.2 $(if $(filter 1,$(SIGNOFF_ALL)),1.1 1.0)
+SIGNOFF_RELEASES := 1.3 $(if $(filter 1,$(SIGNOFF_ALL)),1.2 1.1 1.0)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 own-checks-1.0 own-checks-1.1 own-checks-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
+	own-checks-1.0 own-checks-1.1 own-checks-1.2 own-checks-1.3
 
-signoff: gds eco-layout spare-layout
+signoff: gds eco-layout spare-layout metal-layout
 	status=0; \
 	$(SELF_MAKE) check_release_1_0 || status=1; \
 	$(SELF_MAKE) check_release_1_1 || status=1; \
+	$(SELF_MAKE) check_release_1_2 || status=1; \
 	for release in $(SIGNOFF_RELEASES); do \
 		$(SELF_MAKE) signoff-$$release > build/signoff-$$release.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-$$release.log || status=1; \
@@ -218,6 +225,9 @@ signoff-1.1:
 signoff-1.2:
 	$(call run_signoff,ppu_spare,$(SPARE_SIGNOFF_OUT))
 
+signoff-1.3:
+	$(call run_signoff,ppu_metal,$(METAL_SIGNOFF_OUT))
+
 own-checks-1.0:
 	status=0; \
 	$(SELF_MAKE) check_floorplan || status=1; \
@@ -235,6 +245,12 @@ own-checks-1.1:
 
 own-checks-1.2: spare-own-checks
 
+own-checks-1.3:
+	status=0; \
+	$(SELF_MAKE) metal-own-checks || status=1; \
+	$(SELF_MAKE) metal-summary || status=1; \
+	exit $$status
+
 # HAND-OFF VIEWS
 include flow/views.mk
 include flow/reports.mk
@@ -248,3 +264,7 @@ include flow/spare.mk
 include flow/spare_checks.mk
 include flow/spare_report.mk
 include flow/spare_map.mk
+
+# RELEASE 1.3
+include flow/metal.mk
+include flow/metal_checks.mk

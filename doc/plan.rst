@@ -1318,3 +1318,122 @@ from the anchor, and are joined by long nets, which a fix would drive with a buf
 the way. The nand3, a21oi and mux2 within reach are all used, so a second fix of this
 size at the bridge would reach for the next clusters or build those functions from
 nand2 and nor2.
+
+Metal-only fixes
+----------------
+
+A change after the base layers are out must be made in the contacts, metals and vias
+alone, with every cell where it is. Release 1.3 makes the first such fix, for ER-2
+(*Cactus-PPU design review*), on release 1.2's routed database. The rules below hold
+for every such fix, and the stage (``make metal-layout``) enforces them.
+
+Masks
+~~~~~
+
+A fix may change mcon, met1 to met4 and via to via3. Every layer below mcon (wells,
+diffusion, implants, poly, licon, li1) belongs to the cells and would take a new wafer
+start. met5 and via4 carry only the power grid's top straps and their fill, and
+keeping them keeps the grid and its IR drop as signed off. mcon is in the set because
+every pin of a kit cell is drawn on li1, so a new connection lands on the pin through a
+new contact. Its li1 landing pad lies inside the pin and leaves the li1 mask as it is.
+The mask list (``make mask-diff``) compares the two GDS files layer by layer, flat, and
+fails on any change outside the set.
+
+Cells
+~~~~~
+
+- No cell is added, removed, moved or resized, and no filler is touched, because each
+  of these changes the base layers. The stage records every instance (master, place,
+  orientation and status) and stops if any differs at the end.
+- A cell that the fix replaces stays in place with its output left open. Its inputs
+  stay on their driven nets, which needs no new wire and leaves no input floating. A
+  freed cell is listed, and can serve a later fix as a spare of its kind.
+- Logic is built from free spares only. The spare flop is the block's scan flop with
+  asynchronous clear, so a new register takes a spare flop, whose clock pin joins the
+  leaf net of the nearest flop of the same clock and reset. That leaf gains one sink,
+  and the fix's timing run shows the leaf's skew and slack. The flop is stitched into
+  the chain after that neighbour, in metal, because the block is full scan and a flop
+  off the chains would be untested. The scan-shift run checks the new chain length.
+
+Change list
+~~~~~~~~~~~
+
+The fix is derived from the patched synthesis, not drawn by hand:
+
+- Changed registers. The synthesized netlists of the released and the patched RTL are
+  compared on random values of every register output, input and macro output
+  (``make metal-registers``, 32 sets of 256 values, since the fix of ER-2 changes the
+  next state in one state in 512). The list is committed and the comparison must
+  reproduce it.
+- Cones. The fan-in of each changed register's D pin in the patched synthesis is
+  written out with its leaves (register outputs and ports).
+- Rectification point. Every net of the released layout whose function depends on
+  the cones' leaves alone gets its exact truth table over them. A net in the present
+  cones of all changed registers qualifies when, forced to the right value in each
+  state, it gives every changed register its new next state and no other load sees a
+  change. The fix then moves that net's loads to a new function of the net and the
+  fewest leaves, so every gate after it stays in use. Where no net qualifies, the
+  cones are rebuilt and cut wherever the layout already has a net of the same
+  function (or its inverse, through an inverter), as long as one more load keeps that
+  net within the slew bound below.
+- Map. The gates are built from spare kinds by truth table (``make metal-map``, the
+  mapper of release 1.2). Each gate takes the free spares nearest to what it joins,
+  and farther clusters are taken when near ones fall short. The map fails when the
+  layout holds too few spares of a kind.
+- Buffers. Each net that the fix makes or extends is judged by its driver's Liberty
+  slew at ss_100C_1v60, with a 0.3 ns input slew, its pins' load and the wire of a
+  minimum spanning tree over its pins at 0.2 fF/um, against the 1.0 ns limit less a
+  fifth (0.8 ns). A net over the bound gets spare buf_4 cells from the driver's side
+  towards its far loads, each driving at most 600 um, and the map fails if that does
+  not bring every part within the bound. The map report gives each spare's cluster and
+  each net's estimated length and slew.
+
+For ER-2 the comparison finds ``u_apb.pready`` and ``u_apb.pslverr`` changed and
+``u_apb.overdue`` new. Both changed registers read the bridge's error term through one
+and3 output (``eco_net_u_apb_031``), whose single load moves to the AND of that net
+with ``overdue``. The fix takes four spares, all in cluster 077 beside the bridge: an
+and2 for the rectified net, a nand3 and a mux2 for ``overdue``'s D (the four-input AND
+of ``age`` and ``launch_age`` at 3), and a flop. No net is longer than 46 um, so no
+buffer is planned, and no cell is replaced.
+
+Routing
+~~~~~~~
+
+- Only nets whose pins changed lose their wires, and they are routed again on met1 to
+  met4. The router may still move a neighbouring wire to clear a new one. Every net
+  whose wires differ from the released DEF is listed, the neighbours apart, each timed
+  through its driver before and after (``make metal-summary``), because each moved
+  wire is a mask change and changes the coupling on its path.
+- Antennas are repaired by routing alone, since a diode would be a new cell. A
+  violation that the router leaves stops the stage.
+- Setup and hold are repaired only with spare buffers and routing, since no cell may
+  be resized.
+- Metal fill is removed before routing and put back by the finish stage. The fill of
+  met5 comes back as it was because nothing under it changed.
+- A second run of the stage gives the same DEF byte for byte
+  (``make metal-layout-repeat``), so the masks can be made again from the scripts.
+
+Sign-off
+~~~~~~~~
+
+The sign-off configuration of a metal-only release compares its final DEF with the
+released one: ports, pins, their order, the outline, the placement, the base layers
+(the same cells in the same places, fill too) and the clock tree, with only the joined
+spare flop excepted, and the wires of met5 and via4. No cell may be added, removed,
+moved or resized. The comparison's own reading of li1 counts each new contact's
+landing pad as a change, so li1 is left to the mask list. The number of rerouted nets
+is bounded by the change list's nets and a margin over the neighbours found.
+
+Readiness after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same mapper with the slew plan does not carry HR-4 as a metal-only fix
+(``make hr4-map-slews``): it stops at the first net it cannot bring within the bound,
+the net of ``psel``'s input buffer (a buf_1, 0.94 ns estimated even with a spare
+buffer beside it). HR-4 also joins the north band, where ``u_apb.pslverr`` and
+``u_regs.ack_error`` lie, to the south band across the west macro group, about 1 mm
+with no cluster in between, and a spare buf_4 drives that distance at about 0.9 ns,
+over the bound. Release 1.1 drove those nets with a buf_6 and a buffer in the channel
+between the macros. A fix of that shape would need the driver's own net cut and
+buffered at the band, or a rectification point on the north side, which ER-2 found
+in the south.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -49,8 +50,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--prefix", required=True, help="instance name prefix to drop")
+    group = parser.add_mutually_exclusive_group(required=True)
+    group.add_argument("--prefix", help="instance name prefix to drop")
+    group.add_argument("--pattern", help="instance name pattern to drop, with * and ?")
     args = parser.parse_args()
+    key = args.prefix or re.split(r"[*?\[]", args.pattern)[0]
+
+    def matches(name):
+        return name.startswith(args.prefix) if args.prefix else fnmatch.fnmatchcase(name, args.pattern)
 
     lines = open(args.source).readlines()
     output = []
@@ -73,10 +80,10 @@ def main():
         for statement in statements(lines[index + 1:end]):
             if section == "COMPONENTS":
                 name = unescape(statement[0].split()[1])
-                if name.startswith(args.prefix):
+                if matches(name):
                     dropped.add(name)
                     continue
-            elif dropped and args.prefix in unescape("".join(statement)):
+            elif dropped and key in unescape("".join(statement)):
                 statement = drop_connections(statement, dropped)
                 if statement is None:
                     continue
@@ -88,11 +95,12 @@ def main():
         output.append(lines[end])
         index = end + 1
 
+    what = f"starts with {args.prefix}" if args.prefix else f"matches {args.pattern}"
     if not dropped:
-        fail(f"no component starts with {args.prefix}")
+        fail(f"no component {what}")
     with open(args.target, "w") as handle:
         handle.writelines(output)
-    print(f"dropped {len(dropped)} components starting with {args.prefix}")
+    print(f"dropped {len(dropped)} components that {'start with ' + args.prefix if args.prefix else 'match ' + args.pattern}")
 
 
 if __name__ == "__main__":

@@ -222,7 +222,7 @@ def compare_points(netlist):
     return points
 
 
-def compare(old, new, seed):
+def compare(old, new, seed, rounds=1):
     functions = {}
     for netlist in (old, new):
         for master, _ in netlist.cells.values():
@@ -237,17 +237,19 @@ def compare(old, new, seed):
             table[leaf] = generator.getrandbits(WIDTH)
         return table[leaf]
 
-    old_values, new_values = {}, {}
     old_points, new_points = compare_points(old), compare_points(new)
     changed, added = set(), set()
-    for point in sorted(new_points):
-        net = new_points[point]
-        if point not in old_points:
-            added.add(point[0])
-            continue
-        if evaluate(old, old_points[point], old_values, words, functions) != \
-                evaluate(new, net, new_values, words, functions):
-            changed.add(point)
+    for _ in range(rounds):
+        table.clear()
+        old_values, new_values = {}, {}
+        for point in sorted(new_points):
+            net = new_points[point]
+            if point not in old_points:
+                added.add(point[0])
+                continue
+            if evaluate(old, old_points[point], old_values, words, functions) != \
+                    evaluate(new, net, new_values, words, functions):
+                changed.add(point)
     removed = sorted({point[0] for point in old_points if point not in new_points})
     return changed, sorted(added - {"port"}), removed
 
@@ -380,6 +382,8 @@ def main():
     parser.add_argument("--registers", help="list of changed registers, for the cones")
     parser.add_argument("--cones", help="write the cones here")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rounds", type=int, default=1, help="sets of random words for the comparison")
+    parser.add_argument("--since", default="release 1.0", help="the release of the old netlist, for the list")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -389,7 +393,7 @@ def main():
         if not args.old or not args.old_registers:
             fail("the comparison needs --old and --old-registers")
         old = Netlist(args.old, args.top, library)
-        changed, added, removed = compare(old, new, args.seed)
+        changed, added, removed = compare(old, new, args.seed, args.rounds)
         sources = register_names(args.new_registers)
         sources.update(register_names(args.old_registers))
         for name in removed:
@@ -401,8 +405,10 @@ def main():
         bad += sorted((name, "all") for name in added if not is_register(name))
         for name, pin in bad:
             print(f"eco cones: {name}/{pin} differs, which a D-pin cone of a register cannot carry")
-        lines = [f"# Registers whose next state differs from release 1.0 (make eco-registers: both synthesized "
-                 f"netlists on {WIDTH} random values of every register output, input and macro output)"]
+        values = f"{WIDTH} random values" if args.rounds == 1 else f"{args.rounds} sets of {WIDTH} random values"
+        target = "make eco-registers" if args.since == "release 1.0" else "make metal-registers"
+        lines = [f"# Registers whose next state differs from {args.since} ({target}: both synthesized "
+                 f"netlists on {values} of every register output, input and macro output)"]
         lines += sorted({sources[name] for name, pin in changed if pin == "D" and is_register(name)})
         lines += sorted(f"{sources[name]} new" for name in added if is_register(name))
         with open(args.list, "w") as channel:

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--order", help="flop order written by scan_chains.py")
     parser.add_argument("--chain", type=int)
     parser.add_argument("--position", type=int, help="flop index in the chain, from scan_in")
+    parser.add_argument("--instance", help="the flop itself, in place of --position")
     parser.add_argument("--macro", help="store macro instance, for store-select")
     parser.add_argument("--fault", choices=["sce-low", "skip", "store-select"], required=True,
                         help="sce-low ties the flop's scan enable low, skip feeds the next flop past it, "
@@ -54,9 +55,14 @@ def main():
             out.write(text)
         return
 
-    if args.order is None or args.chain is None or args.position is None:
-        sys.exit(f"netlist fault: {args.fault} needs --order, --chain and --position")
+    if args.order is None or args.chain is None or (args.position is None and args.instance is None):
+        sys.exit(f"netlist fault: {args.fault} needs --order, --chain and --position or --instance")
     members = chain_members(args.order, args.chain)
+    if args.instance is not None:
+        names = [member.lstrip("\\").strip() for member in members]
+        if args.instance not in names:
+            sys.exit(f"netlist fault: {args.instance} is not on chain {args.chain}")
+        args.position = names.index(args.instance)
     if not 0 <= args.position < len(members) - 1:
         sys.exit(f"netlist fault: chain {args.chain} has {len(members)} flops")
     target = members[args.position]

@@ -130,14 +130,19 @@ def main():
         results.append((chain, order, len(flops), inverted, latches))
 
     # SPARE FLOPS
-    # They stay off the chains until a fix takes one into use.
-    spares = {name for name in scan_flops if args.off_chain and name.startswith(args.off_chain)}
+    # They stay off the chains until a fix takes one into use, which joins its
+    # clock to the tree and must stitch it into a chain.
+    named = {name for name in scan_flops if args.off_chain and name.startswith(args.off_chain)}
+    in_use = {name for name in named if not cells[name][1].get("CLK", args.off_chain).startswith(args.off_chain)}
+    spares = named - in_use
     if spares & on_chain:
         errors.append(f"{len(spares & on_chain)} spare flops on a chain, first {sorted(spares & on_chain)[0]}")
-    if args.off_chain and not spares:
+    if in_use - on_chain and len(results) == args.chains:
+        errors.append(f"{len(in_use - on_chain)} spare flops in use on no chain, first {sorted(in_use - on_chain)[0]}")
+    if args.off_chain and not named:
         errors.append(f"no spare flops named {args.off_chain}*")
 
-    missing = scan_flops - on_chain - spares
+    missing = scan_flops - on_chain - spares - in_use
     if missing and len(results) == args.chains:
         errors.append(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
 
@@ -145,7 +150,8 @@ def main():
     print(f"{'chain':>5} {'flops':>6} {'latches':>7} {'inverted':>8}")
     for chain, _, length, inverted, latches in results:
         print(f"{chain:>5} {length:>6} {latches:>7} {'yes' if inverted else 'no':>8}")
-    print(f"scan flops {len(scan_flops)}, on chains {len(on_chain)}, spares off the chains {len(spares)}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(on_chain)}, spares off the chains {len(spares)}"
+          + (f", spares in use on chains {len(in_use & on_chain)}" if in_use else ""))
     if errors:
         for error in errors:
             print(f"FAIL {error}", file=sys.stderr)

@@ -11,6 +11,8 @@ import numpy as np
 
 from eco_cones import compile_function, read_liberty
 from layout_cells import read_def, read_lef
+from layout_nets import read_connections
+from liberty_slew import output_slew, read_slews
 
 SPARE = re.compile(r"^spare_c(\d{3})_([a-z0-9]+)_(\d+)$")
 SEARCH_INPUTS = 4  # exact search up to this many inputs
@@ -368,7 +370,7 @@ def check_gate(item, nets, outputs):
 
 # CONES
 def read_cones(path):
-    cone = {"flops": [], "leaves": {}, "cells": [], "roots": []}
+    cone = {"flops": [], "leaves": {}, "cells": [], "roots": [], "logic": []}
     for number, line in enumerate(open(path), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
@@ -376,15 +378,17 @@ def read_cones(path):
         kind = fields[0]
         if kind == "flop" and len(fields) >= 4:
             cone["flops"].append((fields[1], fields[2], fields[3], fields[4:]))
-        elif kind == "leaf" and len(fields) == (4 if fields[2:3] == ["port"] else 5):
+        elif kind == "leaf" and len(fields) == {"port": 4, "register": 5, "net": 5}.get(fields[2] if len(fields) > 2 else "", 0):
             cone["leaves"][fields[1]] = (fields[2], *fields[3:])
         elif kind == "cell" and len(fields) >= 5 and len(fields) % 2 == 1:
             cone["cells"].append((fields[1], fields[2], dict(zip(fields[3::2], fields[4::2]))))
         elif kind == "root" and len(fields) == 4:
             cone["roots"].append((fields[1], fields[2], fields[3]))
+        elif kind == "logic" and len(fields) >= 6:
+            cone["logic"].append((fields[1], fields[2], int(fields[3], 16), int(fields[4], 16), fields[5:]))
         else:
             fail(f"unparsed line {number} of {path}: {line.strip()[:80]}")
-    if not cone["cells"] and not cone["flops"]:
+    if not cone["cells"] and not cone["flops"] and not cone["logic"]:
         fail(f"{path} holds an empty cone")
     if not cone["roots"]:
         fail(f"{path} has no root")
@@ -424,6 +428,36 @@ def map_gate(mapper, library, name, master, pins):
     for index in range(len(alternatives)):
         item.choice = index
         check_gate(item, nets, tables)
+    item.choice = 0
+    return item
+
+
+# LOGIC BY TABLE
+# A rectified net is given as a truth table over its inputs with rows that
+# no state reaches. Each filling of those rows is tried, up to a few, and the
+# one with the fewest spares is kept.
+def map_logic(mapper, name, output, table, free, inputs):
+    rows = [row for row in range(1 << len(inputs)) if free >> row & 1]
+    fills = [0] if len(rows) > 6 else range(1 << len(rows))
+    alternatives = []
+    for fill in fills:
+        filled = table & ~free
+        for index, row in enumerate(rows):
+            filled |= (fill >> index & 1) << row
+        for method, uses, _ in mapper.implement(filled, list(inputs), output):
+            alternatives.append((len(uses), method, uses, filled))
+    if not alternatives:
+        fail(f"no spare tree gives the function of {name}")
+    alternatives.sort(key=lambda entry: entry[0])
+    item = Item(name, "logic", [(method, uses) for _, method, uses, _ in alternatives][:ALTERNATIVES],
+                extra={"inputs": list(inputs), "outputs": [output]})
+    care = full_mask(len(inputs)) & ~free
+    for index in range(len(item.alternatives)):
+        item.choice = index
+        values = simulate(item.uses, {net: column(position, len(inputs)) for position, net in enumerate(inputs)},
+                          full_mask(len(inputs)))
+        if (values.get(output, -1) ^ table) & care:
+            fail(f"implementation of {name} differs from its table")
     item.choice = 0
     return item
 
@@ -481,7 +515,7 @@ def map_flop(mapper, library, kinds, cone, name, master, reset_pin, siblings):
         for pin, function in outputs.items():
             if pin in leaves and values.get(leaves[pin]) != (state if function == "IQ" else state ^ 0b11):
                 fail(f"spare flop mapping of {name} ({master}) does not keep its data or reset value")
-    return Item(name, master, [(method, uses)])
+    return Item(name, master, [(method, uses)], extra={"siblings": siblings})
 
 
 # SPARES
@@ -522,7 +556,7 @@ def anchor_of(cone, layout):
     pins = {name: (x, y) for name, x, y in layout.pins}
     new = {unescape(flop[0]) for flop in cone["flops"]}
     points, missing = {}, []
-    places = [(kind, where) for kind, *where in cone["leaves"].values()]
+    places = [(kind, where[1:] if kind == "net" else where) for kind, *where in cone["leaves"].values()]
     places += [("register", (root,)) for root, _, _ in cone["roots"]]
     for kind, where in places:
         name = unescape(where[0])
@@ -606,6 +640,220 @@ def rename_internal(item):
     return list(names.values())
 
 
+# SLEW ESTIMATE
+# Each net that the fix makes or extends is judged by its driver's Liberty
+# slew at the pin load plus the wire of a minimum spanning tree over its
+# pins. A net over the bound gets a spare buffer from the nearest cluster to
+# the loads it adds, and the loads move behind it.
+def spanning_length(points):
+    if len(points) < 2:
+        return 0.0
+    inside, rest, total = [points[0]], list(points[1:]), 0.0
+    while rest:
+        distance, index = min((abs(px - qx) + abs(py - qy), position)
+                              for position, (px, py) in enumerate(rest) for qx, qy in inside)
+        total += distance
+        inside.append(rest.pop(index))
+    return total
+
+
+def plan_buffers(args, items, roots, nets, free, cells, estimates):
+    masters, layout_nets = read_connections(args.def_file)
+    pin_nets = {}
+    for net, pins in layout_nets.items():
+        for instance, pin in pins:
+            pin_nets.setdefault(instance, {})[pin] = net
+    library = read_liberty([args.slews])
+    wanted = {use.kind.master for item in items for use in item.uses} | {master for master in masters.values()
+                                                                          if master in library}
+    slews = read_slews(args.slews, wanted)
+
+    def pin_cap(master, pin):
+        return slews.get(master, {}).get("caps", {}).get(pin, 0.0)
+
+    def is_output(master, pin):
+        entry = library.get(master, {}).get("pins", {}).get(pin)
+        return entry is not None and entry["direction"] == "output"
+
+    # pins of each net: (point, master, pin, is driver)
+    new_pins = {}
+    for item in items:
+        for use in item.uses:
+            for pin, value in use.pins.items():
+                if isinstance(value, str):
+                    output = pin == (use.kind.output or "Q")
+                    new_pins.setdefault(value, []).append(((use.spare.x, use.spare.y), use.kind.master, pin, output,
+                                                           use))
+    for root, pin, net in roots:
+        cell = cells.get(unescape(root))
+        if cell is None:
+            return f"FAIL spare map: register {unescape(root)} is not placed"
+        new_pins.setdefault(net, []).append((cell.centre, cell.master, pin, False, root))
+
+    def existing(net):
+        kind = nets.get(net, "")
+        fields = kind.split()
+        if kind.startswith("leaf register"):
+            return pin_nets.get(unescape(fields[2]), {}).get(fields[3])
+        if kind.startswith("leaf net"):
+            return unescape(fields[2])
+        if kind.startswith("leaf port"):
+            # taken after the port's input buffer, as the layout stage takes it
+            port_net = next((name for name, pins in layout_nets.items() if ("PIN", fields[2]) in pins), None)
+            buffers = [instance for instance, pin in layout_nets.get(port_net, []) if instance != "PIN"]
+            if len(buffers) != 1:
+                raise MapError(f"input port {fields[2]} does not drive one input buffer")
+            outputs = [name for pin, name in pin_nets[buffers[0]].items() if is_output(masters[buffers[0]], pin)]
+            if len(outputs) != 1:
+                raise MapError(f"the input buffer of {fields[2]} has no single output")
+            return outputs[0]
+        return None
+
+    def judge(name, pins, old):
+        points, load, driver = [], 0.0, None
+        for point, master, pin, output, _ in pins:
+            points.append(point)
+            if output:
+                driver = (master, pin)
+            else:
+                load += pin_cap(master, pin)
+        if old is not None:
+            for instance, pin in layout_nets.get(old, []):
+                if instance == "PIN" or instance not in cells:
+                    continue
+                master = masters[instance]
+                points.append(cells[instance].centre)
+                if is_output(master, pin):
+                    driver = (master, pin)
+                else:
+                    load += pin_cap(master, pin)
+        if driver is None:
+            raise MapError(f"net {unescape(name)} has no driver to judge")
+        if driver[0] not in slews:
+            raise MapError(f"no slew table for {driver[0]}, the driver of {unescape(name)}")
+        length = spanning_length(points)
+        slew = output_slew(slews[driver[0]], driver[1], args.input_slew, load + args.wire_cap * length)
+        return length, slew, driver
+
+    buffers = []
+    for net in sorted(new_pins):
+        kind = nets.get(net, "")
+        if kind.startswith("tie") or kind.startswith("pin"):
+            continue
+        old = existing(net)
+        length, slew, driver = judge(net, new_pins[net], old)
+        if slew <= args.max_slew:
+            estimates.append((net, length, slew, driver[0].split("__")[-1]))
+            continue
+
+        # Spare buffers from the driver's side towards the loads that the fix
+        # adds, each driving at most BUFFER_STEP um, until every part passes.
+        loads = [entry for entry in new_pins[net] if not entry[3]]
+        if old is not None:
+            starts = [cells[instance].centre for instance, _ in layout_nets.get(old, []) if instance in cells]
+        else:
+            starts = [entry[0] for entry in new_pins[net] if entry[3]]
+        centre = (statistics.fmean(entry[0][0] for entry in loads), statistics.fmean(entry[0][1] for entry in loads))
+        origin = min(starts, key=lambda point: (abs(point[0] - centre[0]) + abs(point[1] - centre[1]), point))
+        far = [entry for entry in loads if abs(entry[0][0] - origin[0]) + abs(entry[0][1] - origin[1]) > BUFFER_NEAR]
+        if not far:
+            far = loads
+        centre = (statistics.fmean(entry[0][0] for entry in far), statistics.fmean(entry[0][1] for entry in far))
+        kept = [entry for entry in new_pins[net] if entry not in far]
+        chain, current, position = [], net, origin
+        while True:
+            group = free.get("buf", [])
+            if chain:
+                # the free buffer within a step that gets nearest to the loads
+                group = [spare for spare in group
+                         if abs(spare.x - position[0]) + abs(spare.y - position[1]) <= BUFFER_STEP]
+                target = centre
+            else:
+                target = origin
+            if not group or len(chain) == MAX_BUFFERS:
+                return (f"FAIL spare map: net {unescape(net)} needs a spare buffer within {BUFFER_STEP:g} um "
+                        f"after {len(chain)} and none is free")
+            spare = min(group, key=lambda spare: (abs(spare.x - target[0]) + abs(spare.y - target[1]), spare.name))
+            free["buf"].remove(spare)
+            spare.distance = abs(spare.x - target[0]) + abs(spare.y - target[1])
+            kind_buffer = BUFFER_KIND[0]
+            following = f"{net}_buffer{len(chain) + 1}"
+            use = Use(kind_buffer, {"A": current, kind_buffer.output: following}, spare)
+            chain.append((current, use))
+            kept.append(((spare.x, spare.y), kind_buffer.master, "A", False, use))
+            length, slew, driver = judge(current, kept, old if current == net else None)
+            if slew > args.max_slew:
+                return (f"FAIL spare map: net {unescape(current)} has an estimated slew of {slew:.3f} ns even with a "
+                        f"spare buffer, over {args.max_slew:g} ns")
+            estimates.append((current, length, slew, driver[0].split("__")[-1]))
+            nets[following] = f"new buffer of {net}"
+            buffers.append(Item(f"buffer_{plain_name(following)}", kind_buffer.master, [("buffer", [use])]))
+            rest = [((spare.x, spare.y), kind_buffer.master, kind_buffer.output, True, use)] + far
+            length, slew, driver = judge(following, rest, None)
+            current, position, kept = following, (spare.x, spare.y), [rest[0]]
+            if slew <= args.max_slew:
+                estimates.append((following, length, slew, driver[0].split("__")[-1]))
+                break
+        for _, _, pin, _, owner in far:
+            if isinstance(owner, Use):
+                owner.pins[pin] = current
+            else:
+                next(root for root in roots if root[0] == owner and root[2] == net)[2] = current
+    return buffers
+
+
+BUFFER_KIND = []
+BUFFER_NEAR = 150.0  # um, loads this close to the driver stay on its net
+BUFFER_STEP = 600.0  # um, the wire that a spare buf_4 drives within the bound
+MAX_BUFFERS = 4
+
+
+# LOCAL PLACES
+# Each cone cell's spares are taken nearest to the mean place of what it
+# connects to: registers, layout nets (at their drivers) and the changed
+# registers' D pins, with the other cone cells found by repeated averaging.
+def local_targets(cone, items, layout):
+    cells = {cell.name: cell.centre for cell in layout.cells}
+    fixed = {}
+    for net, (kind, *where) in cone["leaves"].items():
+        name = unescape(where[1] if kind == "net" else where[0])
+        if name in cells:
+            fixed.setdefault(net, []).append(cells[name])
+    for root, _, net in cone["roots"]:
+        if unescape(root) in cells:
+            fixed.setdefault(net, []).append(cells[unescape(root)])
+    members = {}
+    for item in items:
+        for use in item.uses:
+            for value in use.pins.values():
+                if isinstance(value, str):
+                    members.setdefault(item.name, set()).add(value)
+    flop_nets = {}
+    for net, (kind, *where) in cone["leaves"].items():
+        if kind == "register":
+            flop_nets.setdefault(where[0], set()).add(net)
+    for item in items:
+        members.setdefault(item.name, set()).update(flop_nets.get(item.name, set()))
+        members[item.name].update(net for root, _, net in cone["roots"] if root == item.name)
+    points = [point for group in fixed.values() for point in group]
+    if not points:
+        raise MapError("nothing of the cone is placed")
+    start = (statistics.median(p[0] for p in points), statistics.median(p[1] for p in points))
+    targets = {item.name: start for item in items}
+    for _ in range(30):
+        following = {}
+        for item in items:
+            gathered = [point for net in members.get(item.name, ()) for point in fixed.get(net, [])]
+            if not gathered:
+                for net in members.get(item.name, ()):
+                    gathered += [targets[other.name] for other in items if other is not item
+                                 and net in members.get(other.name, ())]
+            following[item.name] = (statistics.fmean(p[0] for p in gathered),
+                                    statistics.fmean(p[1] for p in gathered)) if gathered else start
+        targets = following
+    return targets
+
+
 def main():
     parser = argparse.ArgumentParser(description="Map an ECO cone onto the placed spare cells near it.")
     parser.add_argument("--cones", required=True)
@@ -617,6 +865,12 @@ def main():
     parser.add_argument("--map", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--clusters", help="write the clusters within reach here, nearest first")
+    parser.add_argument("--local", action="store_true", help="take each cell's spares nearest to what it joins")
+    parser.add_argument("--beyond", action="store_true", help="take farther spares when those in reach fall short")
+    parser.add_argument("--slews", help="Liberty file for the slew of each new net; plans spare buffers")
+    parser.add_argument("--max-slew", type=float, default=0.8, help="ns, the slew limit less the margin")
+    parser.add_argument("--input-slew", type=float, default=0.3, help="ns, at each driver's input")
+    parser.add_argument("--wire-cap", type=float, default=0.0002, help="pF per um")
     args = parser.parse_args()
 
     lines = [f"Spare map of {args.cones} onto {args.def_file}", ""]
@@ -638,6 +892,7 @@ def run(args, lines):
     for master in tristate_cells(args.lib):
         library[master]["tristate"] = True
     kinds = read_kinds(args.spares, library)
+    BUFFER_KIND[:] = [kind for kind in kinds if kind.name == "buf"]
     cone = read_cones(args.cones)
     layout = read_def(args.def_file, read_lef(args.lef))
     spares, ties = read_spares(layout, kinds)
@@ -646,6 +901,7 @@ def run(args, lines):
     # MAPPING
     mapper = Mapper(kinds)
     items = [map_gate(mapper, library, name, master, pins) for name, master, pins in cone["cells"]]
+    items += [map_logic(mapper, *entry) for entry in cone["logic"]]
     flops = [map_flop(mapper, library, kinds, cone, *flop) for flop in cone["flops"]]
     drivers = {net: "leaf" for net in cone["leaves"]}
     for item in items:
@@ -684,7 +940,12 @@ def run(args, lines):
                  f"in {len(clusters)} clusters.")
     lines.append("")
 
-    need, short = allocate(items + flops, within)
+    pool = within
+    if args.local:
+        pool = {}
+        for spare in sorted(spares, key=lambda spare: (spare.distance, spare.name)):
+            pool.setdefault(spare.kind, []).append(spare)
+    need, short = allocate(items + flops, pool)
     width = max(len(kind.name) for kind in kinds) + 2
     lines.append(f"{'kind':{width}}{'master':28}{'needed':>8}{'in reach':>10}{'placed':>8}")
     for kind in kinds:
@@ -692,15 +953,53 @@ def run(args, lines):
         lines.append(f"{kind.name:{width}}{kind.master:28}{need.get(kind.name, 0):>8}"
                      f"{len(within.get(kind.name, [])):>10}{placed:>8}")
     lines.append("")
+    if short and args.beyond:
+        lines.append("Too few spares within the reach: " + ", ".join(
+            f"{kind} {need[kind]} needed, {len(within.get(kind, []))} in reach" for kind in short)
+            + ". Farther clusters are taken, nearest first.")
+        within = {}
+        for spare in sorted(spares, key=lambda spare: (spare.distance, spare.name)):
+            within.setdefault(spare.kind, []).append(spare)
+        need, short = allocate(items + flops, within)
+        if short:
+            return ("FAIL spare map: too few spares in the layout: "
+                    + ", ".join(f"{kind} {need[kind]} needed, {len(within.get(kind, []))} placed" for kind in short))
     if short:
         return (f"FAIL spare map: too few spares within {reach:g} um of the anchor: "
                 + ", ".join(f"{kind} {need[kind]} needed, {len(within.get(kind, []))} in reach" for kind in short))
 
     # ASSIGNMENT
-    free = {kind: list(group) for kind, group in within.items()}
-    for item in items + flops:
-        for use in item.uses:
-            use.spare = free[use.kind.name].pop(0)
+    free = {kind: list(group) for kind, group in pool.items()}
+    if args.local:
+        targets = local_targets(cone, items + flops, layout)
+        for item in items + flops:
+            tx, ty = targets[item.name]
+            for use in item.uses:
+                group = free[use.kind.name]
+                spare = min(group, key=lambda spare: (abs(spare.x - tx) + abs(spare.y - ty), spare.name))
+                group.remove(spare)
+                spare.distance = abs(spare.x - tx) + abs(spare.y - ty)
+                use.spare = spare
+    else:
+        for item in items + flops:
+            for use in item.uses:
+                use.spare = free[use.kind.name].pop(0)
+
+    # CLOCK LEAF
+    # With the spare chosen, a new flop takes its clock and reset from the
+    # nearest flop of the same clock and reset.
+    cells = {cell.name: cell for cell in layout.cells}
+    for flop in flops:
+        spare_flop = next(use for use in flop.uses if use.kind.state)
+        placed = [unescape(name) for name in flop.extra["siblings"] if unescape(name) in cells]
+        if not placed:
+            fail(f"no flop of the clock and reset of {flop.name} is placed")
+        nearest = min(placed, key=lambda name: (abs(cells[name].centre[0] - spare_flop.spare.x)
+                                                + abs(cells[name].centre[1] - spare_flop.spare.y), name))
+        for pin in ("CLK", "RESET_B"):
+            value = spare_flop.pins[pin]
+            if isinstance(value, tuple) and value[0] == "pin":
+                spare_flop.pins[pin] = ("pin", nearest.replace("[", "\\[").replace("]", "\\]"), value[2])
 
     nets = {}
     new_flops = {flop.name for flop in flops}
@@ -709,22 +1008,37 @@ def run(args, lines):
     for _, _, pins in cone["cells"]:
         for net in pins.values():
             nets.setdefault(net, "cone")
+    for _, output, _, _, inputs in cone["logic"]:
+        for net in [output] + list(inputs):
+            nets.setdefault(net, "cone")
+    for item in items + flops:
+        for net in rename_internal(item):
+            nets[net] = f"new {item.name}"
+    roots = [list(root) for root in cone["roots"] if not any(root[0] == flop.name for flop in flops)]
+
+    # SLEW OF EACH NEW CONNECTION
+    estimates = []
+    if args.slews:
+        buffers = plan_buffers(args, items + flops, roots, nets, free, cells, estimates)
+        if isinstance(buffers, str):
+            return buffers
+        items += buffers
+
     map_lines = [f"anchor {x:.3f} {y:.3f} reach {reach:g}"]
     for item in items + flops:
-        internal = rename_internal(item)
         map_lines.append(f"{'gate' if item in items else 'flop'} {item.name} {item.master} {len(item.uses)} "
                          f"{item.method.replace(' ', '_')}")
-        for net in internal:
-            nets[net] = f"new {item.name}"
         for use in item.uses:
             pins = " ".join(f"{pin}={connection(value, use.spare, ties, nets)}"
                             for pin, value in sorted(use.pins.items()))
             map_lines.append(f"spare {item.name} {use.spare.name} {use.kind.name} {use.kind.master} "
                              f"{use.spare.distance:.1f} {pins}")
-    for root, pin, net in cone["roots"]:
-        if not any(root == flop.name for flop in flops):
-            map_lines.append(f"root {root} {pin} {net}")
-    header = ["# Spare flops keep SCD and SCE on their cluster's LO net.",
+    for root, pin, net in roots:
+        map_lines.append(f"root {root} {pin} {net}")
+    for net, length, slew, driver in estimates:
+        map_lines.append(f"estimate {net} {length:.1f} {slew:.3f} {driver}")
+    header = ["# Spare flops keep SCD and SCE on their cluster's LO net"
+              + (" until the layout stage stitches them into a chain." if args.local else "."),
               "# A set flop maps onto a spare flop between an inverter on D and one on Q, with SET_B on RESET_B.",
               "# A flop without reset maps onto a spare flop with RESET_B on the tie's HI."]
     Path(args.map).write_text("\n".join(header + map_lines[:1] + [f"net {net} {kind}" for net, kind in
@@ -741,11 +1055,27 @@ def run(args, lines):
     used = [use.spare for item in items + flops for use in item.uses]
     farthest = max(used, key=lambda spare: spare.distance)
     lines.append(f"Farthest spare used: {farthest.name}, {farthest.distance:.1f} um from the anchor.")
+    beyond = [spare for spare in used if spare.distance > reach]
+    if beyond:
+        lines.append(f"{len(beyond)} spares lie beyond the {reach:g} um reach.")
+    if args.slews:
+        lines.append("")
+        lines.append(f"{'spare':30}{'cluster':>8}{'kind':>7}{'distance (um)':>15}  stands for")
+        for item in items + flops:
+            for use in item.uses:
+                lines.append(f"{use.spare.name:30}{use.spare.cluster:>8}{use.kind.name:>7}"
+                             f"{use.spare.distance:>15.1f}  {unescape(item.name)}")
+        lines.append("")
+        lines.append(f"Estimated nets at {args.input_slew:g} ns input slew and {args.wire_cap * 1000:g} fF/um, "
+                     f"against {args.max_slew:g} ns:")
+        lines.append(f"{'net':44}{'length (um)':>12}{'slew (ns)':>11}  driver")
+        for net, length, slew, driver in estimates:
+            lines.append(f"{unescape(net):44}{length:>12.1f}{slew:>11.3f}  {driver}")
     lines.append("Spare flops keep SCD and SCE tied low. A set flop would take an inverter on D and on Q with "
                  "SET_B on RESET_B, and a flop without reset would have RESET_B on the tie's HI.")
     lines.append("")
-    return (f"PASS spare map: {len(items)} gates and {len(flops)} flops of the cone onto {len(used)} spares "
-            f"within {reach:g} um of the anchor")
+    where = f"within {reach:g} um of the anchor" if not beyond else f"({len(beyond)} beyond {reach:g} um of the anchor)"
+    return (f"PASS spare map: {len(items)} gates and {len(flops)} flops of the cone onto {len(used)} spares {where}")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ def fail(message):
 
 # SPARES OF THE LAYOUT
 # Components named spare_* and the nets that join their pins, from the DEF.
-def read_spares(path):
+def read_spares(path, used_allowed=False):
     cells = {}
     nets = {}
     section = None
@@ -48,13 +48,20 @@ def read_spares(path):
                     nets[name] = True
     if not cells:
         fail(f"no spare cells in {path}")
+    used = set()
     for name, cell in cells.items():
         if not cell["pins"]:
             fail(f"spare cell {name} has no connection")
         for net in cell["pins"].values():
             if not net.startswith("spare_"):
-                fail(f"spare cell {name} is joined to the design's net {net}")
-    return cells, sorted(nets)
+                if not used_allowed:
+                    fail(f"spare cell {name} is joined to the design's net {net}")
+                used.add(name)
+    # A spare that a fix uses stands for logic of the synthesized netlist.
+    for name in used:
+        del cells[name]
+    nets = {net for cell in cells.values() for net in cell["pins"].values()}
+    return cells, sorted(nets), sorted(used)
 
 
 def main():
@@ -63,9 +70,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", action="store_true",
+                        help="leave out the spares that a fix joined to the design's nets")
     args = parser.parse_args()
 
-    cells, nets = read_spares(args.def_file)
+    cells, nets, used = read_spares(args.def_file, args.used)
     lines = open(args.netlist).read().split("\n")
     start = next((index for index, line in enumerate(lines)
                   if re.match(rf"\s*module\s+{re.escape(args.top)}\s*\(", line)), None)
@@ -83,7 +92,8 @@ def main():
     lines[end:end] = added
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
-    print(f"spare netlist: {len(cells)} cells and {len(nets)} tie nets added to {args.top}")
+    print(f"spare netlist: {len(cells)} cells and {len(nets)} tie nets added to {args.top}"
+          + (f", {len(used)} used spares left out" if args.used else ""))
 
 
 if __name__ == "__main__":

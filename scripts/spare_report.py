@@ -6,6 +6,7 @@ from collections import Counter, defaultdict
 
 import numpy as np
 
+from layout_nets import read_connections
 from layout_cells import is_logic, read_def, read_lef
 from layout_png import Canvas
 
@@ -31,11 +32,15 @@ def read_kinds(path):
 
 
 class Cluster:
-    def __init__(self, number, cells, kinds):
+    def __init__(self, number, cells, kinds, used=()):
         self.number = number
         self.cells = cells
         self.counts = Counter(kind for kind, _ in cells)
-        self.full = self.counts[TIE_KIND] >= 1 and all(self.counts[kind] >= count for kind, (_, count) in kinds.items())
+        self.used = [cell for _, cell in cells if cell.name in used]
+        free = Counter(kind for kind, cell in cells if cell.name not in used)
+        self.complete = self.counts[TIE_KIND] >= 1 and all(self.counts[kind] >= count
+                                                           for kind, (_, count) in kinds.items())
+        self.full = self.complete and all(free[kind] >= 1 for kind in kinds)
         x0 = min(cell.x for _, cell in cells)
         y0 = min(cell.y for _, cell in cells)
         x1 = max(cell.x + cell.width for _, cell in cells)
@@ -45,7 +50,7 @@ class Cluster:
                           for _, cell in cells)
 
 
-def find_clusters(cells, kinds, problems):
+def find_clusters(cells, kinds, problems, used=()):
     members = defaultdict(list)
     for cell in cells:
         if not cell.name.startswith(SPARE_PREFIX):
@@ -62,7 +67,7 @@ def find_clusters(cells, kinds, problems):
         if cell.master != master:
             problems.append(f"{cell.name} is a {cell.master}, not a {master}")
         members[number].append((kind, cell))
-    return [Cluster(number, members[number], kinds) for number in sorted(members)]
+    return [Cluster(number, members[number], kinds, used) for number in sorted(members)]
 
 
 def inside(point, boxes):
@@ -152,6 +157,11 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--picture")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--region", help="pattern of the names of a unit's cells, whose farthest from a full "
+                                         "cluster is given")
+    parser.add_argument("--used", action="store_true",
+                        help="a spare on a net of the design is used; list the used ones and measure the reach "
+                             "from the clusters that still hold every kind, listing the cells beyond it")
     args = parser.parse_args()
 
     try:
@@ -163,11 +173,26 @@ def main():
 
     # CLUSTERS
     problems = []
-    clusters = find_clusters(layout.cells, kinds, problems)
+    used = set()
+    if args.used:
+        _, nets = read_connections(args.def_file)
+        for net, pins in nets.items():
+            if not net.startswith(SPARE_PREFIX):
+                used.update(instance for instance, _ in pins if instance.startswith(SPARE_PREFIX))
+        if not used:
+            problems.append("no spare is used")
+    clusters = find_clusters(layout.cells, kinds, problems, used)
     full = [cluster for cluster in clusters if cluster.full]
     if not clusters:
         problems.append("no spare clusters")
+    used_lines = []
     for cluster in clusters:
+        if cluster.used:
+            left = [kind for kind in kinds if not any(k == kind and c.name not in used for k, c in cluster.cells)]
+            used_lines.append(f"used: cluster {cluster.number}: " + ", ".join(c.name for c in cluster.used)
+                              + (f"; no free {' '.join(left)} left" if left else ""))
+        if args.used and cluster.complete:
+            continue
         if not cluster.full:
             missing = [kind for kind, (_, count) in kinds.items() if cluster.counts[kind] < count]
             if cluster.counts[TIE_KIND] < 1:
@@ -216,10 +241,28 @@ def main():
                       f"from logic cell {logic[worst].name} at "
                       f"({centres[worst][0]:.2f}, {centres[worst][1]:.2f}) to cluster {cluster.number} at "
                       f"({cluster.place[0]:.2f}, {cluster.place[1]:.2f}), limit {args.limit:g} um")
+        if args.region:
+            members = [index for index in range(len(logic)) if re.match(args.region, logic[index].name)]
+            if not members:
+                problems.append(f"no logic cell named {args.region}")
+            else:
+                distance = max(float(best[index]) for index in members)
+                used_lines.append(f"region {args.region}: {len(members)} logic cells, farthest {distance:.2f} um "
+                                  f"from a full cluster, {'beyond' if distance > args.limit else 'within'} "
+                                  f"{args.limit:g} um")
         beyond_centres = centres[best > args.limit]
         beyond = len(beyond_centres)
         reach_line += f", {beyond} logic cells beyond it"
-        if reach > args.limit:
+        if reach > args.limit and args.used:
+            # cells beyond the reach, by unit, since the used spares may leave a region short
+            units = Counter(logic[index].name.split(".")[0] if "." in logic[index].name else "top"
+                            for index in range(len(logic)) if best[index] > args.limit)
+            for unit, count in sorted(units.items()):
+                distance = max(float(best[index]) for index in range(len(logic)) if best[index] > args.limit
+                               and (logic[index].name.split(".")[0] if "." in logic[index].name else "top") == unit)
+                used_lines.append(f"beyond the reach: {count} logic cells of {unit}, up to {distance:.2f} um "
+                                  f"from a full cluster")
+        elif reach > args.limit:
             problems.insert(0, f"reach {reach:.2f} um over the limit of {args.limit:g} um, "
                                f"logic cell {logic[worst].name} to cluster {cluster.number}, "
                                f"{beyond} logic cells beyond the limit")
@@ -235,12 +278,17 @@ def main():
 
     if problems:
         verdict = "FAIL spare report: " + "; ".join(problems)
+    elif args.used:
+        verdict = (f"PASS spare report: {len(clusters)} clusters, {len(used)} spares used, {len(full)} clusters "
+                   f"still hold every kind, reach {reach:.2f} um from them (limit {args.limit:g} um)")
     else:
         verdict = (f"PASS spare report: {len(clusters)} clusters, all full, reach {reach:.2f} um "
                    f"(limit {args.limit:g} um)")
     with open(args.table, "w") as handle:
-        handle.write("\n".join(table_lines(clusters, kinds) + ["", totals, reach_line, kept_out_line, verdict])
-                     + "\n")
+        handle.write("\n".join(table_lines(clusters, kinds) + ["", totals, reach_line, kept_out_line]
+                               + used_lines + [verdict]) + "\n")
+    for line in used_lines:
+        print(line)
     print(totals)
     print(reach_line)
     print(kept_out_line)
