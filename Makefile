@@ -248,6 +248,7 @@ own-checks-1.2: spare-own-checks
 own-checks-1.3:
 	status=0; \
 	$(SELF_MAKE) metal-own-checks || status=1; \
+	$(SELF_MAKE) metal_path_reports || status=1; \
 	$(SELF_MAKE) metal-summary || status=1; \
 	exit $$status
 
@@ -268,3 +269,4 @@ include flow/spare_map.mk
 # RELEASE 1.3
 include flow/metal.mk
 include flow/metal_checks.mk
+include flow/metal_masks.mk

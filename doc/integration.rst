@@ -4,22 +4,54 @@ Cactus-PPU integration notes
 ``ppu`` is delivered as a hard block of 3413.66 x 1145.12 um with eight store macros
 inside. Its ports, registers and behaviour are in *Cactus-PPU interface*, its
 structure in *Cactus-PPU plan*. These notes give what the chip top needs to place,
-route, time and test it. The block handed off is release 1.2. It is release 1.1, a
-functional ECO on release 1.0's routed database that fixes the bridge's handling of a
-sample reset (*Cactus-PPU design review*, HR-4), with clusters of spare cells added
-for later metal-only fixes. Its outline, pins, pin order and clock tree are release
-1.0's, so views of any release fit the same place in the chip. The figures are from
-release 1.2's closing sign-off run (run record *Release 1.2: spare cells*), and where
-an earlier release differs it is said.
+route, time and test it. The block handed off is release 1.3. It is release 1.2
+(release 1.1's functional ECO on release 1.0's routed database, with clusters of spare
+cells added) with a fix made in metal alone on four of those spares, for the bridge's
+handling of an access set up just after a sample reset (*Cactus-PPU design review*,
+ER-2). Its cells, outline, pins, pin order and clock tree are release 1.2's, so views
+of any release fit the same place in the chip. The figures are from release 1.3's
+closing sign-off run (run record *Release 1.3: metal-only fix of ER-2*), and where an
+earlier release differs it is said.
+
+Release 1.3 changes one reset outcome at the ports. An APB access whose setup cycle
+begins at or after the end of ``rst_sample_n`` now runs normally at any phase. In
+releases 1.1 and 1.2 an access set up within the bridge synchronizer's resolution
+window after that end could end with ``pslverr``. *Cactus-PPU interface* (Resets)
+gives both. Software that retried a configuration write after such an error needs no
+change.
 
 Views
 -----
 
-``make spare-layout`` builds release 1.2 from release 1.1's layout (``make
-eco-layout``), which is built from release 1.0's (``make gds``). ``make views
-RELEASE=1.2`` writes release 1.2's hand-off views into ``build/spare/layout/views/``,
-``RELEASE=1.1`` release 1.1's into ``build/eco/layout/views/``, and ``make views``
-release 1.0's into ``build/ppu/views/``.
+``make metal-layout`` builds release 1.3 from release 1.2's layout (``make
+spare-layout``), which is built from release 1.1's (``make eco-layout``) and that from
+release 1.0's (``make gds``). ``make views RELEASE=1.3`` writes release 1.3's hand-off
+views into ``build/metal/layout/views/``, ``RELEASE=1.2`` release 1.2's into
+``build/spare/layout/views/``, ``RELEASE=1.1`` release 1.1's into
+``build/eco/layout/views/``, and ``make views`` release 1.0's into
+``build/ppu/views/``.
+
+Release 1.3 re-issues only the masks of mcon, met1 to met4 and via to via3, the
+metal fill on met2 to met4 included. met5, via4 and every layer below mcon are as in
+release 1.2 (mask list of the closing run, ``make mask-diff``):
+
+.. list-table:: Masks that release 1.3 changes against release 1.2
+   :header-rows: 1
+
+   * - mask
+     - changed shapes
+   * - mcon
+     - 44
+   * - met1, via
+     - 1,095 and 150
+   * - met2, via2
+     - 791 and 25, and 122 fill shapes
+   * - met3, via3
+     - 102 and 2, and 27 fill shapes
+   * - met4
+     - 3, and 15 fill shapes
+   * - met5, via4, li1 and every base layer
+     - none
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +213,13 @@ in phase at one period, so ``scan_out[0]`` needs no bound.
 Test
 ----
 
-- Eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,942 (chain 0) and 1,940
-  flops. Chain 0 holds the 85 ``pclk`` flops at its end, behind a lockup latch
-  (release 1.0: 1,939 and 82, without the bridge's three new flops).
-- The 208 spare flops are on no chain. Their scan pins are tied low, and they stay
-  cleared in every mode, so pattern generation can take them as constant 0.
+- Eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,943 (chain 0) and 1,940
+  flops. Chain 0 holds the 86 ``pclk`` flops at its end, behind a lockup latch.
+  Release 1.3's new register, the spare flop ``spare_c077_flop_0``, is stitched
+  after ``u_apb.launch_age[1]`` (releases 1.1 and 1.2: 1,942 and 85, release 1.0:
+  1,939 and 82).
+- The other 207 spare flops are on no chain. Their scan pins are tied low, and they
+  stay cleared in every mode, so pattern generation can take them as constant 0.
 - Shift with ``test_mode`` and ``scan_en`` high and both clocks in phase at up to
   20 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
 - While ``scan_en`` is high both ports of every store bank are deselected, so the
@@ -215,11 +249,35 @@ tie cell:
    * - conb_1 (tie)
      - 1
 
+Release 1.3 uses four of them, all in cluster 077 beside the bridge: an and2 for the
+rectified error term, a nand3 and a mux2 for the new register's D, and one flop as the
+register (``u_apb.overdue`` of the patched RTL). 1,868 spares are left:
+
+.. list-table:: Spares left after release 1.3
+   :header-rows: 1
+
+   * - kind
+     - left
+     - where short
+   * - inv, nand2, nor2, buf, or2, a21oi, o21ai, xor2, xnor2
+     - all (312, 208, 208, 104, 104, 104, 104, 104, 104)
+     - none
+   * - and2, nand3, mux2
+     - 103 each
+     - none left in cluster 077
+   * - flop
+     - 207
+     - one left in cluster 077
+
+The other 103 clusters still hold every kind, and every logic cell outside the macro
+groups' blockages is within 140.7 um of one of them, the bridge's cells within
+113.6 um (``make metal-report``).
+
 The spares are in the block's netlist and in every view. The GDS, the netlist view
 ``ppu.v`` and the parasitics carry them. They join no port, so they add no pin to the
-abstract and no arc to the timing models. They join no net of the design either.
-Every input is tied low by the cluster's tie cell, the spare flops' clock, reset and
-scan pins included, and every output is open, as is each tie cell's ``HI``. So they
+abstract and no arc to the timing models. The unused ones join no net of the design
+either. Every input is tied low by the cluster's tie cell, the spare flops' clock,
+reset and scan pins included, and every output is open, as is each tie cell's ``HI``. So they
 never switch and draw only leakage, 9 uW at ss_100C_1v60 in the sign-off power and
 about 0.01 uW at tt_025C_1v80 by the kit's Liberty. The names
 (``spare_cNNN_KIND_INDEX``, tie cell ``spare_cNNN_tie_0``, tie net ``spare_cNNN_lo``)
@@ -232,8 +290,9 @@ all match ``spare_*``.
 - A chip-level tool that reads the block's netlist flat (timing, equivalence, an ECO)
   must keep ``u_ppu/spare_*``, for example with ``set_dont_touch``, and must not
   sweep cells without loads.
-- Chip-level equivalence sees the 208 spare flops as registers without a partner in
-  the RTL. They are held cleared and drive nothing.
+- Chip-level equivalence sees the 207 unused spare flops as registers without a
+  partner in the RTL. They are held cleared and drive nothing. The used one pairs with
+  the patched RTL's ``u_apb.overdue``.
 - Pattern generation sees the spare flops with their clock and reset tied low. The
   faults of the spare and tie cells cannot be tested (inputs tied, outputs open), so
   ``spare_*`` is left out of the fault list, or counted as untestable.

@@ -2,7 +2,8 @@ Cactus-PPU release notes
 ========================
 
 Release 1.0 is the block built from the RTL to GDS. Each later release is made on the
-routed database of the one before it, and release 1.2 keeps release 1.1's RTL. Every
+routed database of the one before it, release 1.2 keeps release 1.1's RTL, and
+release 1.3 is made in metal alone. Every
 release is named by its commit hash and has the record of its release run in
 ``runs/``.
 
@@ -21,6 +22,28 @@ release is named by its commit hash and has the record of its release run in
    * - 1.2
      - bd8c2da45c12bf328e82eb85f3fe93c906aff48d
      - ``runs/release_1_2.rst``
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's routed database with one fix made in the contacts,
+metals and vias alone (``make metal-layout``), as *Cactus-PPU plan*, Metal-only fixes,
+describes.
+
+- An APB access whose setup cycle begins at or after the end of ``rst_sample_n`` now
+  runs normally at any phase (review finding ER-2). The bridge fails a waiting access
+  without a request only if the sample side is still down four edges after it began,
+  one edge more than before. One flop and one AND term are added to the RTL, as a
+  patch on release 1.1's (``eco/rtl_1_3.patch``), and the interface's reset outcome
+  is rewritten for it, with release 1.2's kept for reference.
+- The fix is derived from the patched synthesis and made on four spares of cluster
+  077: the loads of one and3 output move to an and2 of it with the new register, whose
+  D comes from a nand3 and a mux2, and a spare flop is the register. Its clock joins
+  the nearest ``pclk`` leaf and it is stitched into scan chain 0, which grows to 1,943
+  flops. No cell is added, removed, moved or resized, and 13 nets are routed again,
+  besides 2 neighbouring nets that the router moved.
+- Only the masks of mcon, met1 to met4 and via to via3 change. met5, via4 and every
+  layer below mcon are as in release 1.2.
 
 Release 1.2
 -----------

@@ -1,7 +1,7 @@
 Cactus-PPU known weaknesses
 ===========================
 
-All three releases are signed off. We know of the weaknesses below in the design, its
+All four releases are signed off. We know of the weaknesses below in the design, its
 layout and its views, and of the faults that the checks would miss. Each stays listed.
 
 Spare cells
@@ -15,8 +15,13 @@ Spare cells
   band.
 - The spares near the bridge hold HR-4 with every nand3, a21oi and mux2 used, so a
   second fix of that size there would draw on farther clusters or on decompositions.
-  The map lists the cone's long nets to the north band but does not plan their
-  buffers, and no metal-only fix has been made with it yet.
+  Release 1.2's readiness map lists the cone's long nets to the north band but does
+  not plan their buffers. Release 1.3's mapper plans them, and on HR-4 it fails: the
+  net of ``psel``'s input buffer and the nets across the west macro group (about 1 mm
+  with no cluster in between) stay over the 0.8 ns slew bound even with a spare
+  buf_4 (*Cactus-PPU plan*, Metal-only fixes).
+- Release 1.3 used the and2, nand3 and mux2 of cluster 077 and one of its flops. The
+  bridge's cells stay within 113.6 um of clusters that still hold every kind.
 - The router moved 844 neighbouring nets off the new cells' pins besides the 104 tie
   nets. Setup slack fell by 6 ps and switching power rose by 19 uW, most likely from
   those moves, which were not traced path by path.
@@ -24,9 +29,23 @@ Spare cells
   constant outputs and no ``except`` for the displaced fillers, although both were
   planned. The structure check reports nothing on an open output and the frozen
   comparison counts no filler, and an entry that matches nothing fails the check.
-- The spare flops' clock pins are tied low. Joining one to a leaf of the clock tree
-  would add about 17 fF to that leaf, estimated at 10 to 20 ps, which is not timed
-  here and must be at that fix's sign-off.
+- The spare flops' clock pins are tied low. Release 1.3 joined one to the ``pclk``
+  leaf ``clknet_leaf_1_pclk``, which sign-off times with the rest of the tree. The
+  other 207 stay tied, and joining one of them must be timed at that fix's sign-off.
+- The mapper's slew estimate is its own: Liberty slews at 0.3 ns input slew with the
+  wire of a minimum spanning tree at 0.2 fF/um and no wire resistance. It serves to
+  plan buffers, and sign-off's timing on extracted parasitics judges the result.
+- The change list finds a rectification point only where one net of the present
+  cones of every changed register can take the whole change. Otherwise it rebuilds
+  the cones, cut at existing nets. The comparison that names the changed registers is
+  random (32 sets of 256 values), and the rectification is checked exactly over the
+  cones' leaves and then by sign-off's and the own equivalence.
+- Sign-off's frozen comparison of release 1.3 holds met5 and via4 but not li1,
+  because it counts the li1 landing pad of each new contact as a change. The mask
+  list of the two GDS files holds li1, and found it unchanged.
+- The router moved 2 neighbouring nets in release 1.3, a ``pclk`` tree net and a
+  signal net, both listed and timed before and after. A moved clock net has no data
+  path through its driver, so its change shows only in the clock checks.
 
 Register bridge and resets
 --------------------------
@@ -39,11 +58,21 @@ Register bridge and resets
   follow the reset, because the reset turns every channel off and both takes read 0.
   The register sweeps catch it. Near the setup edge and its closing edge a 2 ns guard
   accepts either outcome, so a bridge that misjudges a reset ending that close to
-  those edges would not be caught.
-- An access set up within the synchronizer's resolution window after the sample reset
-  ends can end with ``pslverr`` (ER-2, in release 1.0 as well). The interface
-  guarantees a normal run from one ``pclk`` cycle after the reset, and the RTL was not
-  changed for it, to keep the ECO to the request path.
+  those edges would not be caught by those sweeps.
+- In releases 1.0 to 1.2 an access set up within the synchronizer's resolution window
+  after the sample reset ends can end with ``pslverr`` (ER-2). Release 1.3 fixes it.
+- The setup sweep of ``+test=rst_phase`` tells release 1.2 from 1.3 only through its
+  model of a late synchronizer: when the reset's end falls within 0.5 ns before the
+  setup edge, the step is run again with the port released 0.05 ns after the edge.
+  RTL simulation never resolves late, and the bench cannot reach inside the design,
+  so the model delays the reset for the whole block, not only for the bridge's first
+  stage. Release 1.2 fails only on the 6 late runs of the 173.3 ns pulses, and the
+  4.1 ns pulses cannot tell the two apart.
+- That sweep writes one register and reads it back, at two ``clk_sample`` phases for
+  each of its 160 reset ends, with the bus idle for two cycles before each pulse. It
+  does not time the first access after the reset beyond the bench's hang check (9
+  ``pclk`` cycles seen), and the ``rst_phase`` run now uses 2.49 ms of the bench's
+  3 ms watchdog.
 - A master that holds its transfer across ``presetn`` has its write taken twice
   (ER-3). The interface states the master's duty.
 - A runt reset below the flops' minimum pulse width is outside every model (ER-5). The

@@ -97,3 +97,29 @@ metal-chains-bad: $(METAL_GATES)/$(TOP)_final.v
 		echo "chain count passed a spare flop in use on no chain" >&2; exit 1; fi
 	grep 'FAIL 1 spare flops in use on no chain' $(METAL_DIR)/bad/chains.log
 	@echo "chain count fails on a used spare flop left off the chains, as it must"
+
+# Timing of the paths through the spares that the fix uses, in each mode, setup at
+# ss and hold at ff, with the sign-off run's parasitics.
+METAL_PATH_REPORTS := $(foreach run,func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95,\
+	$(METAL_CHECKS)/metal_paths_$(run).rpt)
+METAL_FIX_CELLS := $(METAL_CHECKS)/fix_cells.txt
+METAL_MODE_SDC_func := $(METAL_SIGNOFF_SDC)
+METAL_MODE_SDC_shift := $(SDC_SHIFT)
+
+.PHONY: metal_path_reports
+metal_path_reports: $(METAL_PATH_REPORTS)
+
+$(METAL_FIX_CELLS): $(METAL_MAP)
+	@mkdir -p $(@D)
+	awk '$$1 == "spare" { print $$3 }' $< | sort -u > $@
+	@test -s $@ || { echo "the map uses no spare" >&2; exit 1; }
+
+$(METAL_CHECKS)/metal_paths_%.rpt: scripts/report_metal_paths.tcl $(METAL_FIX_CELLS) FORCE | $(MACRO_VIEWS)
+	@mkdir -p $(METAL_CHECKS)/logs
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(patsubst func_%,%,$(patsubst shift_%,%,$*)); \
+	sdc='$(METAL_MODE_SDC_func)'; test $$mode = shift && sdc='$(METAL_MODE_SDC_shift)'; \
+	MACRO_TCL=$(MACRO_TCL) LOAD_DB=$(METAL_LAYOUT_DIR)/final.odb SPEF_FILE=$(METAL_SIGNOFF_OUT)/parasitics/$$corner.spef \
+		SDC_FILE="$$sdc" CORNER=$$corner MODE=$$mode CELLS_FILE=$(METAL_FIX_CELLS) REPORT_FILE=$@ \
+		$(PNR) scripts/report_metal_paths.tcl > $(METAL_CHECKS)/logs/metal_paths_$*.log 2>&1 \
+		|| { tail -20 $(METAL_CHECKS)/logs/metal_paths_$*.log; exit 1; }
+	@grep '^fix, ' $(METAL_CHECKS)/logs/metal_paths_$*.log

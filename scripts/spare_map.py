@@ -567,7 +567,8 @@ def anchor_of(cone, layout):
         elif name in cells:
             points[name] = cells[name].centre
         elif name in new:
-            missing.append(name)
+            if name not in missing:
+                missing.append(name)
         else:
             fail(f"{kind} {name} of the cone is not in the layout")
     if not points:
@@ -989,7 +990,7 @@ def run(args, lines):
     # With the spare chosen, a new flop takes its clock and reset from the
     # nearest flop of the same clock and reset.
     cells = {cell.name: cell for cell in layout.cells}
-    for flop in flops:
+    for flop in flops if args.local else []:
         spare_flop = next(use for use in flop.uses if use.kind.state)
         placed = [unescape(name) for name in flop.extra["siblings"] if unescape(name) in cells]
         if not placed:
@@ -1071,7 +1072,9 @@ def run(args, lines):
         lines.append(f"{'net':44}{'length (um)':>12}{'slew (ns)':>11}  driver")
         for net, length, slew, driver in estimates:
             lines.append(f"{unescape(net):44}{length:>12.1f}{slew:>11.3f}  {driver}")
-    lines.append("Spare flops keep SCD and SCE tied low. A set flop would take an inverter on D and on Q with "
+    lines.append(("Spare flops keep SCD and SCE tied low here, and the layout stage stitches them into a chain. "
+                  if args.local else "Spare flops keep SCD and SCE tied low. ")
+                 + "A set flop would take an inverter on D and on Q with "
                  "SET_B on RESET_B, and a flop without reset would have RESET_B on the tie's HI.")
     lines.append("")
     where = f"within {reach:g} um of the anchor" if not beyond else f"({len(beyond)} beyond {reach:g} um of the anchor)"
