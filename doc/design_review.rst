@@ -204,9 +204,10 @@ the design as fixed.
        sample side back. Release 1.0 behaves the same.
      - minor
      - Release 1.3 (metal-only fix): a waiting access without a request fails only if
-       the sample side is still down four edges after it began, one edge more than the
-       synchronized copy can lag a reset that ended before the setup cycle. One flop
-       (``overdue``) and one AND term, made from four spares. Releases 1.1 and 1.2
+       the sample side is still down four edges after the bridge first saw it, which
+       the synchronized copy never lags behind a reset that ended before the setup
+       cycle, even when it resolves the end late. One flop (``overdue``) and one AND
+       term, made from four spares. Releases 1.1 and 1.2
        guarantee a normal run only to an access set up at least one ``pclk`` cycle
        after the reset ends.
      - ``+test=rst_phase``, setup sweep: the reset's end stepped over the ``pclk``

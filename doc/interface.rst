@@ -546,10 +546,10 @@ if no acknowledge came. A reset still seen four edges after the request, or firs
 later than two edges after it, ends the access with ``pslverr``, and the request is
 dropped and never raised again, unless the acknowledge has already been seen, in
 which case the access completes normally. An access that has not raised its request
-fails only if the sample side is still down four edges after the access began (three
-in releases 1.1 and 1.2). The copy sees the end of a reset at most four edges after
-it, the fourth only when its first stage resolves late, so an access set up after the
-reset ended always waits for it. The sample side's copy of the request comes
+fails only if the sample side is still down four edges after the bridge first saw
+the access (three in releases 1.1 and 1.2). For an access set up at or after the end
+of a reset, the copy sees the sample side back within three of those edges, or four
+when its first stage resolves late, so such an access always waits for it. The sample side's copy of the request comes
 out of reset high, so a request that was raised before the reset is never taken as a
 new one after it.
 

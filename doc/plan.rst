@@ -1344,7 +1344,8 @@ Cells
 
 - No cell is added, removed, moved or resized, and no filler is touched, because each
   of these changes the base layers. The stage records every instance (master, place,
-  orientation and status) and stops if any differs at the end.
+  orientation and status), locks every cell while it runs, gives each its status back
+  before the database is written, and stops if any differs at the end.
 - A cell that the fix replaces stays in place with its output left open. Its inputs
   stay on their driven nets, which needs no new wire and leaves no input floating. A
   freed cell is listed, and can serve a later fix as a spare of its kind.
@@ -1404,8 +1405,10 @@ Routing
   whose wires differ from the released DEF is listed, the neighbours apart, each timed
   through its driver before and after (``make metal-summary``), because each moved
   wire is a mask change and changes the coupling on its path.
-- Antennas are repaired by routing alone, since a diode would be a new cell. A
-  violation that the router leaves stops the stage.
+- Antennas are repaired by routing alone, since a diode would be a new cell. On a
+  violation the changed nets are routed again with the global router's jumpers, which
+  lift the long run of a net to the layer above, for up to three passes, and a
+  violation that is left stops the stage.
 - Setup and hold are repaired only with spare buffers and routing, since no cell may
   be resized.
 - Metal fill is removed before routing and put back by the finish stage. The fill of

@@ -32,10 +32,10 @@ describes.
 
 - An APB access whose setup cycle begins at or after the end of ``rst_sample_n`` now
   runs normally at any phase (review finding ER-2). The bridge fails a waiting access
-  without a request only if the sample side is still down four edges after it began,
-  one edge more than before. One flop and one AND term are added to the RTL, as a
-  patch on release 1.1's (``eco/rtl_1_3.patch``), and the interface's reset outcome
-  is rewritten for it, with release 1.2's kept for reference.
+  without a request only if the sample side is still down four edges after the bridge
+  first saw it, one edge more than before. One flop and one AND term are added to the
+  RTL, as a patch on release 1.1's (``eco/rtl_1_3.patch``), and the interface's reset
+  outcome is rewritten for it, with release 1.2's kept for reference.
 - The fix is derived from the patched synthesis and made on four spares of cluster
   077: the loads of one and3 output move to an and2 of it with the new register, whose
   D comes from a nand3 and a mux2, and a spare flop is the register. Its clock joins

@@ -1,11 +1,15 @@
 Cactus-PPU verification notes
 =============================
 
-The bench is judged by mutants as well as by coverage. On release 1.0's RTL and on the
-patched RTL of releases 1.1 and 1.2 alike, 30 of 30 mutants over all modules and 18 of
-20 in control logic are caught. The figures are those of release 1.0's release run
-(``runs/release_1_0.rst``) and of the functional ECO run on the patched RTL
-(``runs/eco_1_1.rst``), and CI runs the mutants of both again (README, Test command).
+The bench is judged by mutants as well as by coverage. On release 1.0's RTL, on the
+patched RTL of releases 1.1 and 1.2 and on release 1.3's alike, 30 of 30 mutants over
+all modules and 18 of 20 in control logic are caught. The figures are those of release
+1.0's release run (``runs/release_1_0.rst``), of the functional ECO run on the patched
+RTL (``runs/eco_1_1.rst``) and of release 1.3's closing run (``runs/metal_1_3.rst``),
+and CI runs the mutants of release 1.0's and release 1.3's RTL again (README, Test
+command). Release 1.3's new flop ``overdue`` is held to the setup sweep of
+``+test=rst_phase``, and sign-off plants release 1.2's bridge back into release 1.3's
+copy as a fault, which that sweep catches.
 
 Surviving mutants
 -----------------

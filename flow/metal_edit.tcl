@@ -21,6 +21,12 @@ proc cell_record {block} {
 set start_cells [cell_record $block]
 set snapshot [layout_snapshot $block]
 
+# Every cell is locked while the stage runs and gets its status back before the
+# database is written, so that the DEF shows the placement as released.
+foreach inst [$block getInsts] {
+    $inst setPlacementStatus LOCKED
+}
+
 # METAL FILL
 # The finish stage puts it back. The old fill would stand in the way of
 # the new wires.
@@ -252,10 +258,27 @@ detailed_route -output_drc $reports/metal_route_drc.rpt -bottom_routing_layer $M
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
 # ANTENNAS
-# A diode would be a new cell, so a violation stops the stage.
+# A diode would be a new cell, so a violation is repaired by routing alone: the
+# changed nets are routed again with the global router's jumpers, which lift a long
+# run to the layer above. A violation that is left stops the stage.
 set antenna_count [check_antennas -report_file $reports/antenna_metal.rpt]
+for {set pass 1} {$antenna_count > 0 && $pass <= 3} {incr pass} {
+    puts "antenna violations: $antenna_count, routing again with jumpers (pass $pass)"
+    global_route -start_incremental
+    destroy_wires $block $touched $rerouted_file
+    global_route -end_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
+    detailed_route -output_drc $reports/metal_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+        -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+    set antenna_count [check_antennas -report_file $reports/antenna_metal.rpt]
+}
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations, antenna violations: $antenna_count"
+
+# STATUS
+dict for {name entry} $start_cells {
+    [$block findInst $name] setPlacementStatus [lindex $entry 4]
+}
 
 # CHECKS
 set changed {}

@@ -45,8 +45,9 @@ max = 0
 
 # The change list's 13 nets (the new nets, the leaves and the rectified net that gain
 # or lose a pin, the scan link and the tie net that the spares leave) and the
-# neighbouring nets that the router moves, 2 in the stage's own run (a pclk tree net
-# and one signal net), allowed up to 7.
+# neighbouring nets that the router moves, allowed up to 7. The stage's own comparison
+# of the DEFs finds 2 such neighbours (a pclk tree net and one signal net), and this
+# comparison counted 16 nets in all in a trial run.
 [[goal]]
 figure = "nets_rerouted"
 max = 20
