@@ -8,7 +8,7 @@ METAL_CHECKS := $(METAL_DIR)/checks
 
 
 .PHONY: check_release_1_2 check_release_1_2_bad metal-equiv metal-report metal-own-checks \
-	metal-map-bad metal-report-bad metal-layout-repeat metal-chains-bad
+	metal-map-bad metal-report-bad metal-layout-repeat metal-chains-bad metal-floorplan-bad
 
 check_release_1_2:
 	grep -v '^#' $(RELEASE_1_2_HASHES) | sha256sum --strict -c -
@@ -123,3 +123,22 @@ $(METAL_CHECKS)/metal_paths_%.rpt: scripts/report_metal_paths.tcl $(METAL_FIX_CE
 		$(PNR) scripts/report_metal_paths.tcl > $(METAL_CHECKS)/logs/metal_paths_$*.log 2>&1 \
 		|| { tail -20 $(METAL_CHECKS)/logs/metal_paths_$*.log; exit 1; }
 	@grep '^fix, ' $(METAL_CHECKS)/logs/metal_paths_$*.log
+
+# The floorplan check must fail on release 1.3's DEF with the used spare flop taken
+# back off chain 0: its successor's scan input moved to the flop before it.
+.PHONY: metal-floorplan-bad
+
+metal-floorplan-bad: $(MACRO_VIEWS)
+	@mkdir -p $(METAL_DIR)/bad
+	flop=$$(cut -d' ' -f1 $(METAL_REPORT_DIR)/metal_scan.txt | head -1); \
+	before=$$(cut -d' ' -f2 $(METAL_REPORT_DIR)/metal_scan.txt | head -1); \
+	after=$$(cut -d' ' -f3 $(METAL_REPORT_DIR)/metal_scan.txt | head -1); \
+	net=$$(grep -m1 -F "( $$before Q )" $(METAL_LAYOUT_DIR)/final.def | awk '{print $$2}'); \
+	test -n "$$net" || { echo "no net on the Q of $$before" >&2; exit 1; }; \
+	python3 scripts/def_reconnect.py $(METAL_LAYOUT_DIR)/final.def $(METAL_DIR)/bad/unstitched.def \
+		--instance "$$after" --pin SCD --to "$$net"
+	if MACRO_TCL=$(MACRO_TCL) DEF_FILE=$(METAL_DIR)/bad/unstitched.def FLOORPLAN_STAGE=final SPARE_PREFIX=$(SPARE_PREFIX) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(METAL_DIR)/bad/floorplan.log 2>&1; then \
+		echo "floorplan check passed a used spare flop off the chains" >&2; exit 1; fi
+	grep 'FAIL scan:chains: .*scan flops on no chain' $(METAL_DIR)/bad/floorplan.log
+	@echo "floorplan check fails on a used spare flop off the chains, as it must"

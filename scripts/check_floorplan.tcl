@@ -412,26 +412,38 @@ proc clock_root {net} {
     return ""
 }
 
-# Spare flops stay off the chains and the enable tree until a fix uses them.
+# Spare flops stay off the chains and the enable tree until a fix uses them. A
+# spare flop whose clock has left its tie net is in use, and must be on a chain.
 set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
 set scan_flops {}
 set plain_flops 0
 set spare_flops 0
+set used_spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} {
-        if {[string match $SCAN_FLOP_MATCH $master]} {
+    set spare [expr {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]}]
+    if {$spare && [string match $SCAN_FLOP_MATCH $master]} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock ne "NULL" && ![string match $spare_prefix* [$clock getName]]} {
+            dict set scan_flops [$inst getName] 0
+            incr used_spares
+        } else {
             incr spare_flops
         }
+    } elseif {$spare} {
+        continue
     } elseif {[string match $SCAN_FLOP_MATCH $master]} {
         dict set scan_flops [$inst getName] 0
     } elseif {[regexp $SCAN_FLOP_PATTERN $master]} {
         incr plain_flops
     }
 }
-verdict scan:swap [expr {$plain_flops == 0 && [dict size $scan_flops] > 0}] \
-    "[dict size $scan_flops] scan flops, $plain_flops plain flops, $spare_flops spare flops"
-if {$spare_prefix ne "" && $spare_flops == 0} {
+set swap_text "[dict size $scan_flops] scan flops, $plain_flops plain flops, $spare_flops spare flops"
+if {$used_spares} {
+    append swap_text " off the chains and $used_spares in use"
+}
+verdict scan:swap [expr {$plain_flops == 0 && [dict size $scan_flops] > 0}] $swap_text
+if {$spare_prefix ne "" && $spare_flops + $used_spares == 0} {
     verdict scan:spares 0 "no spare flops named $spare_prefix*"
 }
 
