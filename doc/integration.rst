@@ -110,10 +110,11 @@ Clocks and timing
 - ``clk_sample`` (13.333 ns) enters at the south centre, ``pclk`` (40 ns) on the
   west edge. They are asynchronous.
 - Insertion delay at the registers: ``clk_sample`` 3.92 to 4.28 ns at ss and 1.48 to
-  1.61 ns at ff, ``pclk`` 2.04 to 2.07 ns at ss and 0.76 to 0.78 ns at ff (release
-  1.0: 2.01 to 2.04 and 0.76 to 0.77 ns). The spares add no sink to either tree. The
-  top's tree must allow for the insertion delay when it times the block's ports
-  against its own registers.
+  1.61 ns at ff, ``pclk`` 2.04 to 2.07 ns at ss and 0.76 to 0.79 ns at ff (release
+  1.0: 2.01 to 2.04 and 0.76 to 0.77 ns). Release 1.3's spare flop is the one sink
+  that a spare adds, on the ``pclk`` leaf ``clknet_leaf_1_pclk`` (86 ``pclk`` sinks,
+  0.033 ns skew at ss). The top's tree must allow for the insertion delay when it
+  times the block's ports against its own registers.
 - Port budgets count from the mean clock arrival at the registers, as the
   specification asks, and are met with the specification's drivers (buf_2) and
   loads (10 fF). The table gives the worst slack left inside the block.

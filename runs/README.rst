@@ -159,3 +159,13 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 910,023
      - release_1_2.rst
+   * - release 1.3 metal-only fix, closing run, clean clone
+     - f521de5
+     - SIGNOFF PASS for ppu_metal
+     - +0.289
+     - 0
+     - +0.090
+     - no overflow; the fix rerouted 16 nets, no cell changed
+     - 0 (KLayout deck, density on)
+     - 910,023
+     - metal_1_3.rst

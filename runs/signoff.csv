@@ -41,6 +41,27 @@ ppu_eco,setup_slack_ns,0.294841
 ppu_eco,synth_cells,58885
 ppu_eco,timed_endpoints,86693
 ppu_eco,wire_length_um,4.63652e+06
+ppu_metal,bench_capture_words_per_cycle,4
+ppu_metal,bench_cycles,7647
+ppu_metal,bench_drain_latency_cycles,4
+ppu_metal,bench_event_cycles_32,20
+ppu_metal,bench_free_pages_at_drop,0
+ppu_metal,bench_link_idle_cycles,0
+ppu_metal,bench_workload_steady_end_ns,56078.1
+ppu_metal,bench_workload_steady_start_ns,16076.1
+ppu_metal,cell_area_um2,910023
+ppu_metal,core_area_um2,3.7893e+06
+ppu_metal,die_area_um2,3.90905e+06
+ppu_metal,excepted_endpoints,25782
+ppu_metal,exceptions,12
+ppu_metal,hold_slack_ns,0.090413
+ppu_metal,max_delays_ns,33.333
+ppu_metal,period_ns,13.333
+ppu_metal,power_mw,145.097
+ppu_metal,setup_slack_ns,0.288853
+ppu_metal,synth_cells,60880
+ppu_metal,timed_endpoints,86699
+ppu_metal,wire_length_um,4.64964e+06
 ppu_spare,bench_capture_words_per_cycle,4
 ppu_spare,bench_cycles,7647
 ppu_spare,bench_drain_latency_cycles,4
