@@ -8,8 +8,9 @@ route, time and test it. The block handed off is release 1.3. It is release 1.2
 (release 1.1's functional ECO on release 1.0's routed database, with clusters of spare
 cells added) with a fix made in metal alone on four of those spares, for the bridge's
 handling of an access set up just after a sample reset (*Cactus-PPU design review*,
-ER-2). Its cells, outline, pins, pin order and clock tree are release 1.2's, so views
-of any release fit the same place in the chip. The figures are from release 1.3's
+ER-2). Its cells, outline, pins, pin order and clock tree are release 1.2's, the one
+spare flop that joins a ``pclk`` leaf aside, so views of any release fit the same place
+in the chip. The figures are from release 1.3's
 closing sign-off run (run record *Release 1.3: metal-only fix of ER-2*), and where an
 earlier release differs it is said.
 
@@ -119,7 +120,7 @@ Clocks and timing
   specification asks, and are met with the specification's drivers (buf_2) and
   loads (10 fF). The table gives the worst slack left inside the block.
 
-.. list-table:: Port budgets in the functional mode, release 1.2 (``make handoff_reports RELEASE=1.2``)
+.. list-table:: Port budgets in the functional mode, release 1.3 (``make handoff_reports RELEASE=1.3``)
    :header-rows: 1
 
    * - ports
@@ -140,8 +141,9 @@ Clocks and timing
      - +0.35 ns (release 1.1: +0.37 ns, release 1.0: +0.29 ns)
    * - APB ports
      - input and output 16 ns
-     - +18.62 ns (release 1.0: +18.95 ns)
+     - +18.61 ns (release 1.2: +18.62 ns, release 1.0: +18.95 ns)
      - +0.12 ns
+
 - The resets assert asynchronously and are released by synchronizers inside the
   block, so they need only a bounded arrival.
 
@@ -353,7 +355,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.60 V at ss_100C_1v60. The
 sustained workload (``+test=workload``) draws 145.1 mW there, 90.7 mA on each rail, of
-which 63.1 mW is the macros' estimate (release 1.2's closing run; releases 1.0 and 1.1
+which 63.1 mW is the macros' estimate (release 1.3's closing run; releases 1.0 to 1.2
 draw the same to 0.03 mW).
 
 The specification's 3% (48 mV) per rail is shared between the block and the chip.
