@@ -136,4 +136,6 @@ machine and 75 minutes on another, and the kit's DRC is its longest step (21 to 
 minutes). With the rebuild of all three releases, ``make signoff`` of release 1.2 took
 35 and 36 minutes here and peaked at 24.5 and 24.8 GB. These are the closing run
 (``runs/spare_1_2.rst``, commit 373c3f4) and the release run (``runs/release_1_2.rst``,
-commit bd8c2da).
+commit bd8c2da). With the rebuild of all four releases, ``make signoff`` of release
+1.3 took 45 minutes beside a CI run (closing run, ``runs/metal_1_3.rst``, commit
+f521de5); the metal-only stage itself takes under two minutes.

@@ -43,6 +43,8 @@ Spare cells
 - Sign-off's frozen comparison of release 1.3 holds met5 and via4 but not li1,
   because it counts the li1 landing pad of each new contact as a change. The mask
   list of the two GDS files holds li1, and found it unchanged.
+- The metal-only stage repairs an antenna violation by routing again with jumpers.
+  Release 1.3's nets had none, so that path has not run.
 - The router moved 2 neighbouring nets in release 1.3, a ``pclk`` tree net and a
   signal net, both listed and timed before and after. A moved clock net has no data
   path through its driver, so its change shows only in the clock checks.
