@@ -119,14 +119,29 @@ clean_layout:
 	rm -rf $(LAYOUT_DIR)
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on failure. The floorplan check is also run on a copy of the
-# placed DEF with one converter pin moved to the east edge, where it must fail.
+# Each step stops its group on failure, and a failed group fails CI. The floorplan
+# check is also run on a copy of the placed DEF with one converter pin moved to the
+# east edge, where it must fail. The steps run in three groups side by side, each at
+# TOOL_THREADS: release 1.0's function runs, release 1.3's, and the rest in order. The
+# two mutant runs take most of the time, and one after the other they took 27 minutes.
+# Each group's output is printed once all three have ended.
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-metal-function ci-release-locks ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_GROUP_1 := ci-function
+CI_GROUP_2 := ci-metal-function
+CI_GROUP_3 := ci-release-locks ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2) $(CI_GROUP_3)
 
 .PHONY: ci $(CI_STEPS) model
 
-ci: $(CI_STEPS)
+ci:
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(SELF_MAKE) $(CI_GROUP_1) > $(CI_DIR)/group_1.log 2>&1 & group_1=$$!; \
+	$(SELF_MAKE) $(CI_GROUP_2) > $(CI_DIR)/group_2.log 2>&1 & group_2=$$!; \
+	$(SELF_MAKE) $(CI_GROUP_3) > $(CI_DIR)/group_3.log 2>&1 & group_3=$$!; \
+	wait $$group_1 || status=1; wait $$group_2 || status=2; wait $$group_3 || status=3; \
+	for group in 1 2 3; do echo "== ci group $$group"; cat $(CI_DIR)/group_$$group.log; done; \
+	if [ $$status -ne 0 ]; then echo "ci: failed (see the groups above)" >&2; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
