@@ -3,11 +3,13 @@
 # synthesized netlist and final DEF of release 1.2 must stay byte for byte those of
 # its release run.
 RELEASE_1_2_HASHES := eco/release_1_2.sha256
+# Release 1.3's own netlist and final DEF, for the next release to check against.
+RELEASE_1_3_HASHES := eco/release_1_3.sha256
 METAL_GATES := $(METAL_DIR)/gate_checks
 METAL_CHECKS := $(METAL_DIR)/checks
 
 
-.PHONY: check_release_1_2 check_release_1_2_bad metal-equiv metal-report metal-own-checks \
+.PHONY: check_release_1_2 check_release_1_2_bad check_release_1_3 check_release_1_3_bad metal-equiv metal-report metal-own-checks \
 	metal-map-bad metal-report-bad metal-layout-repeat metal-chains-bad metal-floorplan-bad
 
 check_release_1_2:
@@ -22,6 +24,19 @@ check_release_1_2_bad:
 		> $(METAL_DIR)/bad/hashes.log 2>&1; then echo "hash check passed a changed DEF" >&2; exit 1; fi
 	grep -q 'build/spare/layout/final.def: FAILED' $(METAL_DIR)/bad/hashes.log
 	@echo "release 1.2 hash check fails on a changed DEF, as it must"
+
+check_release_1_3:
+	grep -v '^#' $(RELEASE_1_3_HASHES) | sha256sum --strict -c -
+
+# A copy of release 1.3's final DEF with one more blank line must fail the comparison.
+check_release_1_3_bad:
+	@mkdir -p $(METAL_DIR)/bad13/build/metal/synth_final $(METAL_DIR)/bad13/build/metal/layout
+	cp $(METAL_DIR)/synth_final/$(TOP).v $(METAL_DIR)/bad13/build/metal/synth_final/$(TOP).v
+	{ cat $(METAL_LAYOUT_DIR)/final.def; echo; } > $(METAL_DIR)/bad13/build/metal/layout/final.def
+	if (cd $(METAL_DIR)/bad13 && grep -v '^#' $(CURDIR)/$(RELEASE_1_3_HASHES) | sha256sum --strict -c -) \
+		> $(METAL_DIR)/bad13/hashes.log 2>&1; then echo "hash check passed a changed DEF" >&2; exit 1; fi
+	grep -q 'build/metal/layout/final.def: FAILED' $(METAL_DIR)/bad13/hashes.log
+	@echo "release 1.3 hash check fails on a changed DEF, as it must"
 
 # The final netlist of release 1.3, written from its database. The spare flop
 # that the fix uses is on a chain, and the others stay off.
