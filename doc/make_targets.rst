@@ -76,6 +76,10 @@ input and passes only if the check fails.
        ``build/metal/layout``, and its netlist with the unused spares in
        ``build/metal/synth_final`` (``metal-layout-repeat`` runs it again in another
        folder and compares the DEFs)
+   * - ``make check_release_1_2``, ``make check_release_1_3``
+     - release 1.2's and 1.3's netlists and final DEFs against their release hashes
+       (``check_release_1_2_bad`` and ``check_release_1_3_bad`` show them failing);
+       release 1.3's is for the next release to check
    * - ``make metal-summary``
      - the nets whose wires differ from release 1.2, the neighbours that the router
        moved apart, each timed through its driver on both databases
@@ -138,4 +142,8 @@ minutes). With the rebuild of all three releases, ``make signoff`` of release 1.
 (``runs/spare_1_2.rst``, commit 373c3f4) and the release run (``runs/release_1_2.rst``,
 commit bd8c2da). With the rebuild of all four releases, ``make signoff`` of release
 1.3 took 45 minutes beside a CI run (closing run, ``runs/metal_1_3.rst``, commit
-f521de5); the metal-only stage itself takes under two minutes.
+f521de5). On a slower machine it took 1 h 34 min with a CI run beside it for 28
+minutes (first release run, commit 50113c3) and 1 h 45 min alone (release run,
+commit cbd2cb0), with the kit's DRC at 52 and 66 minutes (``runs/release_1_3.rst``).
+Its largest process peaked at 12.0, 12.1 and 11.4 GB. The metal-only stage itself
+takes under two minutes.

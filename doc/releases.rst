@@ -22,6 +22,9 @@ release is named by its commit hash and has the record of its release run in
    * - 1.2
      - bd8c2da45c12bf328e82eb85f3fe93c906aff48d
      - ``runs/release_1_2.rst``
+   * - 1.3
+     - cbd2cb0a93576cf9eaca91c30458ef929208f07d
+     - ``runs/release_1_3.rst``
 
 Release 1.3
 -----------

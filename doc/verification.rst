@@ -11,6 +11,11 @@ command). Release 1.3's new flop ``overdue`` is held to the setup sweep of
 ``+test=rst_phase``, and sign-off plants release 1.2's bridge back into release 1.3's
 copy as a fault, which that sweep catches.
 
+On the machine of release 1.3's release run the command's proof that sets mutant 93
+aside stopped undecided, so the mutant was simulated and survived, and the control
+figure was 17 of 20 (``runs/release_1_3.rst``). It is listed in *Cactus-PPU known
+weaknesses*, Store and coverage.
+
 Surviving mutants
 -----------------
 

@@ -107,6 +107,15 @@ Store and coverage
   it shows only with a nearly empty free list and ``ev_ready`` low at that moment.
 - Three lines of ``ppu_page_mgr`` are never reached by the bench: the start of the
   holding register (two lines) and the splice of a return into a busy walker.
+- Mutant 93 (control) of the sign-off command's draw survives on this machine: in the
+  capture's staging buffer it writes a word packed while one leaves for the store
+  into every stage, not only the last one filled (``ch_capture.sv``, line 256). The
+  command sets it aside by its rule (a change that reaches only the order of words and
+  the like) when its own proof finishes within its CPU limit, as in the first release
+  run of release 1.3 (13.9 s), and simulates it when the proof stops undecided, as in
+  the release run and in CI here, where the bench does not catch it. Whether a word
+  can be packed while one leaves with two or more staged was not settled, and no test
+  was added for it (*Release 1.3* run record).
 
 Layout and views
 ----------------

@@ -169,3 +169,24 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 910,023
      - metal_1_3.rst
+   * - release 1.3, clean clone, ``--release``, first release run (CI of the commit
+       then took 27.2 minutes, so the release run was made again)
+     - 50113c3
+     - SIGNOFF PASS for ppu_metal (release bars)
+     - +0.289
+     - 0
+     - +0.090
+     - no overflow; the fix rerouted 16 nets, no cell changed
+     - 0 (KLayout deck, density on)
+     - 910,023
+     - release_1_3.rst
+   * - release 1.3, clean clone, ``--release``
+     - cbd2cb0
+     - SIGNOFF PASS for ppu_metal (release bars)
+     - +0.289
+     - 0
+     - +0.090
+     - no overflow; the fix rerouted 16 nets, no cell changed
+     - 0 (KLayout deck, density on)
+     - 910,023
+     - release_1_3.rst
