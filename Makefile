@@ -121,15 +121,15 @@ clean_layout:
 # CONTINUOUS INTEGRATION
 # Each step stops its group on failure, and a failed group fails CI. The floorplan
 # check is also run on a copy of the placed DEF with one converter pin moved to the
-# east edge, where it must fail. The steps run in three groups side by side, each at
-# TOOL_THREADS: release 1.0's function runs, release 1.3's, and the rest in order. The
-# two mutant runs take most of the time, and one after the other they took 27 minutes.
-# Each group's output is printed once all three have ended.
+# east edge, where it must fail. The steps run in two groups side by side, each at
+# TOOL_THREADS: the function runs (bench, mutants and coverage, which take most of
+# the time), and the rest in order. Each group's output is printed once both have
+# ended.
 CI_DIR := build/ci
 CI_GROUP_1 := ci-function
-CI_GROUP_2 := ci-metal-function
-CI_GROUP_3 := ci-release-locks ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
-CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2) $(CI_GROUP_3)
+CI_GROUP_2 := ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2)
+CI_CONFIG := signoff/ppu_power.toml
 
 .PHONY: ci $(CI_STEPS) model
 
@@ -138,25 +138,13 @@ ci:
 	@status=0; \
 	$(SELF_MAKE) $(CI_GROUP_1) > $(CI_DIR)/group_1.log 2>&1 & group_1=$$!; \
 	$(SELF_MAKE) $(CI_GROUP_2) > $(CI_DIR)/group_2.log 2>&1 & group_2=$$!; \
-	$(SELF_MAKE) $(CI_GROUP_3) > $(CI_DIR)/group_3.log 2>&1 & group_3=$$!; \
-	wait $$group_1 || status=1; wait $$group_2 || status=2; wait $$group_3 || status=3; \
-	for group in 1 2 3; do echo "== ci group $$group"; cat $(CI_DIR)/group_$$group.log; done; \
+	wait $$group_1 || status=1; wait $$group_2 || status=2; \
+	for group in 1 2; do echo "== ci group $$group"; cat $(CI_DIR)/group_$$group.log; done; \
 	if [ $$status -ne 0 ]; then echo "ci: failed (see the groups above)" >&2; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
-	signoff run signoff/ppu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(TOOL_THREADS)
-
-# Release 1.3's patched RTL and testbench, with their own mutants. Releases 1.1 and
-# 1.2 share an RTL that release 1.3 replaces, and the sign-off of release 1.3 plants
-# its bridge back to show that the bench fails on it.
-ci-metal-function: metal-src
-	signoff run signoff/ppu_metal.toml --only lock,design,bench,mutants --out $(CI_DIR)/metal_function -j $(TOOL_THREADS)
-
-# The configurations of releases 1.1 and 1.2 against the locked limits.
-ci-release-locks:
-	signoff run signoff/ppu_eco.toml --only lock --out $(CI_DIR)/eco_lock
-	signoff run signoff/ppu_spare.toml --only lock --out $(CI_DIR)/spare_lock
+	signoff run $(CI_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(TOOL_THREADS)
 
 ci-covers:
 	$(SELF_MAKE) sim-covers COVER_DIR=$(CI_DIR)/covers
@@ -165,7 +153,7 @@ ci-equiv: place report
 	$(SELF_MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/2_3_place_detail.v EQ_SCAN=1 EQ_DIR=$(CI_DIR)/equiv
 
 ci-early: place
-	signoff run signoff/ppu.toml --early $(LAYOUT_DIR)/2_3_place_detail.def --out $(CI_DIR)/early -j $(TOOL_THREADS)
+	signoff run $(CI_CONFIG) --early $(LAYOUT_DIR)/2_3_place_detail.def --out $(CI_DIR)/early -j $(TOOL_THREADS)
 
 ci-floorplan: check_floorplan
 
@@ -189,99 +177,41 @@ include flow/backend.mk
 include flow/checks.mk
 
 # SIGN-OFF (outside CI)
-# Rebuilds release 1.0 to GDS, release 1.1 from it by the functional ECO, release 1.2
-# from that by the spare-cell ECO and release 1.3 from that by the metal-only fix,
-# checks that releases 1.0 to 1.2 are still byte for byte their releases, and signs
-# off the newest release with the sign-off command
-# and the project's own checks, which sign-off does not make. SIGNOFF_ALL=1 signs off
-# every release, one after the other, since two sign-offs side by side came within
-# 2.2 GB of this machine's 47 GB. Every step runs; any failure fails the target.
-# SIGNOFF_FLAGS passes --record after a change that moves the figures, or --release.
-SIGNOFF_OUT := build/signoff/ppu
-ECO_SIGNOFF_OUT := build/signoff/ppu_eco
-SPARE_SIGNOFF_OUT := build/signoff/ppu_spare
-METAL_SIGNOFF_OUT := build/signoff/ppu_metal
+# Builds release 2.0 to GDS, signs it off with the sign-off command and runs the
+# project's own checks, which sign-off does not make. With --release among
+# SIGNOFF_FLAGS it also rebuilds release 1.3 from its commit and checks its hashes.
+# Every step runs, and any failure fails the target. SIGNOFF_FLAGS passes --record
+# after a change that moves the figures, or --release.
+SIGNOFF_OUT := build/signoff/ppu_power
 SIGNOFF_FLAGS ?=
-SIGNOFF_ALL ?= 0
 SIGNOFF_JOBS ?= 8
+SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),1.3)
 
-# $(1) configuration, $(2) output folder
-define run_signoff
-	@mkdir -p $(dir $(2))
-	signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
-		status=$$?; cat $(2).log; exit $$status
-endef
+.PHONY: signoff signoff-run own-checks
 
-SIGNOFF_RELEASES := 1.3 $(if $(filter 1,$(SIGNOFF_ALL)),1.2 1.1 1.0)
-
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
-	own-checks-1.0 own-checks-1.1 own-checks-1.2 own-checks-1.3
-
-signoff: gds eco-layout spare-layout metal-layout
+signoff: gds route_picture
 	status=0; \
-	$(SELF_MAKE) check_release_1_0 || status=1; \
-	$(SELF_MAKE) check_release_1_1 || status=1; \
-	$(SELF_MAKE) check_release_1_2 || status=1; \
-	for release in $(SIGNOFF_RELEASES); do \
-		$(SELF_MAKE) signoff-$$release > build/signoff-$$release.log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-$$release.log || status=1; \
-	done; \
-	for release in $(SIGNOFF_RELEASES); do \
-		$(SELF_MAKE) own-checks-$$release || status=1; \
+	$(SELF_MAKE) signoff-run > build/signoff-2.0.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-2.0.log || status=1; \
+	$(SELF_MAKE) own-checks || status=1; \
+	for release in $(SIGNOFF_REBUILD); do \
+		$(SELF_MAKE) rebuild-release RELEASE=$$release || status=1; \
 	done; \
 	exit $$status
 
-signoff-1.0:
-	$(call run_signoff,ppu,$(SIGNOFF_OUT))
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run $(CI_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+		status=$$?; cat $(SIGNOFF_OUT).log; exit $$status
 
-signoff-1.1:
-	$(call run_signoff,ppu_eco,$(ECO_SIGNOFF_OUT))
-
-signoff-1.2:
-	$(call run_signoff,ppu_spare,$(SPARE_SIGNOFF_OUT))
-
-signoff-1.3:
-	$(call run_signoff,ppu_metal,$(METAL_SIGNOFF_OUT))
-
-own-checks-1.0:
+own-checks:
 	status=0; \
-	$(SELF_MAKE) check_floorplan || status=1; \
+	$(SELF_MAKE) check_floorplan_final || status=1; \
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(SELF_MAKE) scan-sim || status=1; \
 	$(SELF_MAKE) reset-sim || status=1; \
 	exit $$status
 
-own-checks-1.1:
-	status=0; \
-	$(SELF_MAKE) eco-own-checks || status=1; \
-	$(SELF_MAKE) eco-equiv || status=1; \
-	$(SELF_MAKE) eco-cone-diff || status=1; \
-	exit $$status
-
-own-checks-1.2: spare-own-checks
-
-own-checks-1.3:
-	status=0; \
-	$(SELF_MAKE) metal-own-checks || status=1; \
-	$(SELF_MAKE) metal_path_reports || status=1; \
-	$(SELF_MAKE) metal-summary || status=1; \
-	exit $$status
-
 # HAND-OFF VIEWS
 include flow/views.mk
 include flow/reports.mk
-
-# RELEASE 1.1
-include flow/eco_functional.mk
-include flow/eco_checks.mk
-
-# RELEASE 1.2
-include flow/spare.mk
-include flow/spare_checks.mk
-include flow/spare_report.mk
-include flow/spare_map.mk
-
-# RELEASE 1.3
-include flow/metal.mk
-include flow/metal_checks.mk
-include flow/metal_masks.mk

@@ -43,6 +43,7 @@
       "+test=link",
       "+test=pileup",
       "+test=rst_sample",
+      "+test=rst_phase",
       "+test=rst_apb",
       "+test=regs"
     ]

@@ -19,6 +19,18 @@ define run_check
 	exit $$status
 endef
 
+# The floorplan check on a finished layout: fill, diodes and every buffer kind of the
+# later stages are allowed for, and the placement's utilization is not judged.
+# FLOORPLAN_SPARES names the prefix of spare cells, whose flops stay off the chains.
+FLOORPLAN_SPARES ?=
+
+.PHONY: check_floorplan_final
+
+check_floorplan_final: $(MACRO_VIEWS)
+	@test -f $(LAYOUT_DIR)/final.def || { echo "$(LAYOUT_DIR)/final.def is missing" >&2; exit 1; }
+	MACRO_TCL=$(MACRO_TCL) DEF_FILE=$(LAYOUT_DIR)/final.def FLOORPLAN_STAGE=final SPARE_PREFIX=$(FLOORPLAN_SPARES) \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 # The per-corner clock targets are left off .PHONY, which would stop the pattern rule.
 .PHONY: check_layout check_ir_fast check_clocks check_outline check_layout_bad \
 	check_ir_fast_bad check_clocks_bad check_outline_bad

@@ -1,27 +1,8 @@
 # RELEASE
-# The views and the hand-off reports serve release 1.0's layout, or with RELEASE=1.1
-# the functional ECO on it, with RELEASE=1.2 the spare cells added to that and with
-# RELEASE=1.3 the metal-only fix on those, each laid out and signed off in folders of
-# its own.
-RELEASE ?= 1.0
-ifeq ($(RELEASE),1.0)
+# The views and the hand-off reports serve release 2.0's layout and its sign-off run.
+# Those of earlier releases are made in a release's own rebuilt tree.
 RELEASE_LAYOUT := $(LAYOUT_DIR)
 RELEASE_SIGNOFF := $(SIGNOFF_OUT)
-else ifeq ($(RELEASE),1.1)
-RELEASE_LAYOUT := build/eco/layout
-RELEASE_SIGNOFF := $(ECO_SIGNOFF_OUT)
-else ifeq ($(RELEASE),1.2)
-RELEASE_LAYOUT := build/spare/layout
-RELEASE_SIGNOFF := $(SPARE_SIGNOFF_OUT)
-else ifeq ($(RELEASE),1.3)
-RELEASE_LAYOUT := build/metal/layout
-RELEASE_SIGNOFF := $(METAL_SIGNOFF_OUT)
-else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3, not '$(RELEASE)')
-endif
-ifeq ($(RELEASE_SIGNOFF),)
-$(error no sign-off folder for release $(RELEASE))
-endif
 
 # HAND-OFF VIEWS
 # Written from the final database, DEF and GDS, which are hashed into the stamps but

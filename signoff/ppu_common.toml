@@ -66,9 +66,3 @@ reason = "registers are word-addressed and no field lies above bit 21; the bridg
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch where a scan chain passes from the pclk flops to the clk_sample flops"
-
-# POWER
-[power]
-workload = "test=workload"
-from_ns = "workload_steady_start_ns"
-to_ns = "workload_steady_end_ns"

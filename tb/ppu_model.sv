@@ -452,17 +452,14 @@ package ppu_model_pkg;
       end
     endfunction
 
-    // Read data of a write, against the contents that expected_read gave before the write. A
-    // write just after a sample reset can be taken twice, so the caller may also allow the
-    // value written.
+    // Read data of a write, against the contents that expected_read gave before the write.
     function void check_write(bit [11:0] address, bit [31:0] contents, bit [31:0] contents_alternate,
-                              bit [31:0] data, bit error, bit taken_twice = 1'b0, bit [31:0] written = 0);
+                              bit [31:0] data, bit error);
       if (error) begin
         if (data != 0) report_error($sformatf("write to %h ended with pslverr and prdata %h", address, data));
-      end else if (data != contents && data != contents_alternate && !(taken_twice && data == written)) begin
-        report_error($sformatf("write to %h returned %h, expected the contents before the write %h%s",
-                               address, data, contents,
-                               taken_twice ? $sformatf(" or the value written %h", written) : ""));
+      end else if (data != contents && data != contents_alternate) begin
+        report_error($sformatf("write to %h returned %h, expected the contents before the write %h",
+                               address, data, contents));
       end
     endfunction
 

@@ -1,92 +1,0 @@
-{
-  "top": "ppu",
-  "files": [
-    "build/metal/src/rtl/clock_gate.sv",
-    "build/metal/src/rtl/sync_2ff.sv",
-    "build/metal/src/rtl/reset_sync.sv",
-    "build/metal/src/rtl/sram_256x32.sv",
-    "build/metal/src/rtl/ch_cfd.sv",
-    "build/metal/src/rtl/ch_energy.sv",
-    "build/metal/src/rtl/ch_capture.sv",
-    "build/metal/src/rtl/ppu_channel.sv",
-    "build/metal/src/rtl/ppu_coinc.sv",
-    "build/metal/src/rtl/ppu_page_mgr.sv",
-    "build/metal/src/rtl/ppu_store.sv",
-    "build/metal/src/rtl/ppu_readout.sv",
-    "build/metal/src/rtl/ppu_regs.sv",
-    "build/metal/src/rtl/ppu_apb.sv",
-    "build/metal/src/rtl/ppu.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_sample",
-      "period_ns": 13.333,
-      "target_ns": 13.333
-    },
-    {
-      "port": "pclk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_sample_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "ppu_tb",
-    "files": [
-      "build/metal/src/tb/ppu_model.sv",
-      "build/metal/src/tb/ppu_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=simultaneous",
-      "+test=drop",
-      "+test=pretrig",
-      "+test=stall",
-      "+test=coinc",
-      "+test=link",
-      "+test=pileup",
-      "+test=rst_sample",
-      "+test=rst_phase",
-      "+test=rst_apb",
-      "+test=regs"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/metal/src/tb/ppu_model.sv",
-  "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/ppu_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_capture_words_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "White Rabbit Time Synchronization for Radiation Detector Readout Electronics"
-    ]
-  }
-}
