@@ -79,3 +79,17 @@ $(HANDOFF_DIR)/scan_select_%.rpt: scripts/report_scan_select.tcl handoff_inputs 
 		SDC_FILE=$(FLOW_SDC) CORNER=$* REPORT_FILE=$@ $(PNR) scripts/report_scan_select.tcl \
 		> $(HANDOFF_DIR)/logs/scan_select_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/scan_select_$*.log; exit 1; }
 	@grep '^scan_en to chip select' $(HANDOFF_DIR)/logs/scan_select_$*.log
+
+# POWER BREAKDOWN
+# Sign-off's instance power of a run, by group and by unit. POWER_SIGNOFF names the
+# sign-off folder and POWER_DEF the final DEF that it read.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_DEF ?= $(POWER_SIGNOFF)/layout/final.def
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@test -f $(POWER_SIGNOFF)/report.json || { echo "no sign-off report in $(POWER_SIGNOFF)" >&2; exit 1; }
+	python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
+		--expect-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(POWER_SIGNOFF)/report.json)
