@@ -212,6 +212,9 @@ own-checks:
 	$(SELF_MAKE) reset-sim || status=1; \
 	exit $$status
 
+# EARLIER RELEASES
+include flow/releases.mk
+
 # HAND-OFF VIEWS
 include flow/views.mk
 include flow/reports.mk
