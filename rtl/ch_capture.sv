@@ -4,6 +4,7 @@ module ch_capture #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_enable,
     input  logic              hit,
     input  logic [4:0]        cfg_trace_len,
     input  logic [4:0]        cfg_pretrig,
@@ -85,8 +86,16 @@ module ch_capture #(
     logic        validated_q;
     logic [3:0]  multiplicity_q;
     logic        rejected;
+    logic        event_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_event_gate (
+        .clk        (clk),
+        .enable     (hit | cfd_done | energy_done | dec_valid | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (event_clock)
+    );
+
+    always_ff @(posedge event_clock or negedge rst_n) begin
         if (!rst_n) begin
             stamp_q        <= '0;
             baseline_q     <= '0;
@@ -136,7 +145,17 @@ module ch_capture #(
 
     assign page_start = word_q[3:0] == 4'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A packed word comes only in CAPTURE.
+    logic page_clock;
+
+    clock_gate u_page_gate (
+        .clk        (clk),
+        .enable     (alloc_grant | hit | (state_q == CAPTURE) | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (page_clock)
+    );
+
+    always_ff @(posedge page_clock or negedge rst_n) begin
         if (!rst_n) begin
             alloc_req     <= 1'b1;
             held_q        <= '0;
@@ -250,7 +269,16 @@ module ch_capture #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic stage_clock;
+
+    clock_gate u_stage_gate (
+        .clk        (clk),
+        .enable     (pop | pack | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
         for (int i = 0; i < 5; i++) begin
             if (pop) begin
                 if (pack && fill_q == 3'(i + 1)) begin

@@ -2,6 +2,7 @@
 module ch_cfd (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
     input  logic signed [17:0] filter,         // f[n] after edge n + 1
     input  logic               start,          // trigger at n_t, in the cycle after edge n_t + 2
     input  logic [2:0]         cfg_cfd_delay,
@@ -53,7 +54,17 @@ module ch_cfd (
     assign doubled = {remainder, 1'b0};
     assign fits    = doubled >= 20'(divisor);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // When idle, the block below only clears cfd_done. The gate opens for that cycle too.
+    logic search_clock;
+
+    clock_gate u_search_gate (
+        .clk        (clk),
+        .enable     (start | searching | dividing | cfd_done | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (search_clock)
+    );
+
+    always_ff @(posedge search_clock or negedge rst_n) begin
         if (!rst_n) begin
             searching <= 1'b0;
             position  <= '0;

@@ -127,7 +127,17 @@ module ch_energy #(
     // bits shifted out are needed for the division by 2^14.
     assign product_sum = (SUM_WIDTH + 1)'(product_high) + (cfg_decay[count[3:0]] ? (SUM_WIDTH + 1)'(trapezoid) : '0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // When idle, the block below only clears energy_done. The gate opens for that cycle too.
+    logic trapezoid_clock;
+
+    clock_gate u_trapezoid_gate (
+        .clk        (clk),
+        .enable     (start | (state != IDLE) | energy_done | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (trapezoid_clock)
+    );
+
+    always_ff @(posedge trapezoid_clock or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
             count        <= '0;

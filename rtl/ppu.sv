@@ -175,6 +175,7 @@ module ppu #(
     ppu_coinc u_coinc (
         .clk          (clk_sample),
         .rst_n        (rst_n),
+        .test_enable  (test_enable),
         .ts_time      (ts_time),
         .ext_valid    (ext_valid),
         .cfg_window   (cfg_window),
@@ -306,6 +307,7 @@ module ppu #(
     ppu_page_mgr u_page_mgr (
         .clk              (clk_sample),
         .rst_n            (rst_n),
+        .test_enable      (test_enable),
         .cfg_trace_len    (cfg_trace_len),
         .resv_req         (resv_req),
         .resv_pages       (resv_pages),
@@ -343,22 +345,24 @@ module ppu #(
     logic [7:0][31:0] rd_capture;
 
     ppu_store u_store (
-        .clk       (clk_sample),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .wr_valid  (wr_valid),
-        .wr_bank   (wr_bank),
-        .wr_row    (wr_row),
-        .wr_data   (wr_data),
-        .wr_ack    (wr_ack),
-        .rd_en     (rd_en),
-        .rd_row    (rd_row),
-        .rd_capture(rd_capture)
+        .clk        (clk_sample),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .test_enable(test_enable),
+        .wr_valid   (wr_valid),
+        .wr_bank    (wr_bank),
+        .wr_row     (wr_row),
+        .wr_data    (wr_data),
+        .wr_ack     (wr_ack),
+        .rd_en      (rd_en),
+        .rd_row     (rd_row),
+        .rd_capture (rd_capture)
     );
 
     ppu_readout u_readout (
         .clk            (clk_sample),
         .rst_n          (rst_n),
+        .test_enable    (test_enable),
         .link_needed    (link_needed),
         .link_from      (link_from),
         .link_page      (link_page),

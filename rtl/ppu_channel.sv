@@ -292,19 +292,32 @@ module ppu_channel #(
 
     // Settings are taken in the hit cycle and the count is loaded one cycle later, while
     // starting_q covers sample n_t + 1.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic span_clock;
+
+    clock_gate u_span_gate (
+        .clk        (clk),
+        .enable     (hit | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (span_clock)
+    );
+
+    always_ff @(posedge span_clock or negedge rst_n) begin
         if (!rst_n) begin
             trace_span_q  <= '0;
             window_q      <= '0;
             energy_span_q <= '0;
-            starting_q    <= 1'b0;
-            dead_count    <= '0;
+        end else if (hit) begin
+            trace_span_q  <= $signed({2'b00, cfg_trace_len, 3'b000}) - $signed(10'(cfg_pretrig));
+            window_q      <= cfg_window;
+            energy_span_q <= energy_span;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            starting_q <= 1'b0;
+            dead_count <= '0;
         end else begin
-            if (hit) begin
-                trace_span_q  <= $signed({2'b00, cfg_trace_len, 3'b000}) - $signed(10'(cfg_pretrig));
-                window_q      <= cfg_window;
-                energy_span_q <= energy_span;
-            end
             starting_q <= started;
 
             // The event must be closed, its header written or its pages returned, by the
@@ -385,6 +398,7 @@ module ppu_channel #(
     ch_cfd u_cfd (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (test_enable),
         .filter       (filter_q),
         .start        (hit),
         .cfg_cfd_delay(cfg_cfd_delay),
@@ -419,6 +433,7 @@ module ppu_channel #(
     ) u_capture (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (test_enable),
         .hit            (hit),
         .cfg_trace_len  (cfg_trace_len),
         .cfg_pretrig    (cfg_pretrig),

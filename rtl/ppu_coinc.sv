@@ -2,6 +2,7 @@
 module ppu_coinc (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_enable,
     input  logic [47:0]     ts_time,
     input  logic            ext_valid,
 
@@ -101,8 +102,18 @@ module ppu_coinc (
     logic [7:0]      validated;
     logic [7:0][3:0] min_mult_q;
     logic [7:0]      val_en_q;
+    logic            pending_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A hit is captured only in a trigger cycle. The triggers open the gate in its place,
+    // because they come from registers and the capture comes late through the page grant.
+    clock_gate u_pending_gate (
+        .clk        (clk),
+        .enable     ((trig != '0) | (pending != '0) | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (pending_clock)
+    );
+
+    always_ff @(posedge pending_clock or negedge rst_n) begin
         if (!rst_n) begin
             pending    <= '0;
             remaining  <= '0;

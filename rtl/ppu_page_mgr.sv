@@ -2,6 +2,7 @@
 module ppu_page_mgr (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_enable,
 
     // RESERVATION
     input  logic [4:0]      cfg_trace_len,    // as the register file holds it, a cycle ahead of the channels
@@ -47,7 +48,7 @@ module ppu_page_mgr (
     // Pages 0 to 127 are handed out from a counter first, which stands for the initial
     // content of the list, so the list entries need no reset.
     logic [7:0]        fresh_q;            // next page never handed out, 128 when all were
-    logic [127:0][6:0] free_list_q;
+    logic [127:0][6:0] free_list_q;        // entries of the groups below
     logic [6:0]        list_head_q;
     logic [6:0]        list_tail_q;
     logic [7:0]        list_count_q;
@@ -80,10 +81,30 @@ module ppu_page_mgr (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (put) begin
-            free_list_q[list_tail_q] <= put_page;
+    // Each edge writes at most one entry, so the entries are clocked in groups of four and
+    // only the group that holds the tail sees the edge. The gate carries the write and the
+    // group, and the low bits pick the entry. The gate stays shut during reset because
+    // nothing is written then and the entries have no reset.
+    for (genvar group = 0; group < 32; group++) begin : g_free_list
+        logic            list_clock;
+        logic [3:0][6:0] entries_q;
+
+        clock_gate u_list_gate (
+            .clk        (clk),
+            .enable     (put && list_tail_q[6:2] == 5'(group)),
+            .test_enable(test_enable),
+            .gclk       (list_clock)
+        );
+
+        always_ff @(posedge list_clock) begin
+            for (int entry = 0; entry < 4; entry++) begin
+                if (list_tail_q[1:0] == 2'(entry)) begin
+                    entries_q[entry] <= put_page;
+                end
+            end
         end
+
+        assign free_list_q[4 * group +: 4] = entries_q;
     end
 
     // RESERVATION
@@ -174,7 +195,7 @@ module ppu_page_mgr (
 
     // One write port serves the allocation link and the splice of a completed or returned
     // chain. A splice takes the port, and allocation waits for that cycle.
-    logic [127:0][6:0] next_q;
+    logic [127:0][6:0] next_q;             // entries of the groups below
     logic              walk_busy_q;
     logic [6:0]        walk_page_q;
     logic [6:0]        walk_last_q;
@@ -185,10 +206,27 @@ module ppu_page_mgr (
     logic [6:0]        link_target;
     logic [6:0]        link_data;
 
-    always_ff @(posedge clk) begin
-        if (link_write) begin
-            next_q[link_target] <= link_data;
+    // Clocked in groups of four entries, as the free list is.
+    for (genvar group = 0; group < 32; group++) begin : g_next
+        logic            next_clock;
+        logic [3:0][6:0] entries_q;
+
+        clock_gate u_next_gate (
+            .clk        (clk),
+            .enable     (link_write && link_target[6:2] == 5'(group)),
+            .test_enable(test_enable),
+            .gclk       (next_clock)
+        );
+
+        always_ff @(posedge next_clock) begin
+            for (int entry = 0; entry < 4; entry++) begin
+                if (link_target[1:0] == 2'(entry)) begin
+                    entries_q[entry] <= link_data;
+                end
+            end
         end
+
+        assign next_q[4 * group +: 4] = entries_q;
     end
 
     // The walker shares the lookup in cycles when the readout does not need it.
@@ -215,7 +253,17 @@ module ppu_page_mgr (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A grant needs a request, so the requests open the gate.
+    logic held_clock;
+
+    clock_gate u_held_gate (
+        .clk        (clk),
+        .enable     ((alloc_req != '0) | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (held_clock)
+    );
+
+    always_ff @(posedge held_clock or negedge rst_n) begin
         if (!rst_n) begin
             holding_q <= '0;
             held_q    <= '0;

@@ -2,6 +2,7 @@
 module ppu_readout (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
 
     // CHAIN
     output logic             link_needed,
@@ -181,7 +182,7 @@ module ppu_readout (
     // ev_data is the head of five places, and four more words wait in a ring behind it.
     // Every selected word is written at the ring's write pointer, which only advances when
     // the word stays there, so ev_ready reaches just the pointers and the output register.
-    logic [3:0][32:0] buffer_q;
+    logic [3:0][32:0] buffer_q;          // the entries below
     logic [1:0]       write_index_q;
     logic [1:0]       read_index_q;
     logic [2:0]       buffer_count_q;
@@ -216,10 +217,24 @@ module ppu_readout (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (select_valid_q) begin
-            buffer_q[write_index_q] <= {select_last_q, select_data_q};
+    for (genvar i = 0; i < 4; i++) begin : g_buffer
+        logic        entry_clock;
+        logic [32:0] entry_q;
+
+        clock_gate u_entry_gate (
+            .clk        (clk),
+            .enable     ((select_valid_q && write_index_q == 2'(i)) | ~rst_n),
+            .test_enable(test_enable),
+            .gclk       (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            if (select_valid_q && write_index_q == 2'(i)) begin
+                entry_q <= {select_last_q, select_data_q};
+            end
         end
+
+        assign buffer_q[i] = entry_q;
     end
 
     assign st_readout_busy = !ended_q || used_q != '0;

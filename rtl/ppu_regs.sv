@@ -343,7 +343,35 @@ module ppu_regs (
     logic [7:0][15:0] pileups;
     logic [7:0][15:0] drops;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A counter changes only on a pulse or a write to it. Each kind of counter has a gate
+    // that opens for either, on any channel.
+    logic       totals_change;
+    logic [7:0] hits_write;
+    logic [7:0] pileups_write;
+    logic [7:0] drops_write;
+    logic       totals_clock;
+    logic       hits_clock;
+    logic       pileups_clock;
+    logic       drops_clock;
+
+    always_comb begin
+        for (int channel = 0; channel < 8; channel++) begin
+            hits_write[channel] = channel_write[channel][HITS];
+            pileups_write[channel] = channel_write[channel][PILEUPS];
+            drops_write[channel] = channel_write[channel][DROPS];
+        end
+    end
+
+    assign totals_change = (accept_pulse | reject_pulse) != 8'd0 || global_write[ACCEPTED] || global_write[REJECTED];
+
+    clock_gate u_totals_gate (
+        .clk        (clk),
+        .enable     (totals_change | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (totals_clock)
+    );
+
+    always_ff @(posedge totals_clock or negedge rst_n) begin
         if (!rst_n) begin
             accepted <= 16'd0;
             rejected <= 16'd0;
@@ -353,16 +381,53 @@ module ppu_regs (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_hits_gate (
+        .clk        (clk),
+        .enable     ((hit_pulse != 8'd0) | (hits_write != 8'd0) | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (hits_clock)
+    );
+
+    always_ff @(posedge hits_clock or negedge rst_n) begin
         if (!rst_n) begin
             hits <= '0;
+        end else begin
+            for (int channel = 0; channel < 8; channel++) begin
+                hits[channel] <= (hits_write[channel] ? 16'd0 : hits[channel]) + {15'd0, hit_pulse[channel]};
+            end
+        end
+    end
+
+    clock_gate u_pileups_gate (
+        .clk        (clk),
+        .enable     ((pileup_pulse != 8'd0) | (pileups_write != 8'd0) | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (pileups_clock)
+    );
+
+    always_ff @(posedge pileups_clock or negedge rst_n) begin
+        if (!rst_n) begin
             pileups <= '0;
+        end else begin
+            for (int channel = 0; channel < 8; channel++) begin
+                pileups[channel] <= (pileups_write[channel] ? 16'd0 : pileups[channel]) + {15'd0, pileup_pulse[channel]};
+            end
+        end
+    end
+
+    clock_gate u_drops_gate (
+        .clk        (clk),
+        .enable     ((drop_pulse != 8'd0) | (drops_write != 8'd0) | ~rst_n),
+        .test_enable(test_enable),
+        .gclk       (drops_clock)
+    );
+
+    always_ff @(posedge drops_clock or negedge rst_n) begin
+        if (!rst_n) begin
             drops <= '0;
         end else begin
             for (int channel = 0; channel < 8; channel++) begin
-                hits[channel] <= (channel_write[channel][HITS] ? 16'd0 : hits[channel]) + {15'd0, hit_pulse[channel]};
-                pileups[channel] <= (channel_write[channel][PILEUPS] ? 16'd0 : pileups[channel]) + {15'd0, pileup_pulse[channel]};
-                drops[channel] <= (channel_write[channel][DROPS] ? 16'd0 : drops[channel]) + {15'd0, drop_pulse[channel]};
+                drops[channel] <= (drops_write[channel] ? 16'd0 : drops[channel]) + {15'd0, drop_pulse[channel]};
             end
         end
     end
