@@ -42,7 +42,7 @@ endef
 FORCE:
 
 # FLOORPLAN
-FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/macro_gates.tcl \
 	flow/pins.tcl flow/pdn.tcl flow/check_supplies.tcl
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -173,6 +173,9 @@ model:
 # BACK END
 include flow/backend.mk
 
+# SPARE CELLS
+include flow/spare.mk
+
 # OWN LAYOUT CHECKS
 include flow/checks.mk
 
@@ -189,7 +192,7 @@ SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),1.3)
 
 .PHONY: signoff signoff-run own-checks
 
-signoff: gds route_picture
+signoff: gds route_picture spare-netlist
 	status=0; \
 	$(SELF_MAKE) signoff-run > build/signoff-2.0.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-2.0.log || status=1; \
@@ -208,6 +211,7 @@ own-checks:
 	status=0; \
 	$(SELF_MAKE) check_floorplan_final || status=1; \
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(SELF_MAKE) spare-report || status=1; \
 	$(SELF_MAKE) scan-sim || status=1; \
 	$(SELF_MAKE) reset-sim || status=1; \
 	exit $$status

@@ -8,10 +8,10 @@ PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef
 GDS_LEFS := $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(STORE_LEF)
 GDS_CELLS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(STORE_MACRO).gds
 ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco,5_route)
-TIMED_INPUTS := $(FLOW_COMMON) $(SDC_SHIFT) $(SDC_COMMON) flow/scenes.tcl
+TIMED_INPUTS := $(FLOW_COMMON) $(SDC_SHIFT) $(SDC_COMMON) flow/scenes.tcl flow/keepouts.tcl flow/eco_procs.tcl
 SHIFT_SDC := SHIFT_SDC_FILE=$(SDC_SHIFT)
 
-.PHONY: cts route_global route eco finish gds route_picture
+.PHONY: cts spare route_global route eco finish gds route_picture
 
 # CLOCK TREE AND REPAIR
 CTS_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl
@@ -24,8 +24,22 @@ $(STAMP_DIR)/cts: $(CTS_INPUTS) FORCE
 $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(STAMP_DIR)/cts
 	$(call run_stage,cts,$(LAYOUT_DIR)/2_3_place_detail.odb,$(SHIFT_SDC))
 
+# SPARE CELLS
+SPARE_CELLS ?= flow/spare_cells.txt
+SPARE_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/3_cts.odb $(SPARE_CELLS) flow/spare_place.tcl \
+	flow/spare_procs.tcl flow/eco_procs.tcl
+
+spare: $(LAYOUT_DIR)/3_1_spare.odb
+
+$(STAMP_DIR)/spare: $(SPARE_INPUTS) FORCE
+	$(call stamp,$(SPARE_INPUTS))
+
+$(LAYOUT_DIR)/3_1_spare.odb $(LAYOUT_DIR)/3_1_spare.def &: $(STAMP_DIR)/spare
+	$(call run_stage,spare_place,$(LAYOUT_DIR)/3_cts.odb,SPARE_CELLS=$(SPARE_CELLS))
+	@grep -E '^(spare|keep-outs|regular|with the|tie nets)' $(LOG_DIR)/spare_place.log
+
 # GLOBAL ROUTE
-ROUTE_GLOBAL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/3_cts.odb flow/route_global.tcl
+ROUTE_GLOBAL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/3_1_spare.odb flow/route_global.tcl
 
 route_global: $(LAYOUT_DIR)/4_global_route.odb
 
@@ -33,7 +47,7 @@ $(STAMP_DIR)/route_global: $(ROUTE_GLOBAL_INPUTS) FORCE
 	$(call stamp,$(ROUTE_GLOBAL_INPUTS))
 
 $(LAYOUT_DIR)/4_global_route.odb $(LAYOUT_DIR)/4_global_route.def &: $(STAMP_DIR)/route_global
-	$(call run_stage,route_global,$(LAYOUT_DIR)/3_cts.odb,$(SHIFT_SDC))
+	$(call run_stage,route_global,$(LAYOUT_DIR)/3_1_spare.odb,$(SHIFT_SDC))
 
 # DETAILED ROUTE
 ROUTE_DETAIL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/4_global_route.odb flow/route_detail.tcl

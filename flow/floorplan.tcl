@@ -94,6 +94,8 @@ foreach group {west east} columns {{west_outer west_inner} {east_inner east_oute
         [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
     dict set group_boxes $group $box
 }
+source $flow_dir/macro_gates.tcl
+
 set centre_x0 [lindex [dict get $group_boxes west] 2]
 set centre_x1 [lindex [dict get $group_boxes east] 0]
 

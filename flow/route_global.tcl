@@ -151,6 +151,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 detailed_placement
+source $flow_dir/keepouts.tcl
+clear_keepouts [ord::get_db_block]
 global_route -end_incremental
 estimate_parasitics -global_routing
 

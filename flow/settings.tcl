@@ -47,6 +47,7 @@ set SCAN_CHAINS 8
 set SCAN_FLOP_PATTERN {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$}
 set SCAN_FLOP_REPLACEMENT {sky130_fd_sc_hd__s\1}
 set SCAN_FLOP_MATCH {sky130_fd_sc_hd__s*df*}
+set CLOCK_GATE_MATCH {sky130_fd_sc_hd__sdlclkp_*}
 set SCAN_ENABLE_PORT scan_en
 set SCAN_ENABLE_PIN SCE
 set SCAN_DATA_PIN SCD

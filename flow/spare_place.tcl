@@ -5,11 +5,9 @@ set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # STARTING POINT
 set record [placement_record $block]
-write_record $record $results/spare_start.txt
 set kinds [read_spare_kinds $::env(SPARE_CELLS)]
 set core [$block getCoreArea]
 puts "spare kinds: [expr {[llength $kinds] / 3}], cells per cluster: [cluster_size $kinds]"
@@ -81,12 +79,13 @@ foreach {label pattern count} $SPARE_UNITS {
 puts "with the units: [llength $clusters] clusters"
 
 # FREE SITES
-# Only sites under fillers can be taken. The search grows from each cluster's
-# place, row by row, and keeps every cell out of the keep-outs.
+# The search grows from each cluster's place, row by row, over sites that no
+# cell or padding holds, and keeps every spare out of the keep-outs. The
+# spares are fixed, so that the legalization after repair in the routing
+# stages leaves every cluster where the reach was planned.
 set rows [row_index $block]
 set taken [occupied_index $block [concat $TIE_CELLS $SPARE_PADDED_CELLS]]
-set removed_fillers 0
-set removed_sites 0
+set spare_sites 0
 set plan [open $reports/spare_plan.txt w]
 puts $plan [format "%-8s %-12s %10s %10s %10s %10s" cluster origin target_x target_y place_x place_y]
 set index 0
@@ -112,14 +111,12 @@ foreach cluster $clusters {
             error "no free sites for $cell_name within $SPARE_SEARCH um of $place"
         }
         lassign $spot x y orient site
-        lassign [remove_fillers_under $block $x $y [$master getWidth]] filler_count site_count
-        incr removed_fillers $filler_count
-        incr removed_sites $site_count
         set inst [odb::dbInst_create $block $master $cell_name]
         $inst setOrient $orient
         $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
         mark_taken taken $y $x [$master getWidth] $padding $site
+        incr spare_sites [expr {[$master getWidth] / $site}]
         lappend boxes [box_um [$inst getBBox]]
     }
     lassign [centre_of $boxes] place_x place_y
@@ -128,15 +125,77 @@ foreach cluster $clusters {
     incr index
 }
 close $plan
-puts "spares: $index clusters placed, $removed_fillers fillers removed over $removed_sites sites"
+puts "spares: $index clusters placed on $spare_sites free sites"
+
+# TIE NETS
+# Every input of a cluster's spares, clock, reset and scan pins included,
+# is held low by the cluster's own tie cell. The outputs stay open.
+set members {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} {
+        dict lappend members $cluster $inst
+    }
+}
+set tied_pins 0
+foreach cluster [lsort [dict keys $members]] {
+    set tie [$block findInst ${cluster}_tie_0]
+    set net [odb::dbNet_create $block ${cluster}_lo]
+    [$tie findITerm LO] connect $net
+    foreach inst [dict get $members $cluster] {
+        if {$inst eq $tie} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+                incr tied_pins
+            }
+        }
+    }
+}
+if {[dict size $members] != $index} {
+    error "[dict size $members] clusters found after placing $index"
+}
+puts "tie nets: [dict size $members], spare inputs tied: $tied_pins"
+
+# Repair in the later stages must neither buffer a tie net nor resize a spare.
+foreach cluster [dict keys $members] {
+    [$block findNet ${cluster}_lo] setDoNotTouch 1
+    foreach inst [dict get $members $cluster] {
+        $inst setDoNotTouch 1
+    }
+}
+
+# SUPPLIES
+global_connect
+set unpowered {}
+foreach inst [concat {*}[dict values $members]] {
+    foreach pin {VPWR VGND} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+            lappend unpowered [$inst getName]/$pin
+        }
+    }
+}
+if {[llength $unpowered]} {
+    error "[llength $unpowered] spare supply pins on no supply net, such as [lrange $unpowered 0 4]"
+}
 
 # CHECKS
 check_placement -verbose
 check_start_cells $block $record
-set stray [logic_in_keepouts $block]
+set stray {}
+foreach inst [concat {*}[dict values $members]] {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
+            lappend stray [$inst getName]
+        }
+    }
+}
 if {[llength $stray]} {
-    error "[llength $stray] cells in the halos, such as [lrange $stray 0 4]"
+    error "[llength $stray] spares in the macro groups' blockages, such as [lrange $stray 0 4]"
 }
 
 # SAVE
-write_db $results/7_1_spare_place.odb
+write_db $results/3_1_spare.odb
+write_def $results/3_1_spare.def

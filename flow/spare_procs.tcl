@@ -140,8 +140,8 @@ proc share_medians {points count} {
 }
 
 # SITES
-# Rows by their y, each with its segments. Cells other than fillers are kept
-# as taken intervals, and fillers by name, both in bins along each row.
+# Rows by their y, each with its segments. Every placed cell is kept as a
+# taken interval, with its padding, in bins along each row.
 set SITE_BIN 20000                      ;# dbu
 
 proc row_index {block} {
@@ -164,27 +164,20 @@ proc bins_of {x0 x1} {
 }
 
 proc occupied_index {block padded_masters} {
-    global fillers
     set taken {}
-    set fillers {}
     set row_ys [lsort -integer [dict keys [row_index $block]]]
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
         set box [$inst getBBox]
         set master [$inst getMaster]
-        set filler [expr {[$master getType] eq "CORE_SPACER"}]
         set padding [expr {[$master getName] in $padded_masters ? [[$master getSite] getWidth] : 0}]
+        set x0 [expr {[$box xMin] - $padding}]
+        set x1 [expr {[$box xMax] + $padding}]
         foreach y $row_ys {
             if {$y < [$box yMin]} continue
             if {$y >= [$box yMax]} break
-            set x0 [expr {[$box xMin] - $padding}]
-            set x1 [expr {[$box xMax] + $padding}]
             foreach bin [bins_of $x0 $x1] {
-                if {$filler} {
-                    dict lappend fillers $y,$bin [$inst getName]
-                } else {
-                    dict lappend taken $y,$bin [list $x0 $x1]
-                }
+                dict lappend taken $y,$bin [list $x0 $x1]
             }
         }
     }
@@ -202,8 +195,8 @@ proc mark_taken {taken_name y x width padding site} {
 
 # FREE SPOT
 # The legal spot nearest to the place (Manhattan, cell centre) in rows within
-# the search distance, on sites held only by fillers and outside every
-# keep-out. A padded cell keeps its padding sites free of other cells.
+# the search distance, on free sites outside every keep-out. A padded cell
+# keeps its padding sites free of other cells.
 proc free_spot {rows taken master padding place keepouts search} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign $place target_x target_y
@@ -255,27 +248,6 @@ proc free_spot {rows taken master padding place keepouts search} {
         }
     }
     return [lrange $best 1 end]
-}
-
-# FILLERS UNDER A NEW CELL
-proc remove_fillers_under {block x y width} {
-    global fillers
-    set count 0
-    set sites 0
-    set x1 [expr {$x + $width}]
-    foreach bin [bins_of $x $x1] {
-        if {![dict exists $fillers $y,$bin]} continue
-        foreach name [dict get $fillers $y,$bin] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} continue
-            set box [$inst getBBox]
-            if {[$box xMax] <= $x || [$box xMin] >= $x1 || [$box yMin] != $y} continue
-            incr sites [expr {[$box dx] / [[[$inst getMaster] getSite] getWidth]}]
-            incr count
-            odb::dbInst_destroy $inst
-        }
-    }
-    return [list $count $sites]
 }
 
 proc compare_width {db a b} {

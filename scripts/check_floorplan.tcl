@@ -192,9 +192,29 @@ foreach row [$block getRows] {
     set free_row_area [expr {$free_row_area + double([$box dx]) * [$box dy] - $in_halos}]
 }
 
+# Clock gates that drive a macro clock pin alone are placed in the halo beside it.
+proc is_macro_gate {inst} {
+    global CLOCK_GATE_MATCH
+    if {![string match $CLOCK_GATE_MATCH [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set sinks {}
+        foreach sink [[$iterm getNet] getITerms] {
+            if {$sink ne $iterm} {
+                lappend sinks $sink
+            }
+        }
+        return [expr {[llength $sinks] == 1 && [[[lindex $sinks 0] getInst] getMaster] isBlock]}]
+    }
+    return 0
+}
+
 set cell_area 0.0
 set taps_in_halos 0
 set logic_in_halos {}
+set macro_gates 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -207,7 +227,9 @@ foreach inst [$block getInsts] {
     }
     if {[is_physical $master]} continue
     if {$in_halo} {
-        if {![regexp $halo_buffer_pattern [$master getName]]} {
+        if {[is_macro_gate $inst]} {
+            incr macro_gates
+        } elseif {![regexp $halo_buffer_pattern [$master getName]]} {
             lappend logic_in_halos [$inst getName]
         }
     } else {
@@ -217,7 +239,7 @@ foreach inst [$block getInsts] {
 verdict keepouts:rows [expr {$halo_row_area > 0 && $taps_in_halos > 0}] \
     [format "%.0f um2 of rows and %d taps in the halos" [expr {$halo_row_area / $dbu / $dbu}] $taps_in_halos]
 verdict keepouts:logic [expr {[llength $logic_in_halos] == 0}] \
-    "[llength $logic_in_halos] cells other than buffers in the halos [lrange $logic_in_halos 0 4]"
+    "[llength $logic_in_halos] cells other than buffers and the $macro_gates macro clock gates in the halos [lrange $logic_in_halos 0 4]"
 
 # UTILIZATION
 # Taps are left out, since they stand in the rows from the start.

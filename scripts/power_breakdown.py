@@ -24,7 +24,7 @@ def kind_of(cell):
         return "macro"
     if base.startswith(("sdlclkp", "dlclkp")):
         return "gate"
-    if base.startswith(("sdf", "df", "edf", "sedf", "dl")):
+    if base.startswith(("sdf", "df", "edf", "sedf", "dlx", "dlr")):
         return "flop"
     return "logic"
 

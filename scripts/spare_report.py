@@ -14,6 +14,7 @@ SPARE_NAME = re.compile(r"^spare_c(\d{3})_([a-z0-9]+)_(\d+)$")
 SPARE_PREFIX = "spare_"
 TIE_KIND = "tie"
 TIE_MASTER = "sky130_fd_sc_hd__conb_1"
+CLOCK_GATE = re.compile(r"__sdlclkp_\d+$")
 REPEATER = re.compile(r"__(bufbuf|bufinv|buf|inv|clkbuf|clkinvlp|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
 
 
@@ -68,6 +69,31 @@ def find_clusters(cells, kinds, problems, used=()):
             problems.append(f"{cell.name} is a {cell.master}, not a {master}")
         members[number].append((kind, cell))
     return [Cluster(number, members[number], kinds, used) for number in sorted(members)]
+
+
+def read_plan(path):
+    """Cluster numbers of the placement stage's plan, whose lines start with cNNN."""
+    numbers = []
+    for line in open(path):
+        words = line.split()
+        if words and re.fullmatch(r"c\d{3}", words[0]):
+            numbers.append(words[0][1:])
+    if not numbers:
+        raise ValueError(f"{path} lists no clusters")
+    return numbers
+
+
+def macro_gates(path, cells):
+    """Clock gates whose output drives one macro pin and nothing else."""
+    blocks = {cell.name for cell in cells if cell.kind.startswith("BLOCK")}
+    gates = {cell.name for cell in cells if CLOCK_GATE.search(cell.master)}
+    _, nets = read_connections(path)
+    found = set()
+    for pins in nets.values():
+        drivers = [instance for instance, pin in pins if instance in gates and pin == "GCLK"]
+        if len(drivers) == 1 and len(pins) == 2 and any(instance in blocks for instance, _ in pins):
+            found.add(drivers[0])
+    return found
 
 
 def inside(point, boxes):
@@ -151,9 +177,10 @@ def draw(path, layout, logic, clusters, farthest, beyond, width):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", nargs="+", required=True, help="tech, cell and macro LEF")
-    parser.add_argument("--def", dest="def_file", default="build/spare/layout/final.def")
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spares", default="flow/spare_cells.txt")
     parser.add_argument("--limit", type=float, default=150.0, help="reach limit, um")
+    parser.add_argument("--plan", help="the placement stage's cluster plan, every cluster of which must be there")
     parser.add_argument("--table", required=True)
     parser.add_argument("--picture")
     parser.add_argument("--width", type=int, default=1600)
@@ -166,6 +193,7 @@ def main():
 
     try:
         kinds = read_kinds(args.spares)
+        planned = read_plan(args.plan) if args.plan else None
         layout = read_def(args.def_file, read_lef(args.lef))
     except (OSError, ValueError) as error:
         print(f"FAIL spare report: {error}")
@@ -185,6 +213,14 @@ def main():
     full = [cluster for cluster in clusters if cluster.full]
     if not clusters:
         problems.append("no spare clusters")
+    if planned is not None:
+        found = {cluster.number for cluster in clusters}
+        missing = [number for number in planned if number not in found]
+        extra = sorted(found - set(planned))
+        if missing:
+            problems.append(f"{len(missing)} clusters of the plan missing, such as {' '.join(missing[:5])}")
+        if extra:
+            problems.append(f"{len(extra)} clusters not in the plan, such as {' '.join(extra[:5])}")
     used_lines = []
     for cluster in clusters:
         if cluster.used:
@@ -200,16 +236,24 @@ def main():
             problems.append(f"cluster {cluster.number} is partial, short of {' '.join(missing)}")
 
     # TOTALS
-    # The macro groups' blockages may hold only buffers and inverters, of the
-    # read buses and clock trees, and no cluster may stand there, so their
-    # cells are measured but not held to the reach.
+    # No cluster may stand in the macro groups' blockages, so the cells there
+    # are measured but not held to the reach. The floorplan allows only
+    # buffers, inverters and the macros' own clock gates there, and its check
+    # judges that; any other cell is listed here with its distance.
     logic = [cell for cell in layout.cells if is_logic(cell, SPARE_PREFIX)]
     if not layout.blockages:
         problems.append("no placement blockages over the macro groups")
-    kept_out = [cell for cell in logic if inside(cell.centre, layout.blockages)]
-    for cell in kept_out:
-        if not REPEATER.search(cell.master):
-            problems.append(f"logic cell {cell.name} ({cell.master}) in a blockage is no buffer or inverter")
+    inside_cells = [cell for cell in logic if inside(cell.centre, layout.blockages)]
+    gates_at_macros = set()
+    if any(CLOCK_GATE.search(cell.master) for cell in inside_cells):
+        gates_at_macros = macro_gates(args.def_file, layout.cells)
+    kept_out = []
+    gates_inside = []
+    for cell in inside_cells:
+        if REPEATER.search(cell.master) or cell.name in gates_at_macros:
+            kept_out.append(cell)
+        else:
+            gates_inside.append(cell)
     logic_outside = [cell for cell in logic if not inside(cell.centre, layout.blockages)]
     spare_count = sum(len(cluster.cells) - cluster.counts[TIE_KIND] for cluster in clusters)
     tie_count = sum(cluster.counts[TIE_KIND] for cluster in clusters)
@@ -226,9 +270,16 @@ def main():
     kept_out_line = "keep-outs: no logic cells in the blockages"
     if full and kept_out:
         _, kept_best, _ = nearest_cluster(kept_out, full)
-        kept_out_line = (f"keep-outs: {len(kept_out)} buffers and inverters in the blockages, not held to the "
-                         f"reach, farthest {kept_best.max():.2f} um from a full cluster, "
+        kept_out_line = (f"keep-outs: {len(kept_out)} buffers, inverters and macro clock gates in the blockages, "
+                         f"not held to the reach, farthest {kept_best.max():.2f} um from a full cluster, "
                          f"{int((kept_best > args.limit).sum())} beyond {args.limit:g} um")
+    if full and gates_inside:
+        _, gate_best, _ = nearest_cluster(gates_inside, full)
+        worst = int(gate_best.argmax())
+        used_lines.append(f"keep-outs: {len(gates_inside)} other logic cells in the blockages, left to the floorplan "
+                          f"check, farthest {gate_best.max():.2f} um from a full cluster "
+                          f"({gates_inside[worst].name}), {int((gate_best > args.limit).sum())} beyond "
+                          f"{args.limit:g} um")
     logic_all = logic
     logic = logic_outside
     if full and logic:
@@ -286,7 +337,9 @@ def main():
                    f"(limit {args.limit:g} um)")
     with open(args.table, "w") as handle:
         handle.write("\n".join(table_lines(clusters, kinds) + ["", totals, reach_line, kept_out_line]
-                               + used_lines + [verdict]) + "\n")
+                               + used_lines
+                               + [f"in a blockage: {cell.name} ({cell.master})" for cell in gates_inside]
+                               + [verdict]) + "\n")
     for line in used_lines:
         print(line)
     print(totals)

@@ -3,6 +3,6 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/ppu.v"
+synth = "build/ppu/spare_netlist/ppu.v"
 def = "build/ppu/final.def"
 gds = "build/ppu/final.gds"
