@@ -7,7 +7,7 @@ PDK ?= sky130A
 TOOLS_MK := $(lastword $(MAKEFILE_LIST))
 SELF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# DESIGN_JSON names the design description: design.json for release 1.0, eco/ppu_eco.json for the patched copy.
+# DESIGN_JSON names the design description, design.json unless a copy of the sources is built.
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
@@ -204,6 +204,7 @@ scan-sim-bad: final-netlist
 	python3 scripts/netlist_fault.py $(FINAL_NETLIST) $(GATE_DIR)/skip.v --order $(GATE_DIR)/chain_order.txt \
 		--chain 5 --position 700 --fault skip
 	if python3 scripts/scan_chains.py $(GATE_DIR)/skip.v --top $(TOP) --out $(GATE_DIR)/skip_chains.txt \
+		$(if $(SCAN_OFF_CHAIN),--off-chain $(SCAN_OFF_CHAIN)) \
 		> $(GATE_DIR)/skip_chains.log 2>&1; then echo "chain count passed a flop left off its chain" >&2; exit 1; fi
 	grep -q 'FAIL 1 scan flops on no chain' $(GATE_DIR)/skip_chains.log
 	if $(SCAN_SIM) $(GATE_DIR)/skip.v tests/scan_shift_tb.sv +chains=$(GATE_DIR)/chains.txt \
