@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/power.mk
 
 # LAYOUT SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
