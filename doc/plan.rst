@@ -85,9 +85,10 @@ of a synchronizer. In shift mode both clocks are timed together, in phase, so
 chain segments that cross between the domains keep setup and hold.
 
 Clock gates are the kit's sdlclkp cell behind the ``clock_gate`` wrapper, with
-``test_mode | scan_en`` on the test enable. There are 35 in the register file and
+``test_mode | scan_en`` on the test enable. Release 1.3 had 35 in the register file and
 one in the bridge (listed below), and one on the energy line of each channel, which
-shifts once per decimated block. Configuration fields are grouped so that no gate
+shifts once per decimated block. Release 2.0 adds 154 more for power, which the Power
+section lists with their enables. Configuration fields are grouped so that no gate
 drives fewer than about a dozen flops, because the tree builder may leave a very
 small gated clock without a tree. The bridge's gate holds the request data and uses
 ``test_mode`` alone as its test enable, which equals ``test_mode | scan_en`` in both
@@ -1000,16 +1001,256 @@ for it.
   that reason. The flow reads a copy of the Liberty without that limit, and the
   constraints hold them, like every other pin, to the design limit of 1.0 ns.
 
+Power
+-----
+
+Release 2.0 keeps release 1.3's function at every port and register, cycle for cycle,
+and cuts the sustained workload's power from 145.1 mW to at most 130 mW at
+ss_100C_1v60. The breakdown of release 1.3 is in run record *Release 1.3: where the
+workload's power goes*. Almost all of the saving comes from clocks that run in cycles
+where nothing is loaded: the macro clock pins (23.0 mW, 7% of their edges used), the
+page manager's tables and the store's bank registers. Each change is a clock gate of
+the ``clock_gate`` wrapper on a group whose load enable the RTL already has, so a gated
+register holds in exactly the cycles where release 1.3's register held, and the gates
+follow the rules of the existing ones (see Clock and scan).
+
+Gated groups
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - flops or pins behind each
+     - enable (the gated clock runs at edge t when it was true before t)
+     - workload duty
+   * - macro write port (``clk0``)
+     - 8, one a bank
+     - 1 macro pin
+     - the bank's write valid (``bank_valid_q``, which also drives ``csb0``) in this
+       cycle or the one before, or the sample reset
+     - about 13%
+   * - macro read port (``clk1``)
+     - 8, one a bank
+     - 1 macro pin
+     - the bank's read request (``request_bank_q``, which also drives ``csb1``) in this
+       cycle or the one before, or the sample reset
+     - about 13%
+   * - bank write register (row and data)
+     - 8
+     - 40
+     - the crossbar acknowledges the owner's write of the bank (the term that loads
+       ``bank_valid_q``), or the sample reset
+     - 6.8%
+   * - bank read-capture register
+     - 8
+     - 32
+     - the bank was read at the last edge (``read_select_q``), or the sample reset
+     - 6.6%
+   * - free list, four entries
+     - 32
+     - 28
+     - a page is put on the list and the tail points into the four entries
+     - 0.14%
+   * - next-page table, four entries
+     - 32
+     - 28
+     - the table's write port is used and its target is one of the four entries
+     - 0.17%
+   * - pages held by the channels (page manager)
+     - 1
+     - 64
+     - any channel asks for a page, or the sample reset
+     - 4.6%
+   * - event header of a channel (capture)
+     - 8
+     - 78
+     - a hit, the CFD or energy result, or a decimated sample, or the sample reset
+     - 0.7%
+   * - current and next page of a channel (capture)
+     - 8
+     - 54
+     - a page grant, a hit, or capture in progress, or the sample reset
+     - 10.2%
+   * - staging FIFO of a channel (capture)
+     - 8
+     - 140
+     - a word is packed or leaves the FIFO, or the sample reset
+     - 8.6%
+   * - CFD search and divider of a channel
+     - 8
+     - 61
+     - the search starts, runs or ends, or the divider runs, or the sample reset
+     - 2.8%
+   * - energy trapezoid and correction of a channel
+     - 8
+     - 53
+     - the filter starts or runs, or its result is out, or the sample reset
+     - 8.2%
+   * - trace and energy spans of a channel
+     - 8
+     - 27
+     - a hit, or the sample reset
+     - 0.2%
+   * - coincidence windows
+     - 1
+     - 184
+     - a trigger on any channel, or any hit still pending, or the sample reset
+     - 17.7%
+   * - skid buffer entry (readout)
+     - 4
+     - 33
+     - a word is written into the entry, or the sample reset
+     - 13.2%
+   * - hit, pileup and drop counters (register file)
+     - 3
+     - 128
+     - a pulse of that kind on any channel or a write that clears the counters, or the
+       sample reset
+     - 1.5%, 0.1%, 0%
+   * - accepted and rejected totals (register file)
+     - 1
+     - 32
+     - an accept or reject, or a write that clears a total, or the sample reset
+     - 1.5%
+
+The duties were counted over the workload's steady window in simulation. Behind these
+154 gates and the 44 of release 1.3 lie 9,101 of the 15,531 flops and the 16 macro
+clock pins. Every flop group keeps its release 1.3 load conditions inside the gated
+block, so its gate only removes edges in which the group held. The coincidence gate
+opens on any trigger rather than on a captured hit, because the captured hit arrives
+late through the page grant and left the enable 0.74 ns of slack before layout; a
+captured hit always follows a trigger, so the gate is open whenever a window loads.
+The counters of the register file had no load enable in release 1.3 (a counter adds a
+pulse that is usually zero), and their gates open on any pulse or clearing write, so
+their values are unchanged in every cycle.
+
+Why each is safe
+~~~~~~~~~~~~~~~~
+
+- Macro ports. A deselected port ignores its clock edge: the write port writes only
+  with ``csb0`` low, and the read port drives ``dout1`` after the falling edge only
+  when ``csb1`` was low at the rising edge. ``csb0`` and ``csb1`` keep their release
+  1.3 logic, ``scan_en`` included.
+- Every access is followed by one deselected edge. The macro registers the chip
+  select at the rising edge and holds the word line of the accessed row on while the
+  clock is low and the registered select is set. A port whose clock stopped low after
+  an access would keep that row open until its next access, and a write of the same
+  row through the other port, which the page protocol allows once the page is freed
+  and given out again, would meet the open row. The edge after each access registers
+  the select high and closes the row, as every edge did in release 1.3, so the gate's
+  enable is the select of this cycle or of the one before. The gates are also held
+  open while the sample reset is asserted, like every gate of the sample domain, so
+  the macros see deselected edges throughout a reset. In a gated cycle there is no
+  edge, and ``dout1`` keeps the last word read in the project's model of the macro.
+- Read capture. The register took ``dout1`` at every edge in release 1.3. In the
+  project's model ``dout1`` changes only after a read, so the register loads the same
+  word at the edge after the read and holds it until the next read of the bank, as
+  before. The kit's own model of the macro drives ``dout1`` unknown after every rising
+  edge of ``clk1``, selected or not, so under that model the capture register of
+  release 1.3 loads an unknown value in the cycles after the one that is used, where
+  release 2.0 holds the word. Only the cycle after a read is used (see Read pipeline),
+  so the difference never reaches the bank select.
+- Bank write register. It loads exactly when ``bank_valid_q`` is set for the next
+  cycle, which is the only cycle in which the macro reads it. In idle cycles it now
+  holds the last write's row and data where release 1.3 took the owner channel's
+  unused bus. Nothing reads it then, because the port is deselected, so the
+  difference never reaches a port. With the read-capture registers under the kit's
+  model, these are the registers whose idle values change, and the lockstep
+  comparison of every port covers them.
+- Page tables. Every entry loads in the same cycles with the same value as in release
+  1.3. The lookup and the list head read them as before.
+- A bank written and read in the same cycle has one gate on each port, each with its
+  own enable, so both edges arrive as in release 1.3.
+- Back-pressure. ``ev_ready`` low stops new read requests, so the read gates stay shut
+  while the skid buffer holds the words in flight, which are past the capture
+  registers. No request is dropped, because the read gate opens whenever a request is
+  made.
+- Read latency. The request register loads at edge r, the read gate is open for edge
+  r + 1 where the macro samples it, the capture gate for edge r + 2, and the word is
+  on ``ev_data`` at r + 4, as in release 1.3.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's latch is open while its clock is low and closes at the rising edge, so the
+enable is timed like a flop's data input, to the gate's clock pin. The gate sits ahead
+of its flops in the tree, so its edge arrives some tenths of a nanosecond earlier than
+theirs, and setup at ss loses that much against a flop at the same place. Every enable
+comes from registers through at most a few gates:
+
+- The macro gates sit beside their macro. ``bank_valid_q`` is a bank-local register,
+  and ``request_bank_q`` reaches the far banks with 6.65 ns or more to spare at ss (see
+  Budgets). The enable adds one OR of that select, its copy one cycle late and the
+  reset term, all from registers.
+- The write register's enable is the crossbar's acknowledge term, which already loads
+  ``bank_valid_q`` in the same cycle, with the 8 ns crossbar budget of the write path.
+- The table gates decode the tail pointer or the write target, each from registers.
+
+Hold at ff is checked at the gate's latch like any other endpoint and repaired by the
+flow in both modes. A launching flop whose clock arrives before the gate's is the
+hold-critical case (a gate deep in the tree fed from a flop near the root), and the
+repair sees it.
+
+The macro gates drive one pin each. Left to placement, a gate of a pin that faces the
+inner channel would sit outside the group's keep-out, up to 470 um of wire from its
+pin, too far for the 0.18 ns clock slew. The floorplan therefore fixes each macro gate
+in the halo 5 um off its pin (``flow/macro_gates.tcl``), as the tree's leaf buffers
+already are, and the floorplan check admits exactly these gates in the halos. The gate
+adds its delay to the macro pin's insertion, about 0.3 to 0.5 ns at ss, which the
+read-data path (+3.51 ns or more, see Budgets) and the write pins' setup absorb, and
+which helps hold into the macro.
+
+Scan, test and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+- Every new gate has ``test_mode | scan_en`` on its test enable, so in shift and in
+  test capture every gated flop is clocked in every cycle and every chain shifts. The
+  scan shift check runs on the final netlist.
+- The macro gates are also open in shift, and ``csb0`` and ``csb1`` are held high by
+  ``scan_en`` as before, so the store is deselected in every shift cycle (HR-1).
+- Every gate of flops with a reset, and every macro gate, is held open while the
+  sample reset is asserted, as the existing gates are, so the gated flops also take
+  their reset at a clock edge in a simulation that starts with the reset low, and the
+  macros see deselected edges throughout a reset. The page tables' gates are not,
+  because their entries have no reset and nothing is written during a reset. The enables come from registers that
+  the sample reset clears (``bank_valid_q``, ``request_bank_q``, the list pointers) or
+  from write strobes that are low after it, so in the first cycle after the reset ends
+  no gate runs that did not run in release 1.3.
+- ``presetn`` alone touches no sample-domain gate. The bridge's own gate is unchanged.
+
+Judging the levers
+~~~~~~~~~~~~~~~~~~
+
+Each lever is judged at placement with a power estimate of the placed netlist on the
+workload's activity of that netlist's own simulation (``make power-estimate``), so the
+gated clock nets carry their real toggle rates. The placed estimate has no clock tree,
+so it is compared with release 1.3's placed netlist by the same method, never with the
+routed figure, and then sign-off's power of the routed run is compared with release
+1.3's. The figures, run by run, are in run record *Release 2.0: power recovery*.
+
+The macro saving is an estimate. The macro's Liberty is typical only (1.80 V, 25 C) and
+charges a flat 9.59 pJ on every rising and falling clock edge, selected or not, and
+sign-off uses it unscaled at ss_100C_1v60. The deselected edges that the gates remove
+cost the real macro less than that, since only its clock buffers and input registers
+switch, so the Liberty's 19 to 20 mW saving is an upper bound on the silicon's. The
+records give the macros' saving and the logic's saving apart.
+
 Spare cells
 -----------
 
-Release 1.2 adds clusters of spare cells to the routed block of release 1.1, so that a
-later fix can be made in the contacts, metals and vias alone (mcon and met1 to met4),
-after the base layers up to li1 are made. The cells' pins are on li1, so a fix that
-takes a spare's output or a tie cell's HI adds the mcon to it. The
-spares are added by a stage on release 1.1's final database (``make spare-layout``),
-which takes only sites held by fillers and leaves every cell of release 1.1 where it
-is, with its connections.
+Clusters of spare cells let a later fix be made in the contacts, metals and vias
+alone (mcon and met1 to met4), after the base layers up to li1 are made. The cells'
+pins are on li1, so a fix that takes a spare's output or a tie cell's HI adds the mcon
+to it. Release 1.2 added them by a stage on release 1.1's final database, on sites
+held by fillers. From release 2.0 the flow places them itself, after the clock tree
+and before global routing (``flow/spare_place.tcl``, stage ``3_1_spare``): the
+clusters take free sites of the placed block without moving any cell, each spare's
+inputs are tied, the spares and tie nets are fixed and kept from repair, and the tie
+nets are routed with every other net. The pattern, kinds and keep-outs below are
+release 1.2's, and the figures that depend on the layout are measured again on each
+release (``make spare-report``).
 
 Kinds and drives
 ~~~~~~~~~~~~~~~~
@@ -1211,9 +1452,9 @@ blockage of a macro group, which covers the halos and channels. None lies within
 the rows, since a spare there would crowd the wires that every port needs. None lies
 within 1 um of a met4 strap (1.6 um wide), because the via stacks from the strap down
 to the rails block met2 and met3 over the strap and a margin beside it, and a spare
-there would leave a later fix too few tracks to its pins. Only sites under fillers are
-taken. The finished layout has no decap cells, because the finish stage places plain
-fillers only. The stage places the widest cells first at the free spot nearest to the
+there would leave a later fix too few tracks to its pins. In release 1.2 only sites
+under fillers were taken, and from release 2.0 only free sites of the placed block,
+before fill. The stage places the widest cells first at the free spot nearest to the
 cluster's point, and keeps the tie cell one site from its neighbours, as placement
 does for every tie cell (npc.2).
 
@@ -1405,6 +1646,10 @@ Routing
   whose wires differ from the released DEF is listed, the neighbours apart, each timed
   through its driver before and after (``make metal-summary``), because each moved
   wire is a mask change and changes the coupling on its path.
+- Those before-and-after timings use sign-off's extracted parasitics of both DEFs, not
+  the flow's own extraction. Release 1.3 timed its two moved neighbours with the
+  flow's extraction, and from release 2.0 on every metal-only fix times the changed
+  nets and the moved neighbours with sign-off's parasitics.
 - Antennas are repaired by routing alone, since a diode would be a new cell. On a
   violation the changed nets are routed again with the global router's jumpers, which
   lift the long run of a net to the layer above, for up to three passes, and a
