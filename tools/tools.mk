@@ -228,3 +228,34 @@ reset-sim-bad: final-netlist
 		echo "reset check passed a run without the sample reset" >&2; exit 1; fi
 	grep -q 'reset check: FAIL' $(GATE_DIR)/reset_skip.log
 	@echo "reset check fails without the sample reset, as it must"
+
+# MACRO CLOCK CHECK
+# Every access of a store macro port must be followed by a clock edge at that port, so
+# that the macro closes the accessed row (Cactus-PPU plan, Power). The checker runs as
+# a second top beside the bench, on the RTL. The bad twin removes the edge after each
+# access from a copy of the bank wrapper and must fail.
+MACRO_CHECK_DIR ?= build/macro_check
+MACRO_CHECK_TESTS ?= workload stall rst_sample
+MACRO_CHECK_SIM = poppy sim $(SIM_OPTIONS) --top macro_clock_check $(STORE_MODEL)
+
+.PHONY: macro-clock-check macro-clock-check-bad
+
+macro-clock-check:
+	@mkdir -p $(MACRO_CHECK_DIR)
+	@for test in $(MACRO_CHECK_TESTS); do \
+		$(MACRO_CHECK_SIM) $(RTL_FILES) $(BENCH_FILES) tests/macro_clock_check.sv +test=$$test \
+			> $(MACRO_CHECK_DIR)/$$test.log 2>&1 || { grep -E 'macro clock|BENCH|rror' $(MACRO_CHECK_DIR)/$$test.log | head; exit 1; }; \
+		grep -q '^BENCH PASS' $(MACRO_CHECK_DIR)/$$test.log || { echo "$$test: no BENCH PASS" >&2; exit 1; }; \
+		grep '^macro clock check: PASS' $(MACRO_CHECK_DIR)/$$test.log | sed "s/^/$$test: /" || exit 1; \
+	done
+
+macro-clock-check-bad:
+	@mkdir -p $(MACRO_CHECK_DIR)/bad
+	sed -e 's/wr_en | wr_last | ~rst_n/wr_en | ~rst_n/' -e 's/rd_en | rd_last | ~rst_n/rd_en | ~rst_n/' \
+		rtl/sram_256x32.sv > $(MACRO_CHECK_DIR)/bad/sram_256x32.sv
+	! cmp -s rtl/sram_256x32.sv $(MACRO_CHECK_DIR)/bad/sram_256x32.sv
+	if $(MACRO_CHECK_SIM) $(subst rtl/sram_256x32.sv,$(MACRO_CHECK_DIR)/bad/sram_256x32.sv,$(RTL_FILES)) \
+		$(BENCH_FILES) tests/macro_clock_check.sv +test=workload > $(MACRO_CHECK_DIR)/bad.log 2>&1; then \
+		echo "macro clock check passed gates that stop after an access" >&2; exit 1; fi
+	grep -q '^macro clock check: FAIL' $(MACRO_CHECK_DIR)/bad.log
+	@echo "macro clock check fails on gates that stop after an access, as it must"
