@@ -122,10 +122,9 @@ clean_layout:
 # CONTINUOUS INTEGRATION
 # Each step stops its group on failure, and a failed group fails CI. The floorplan
 # check is also run on a copy of the placed DEF with one converter pin moved to the
-# east edge, where it must fail. The steps run in two groups side by side, each at
-# TOOL_THREADS: the function runs (bench, mutants and coverage, which take most of
-# the time), and the rest in order. Each group's output is printed once both have
-# ended.
+# east edge, where it must fail. The steps run in two groups side by side: the
+# function runs (bench, mutants and coverage), and the rest in order. Each group's
+# output is printed once both have ended.
 CI_DIR := build/ci
 CI_GROUP_1 := ci-function
 CI_GROUP_2 := ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
@@ -144,8 +143,12 @@ ci:
 	if [ $$status -ne 0 ]; then echo "ci: failed (see the groups above)" >&2; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# The function runs take most of CI's time, so they get 8 jobs beside the 4 threads
+# of the other group.
+CI_FUNCTION_JOBS ?= 8
+
 ci-function:
-	signoff run $(CI_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(TOOL_THREADS)
+	signoff run $(CI_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(CI_FUNCTION_JOBS)
 
 ci-covers:
 	$(SELF_MAKE) sim-covers COVER_DIR=$(CI_DIR)/covers
@@ -193,13 +196,19 @@ SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),1.3)
 
 .PHONY: signoff signoff-run own-checks
 
+# A release rebuilt for the check runs beside the sign-off, at its own thread count.
 signoff: gds route_picture spare-netlist
-	status=0; \
+	status=0; rebuilds=""; \
+	for release in $(SIGNOFF_REBUILD); do \
+		$(SELF_MAKE) rebuild-release RELEASE=$$release > build/rebuild-$$release.log 2>&1 & \
+		rebuilds="$$rebuilds $$release:$$!"; \
+	done; \
 	$(SELF_MAKE) signoff-run > build/signoff-2.0.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-2.0.log || status=1; \
 	$(SELF_MAKE) own-checks || status=1; \
-	for release in $(SIGNOFF_REBUILD); do \
-		$(SELF_MAKE) rebuild-release RELEASE=$$release || status=1; \
+	for entry in $$rebuilds; do \
+		wait $${entry#*:} || status=1; \
+		echo "== release $${entry%%:*} rebuilt"; tail -12 build/rebuild-$${entry%%:*}.log; \
 	done; \
 	exit $$status
 

@@ -10,7 +10,11 @@ was reviewed once more (ER), from the requirements, the plan, the interface and 
 proposed change alone, working the reset's end through every ``pclk`` and
 ``clk_sample`` phase of the request and acknowledge, ``presetn`` during an access and
 the first access after each reset, with a model of the bridge and the register file's
-handshake under random reset pulses and random synchronizer resolution.
+handshake under random reset pulses and random synchronizer resolution. The power
+section of the plan for release 2.0 was reviewed (PR) from the requirements and that
+section, with the rest of the plan, the interface and the macro's models and Liberty,
+working each gate's enable cycle by cycle through resets, scan, back-pressure and the
+macro's own control logic.
 Every finding below was shown with a concrete failing case. Each was fixed in the plan
 or, from release 1.1, in the design, except where the fix column says that the
 interface states the outcome. *Cactus-PPU plan* and *Cactus-PPU interface* describe
@@ -236,6 +240,77 @@ the design as fixed.
      - *Cactus-PPU interface* (Resets) states a minimum of 4 ns for each reset.
      - not simulated: a runt below the flops' minimum pulse width is outside every
        model
+   * - PR-1
+     - The macro registers its chip select at the rising edge and keeps the accessed
+       row's word line on while the clock is low. With the port clock gated by the
+       select alone, a read of the last word of an event (bank 3, row 2p+1) leaves
+       that row open on port 1 once the clock stops low, and about 30 cycles later,
+       after page p is freed and given out again, port 0 writes the same row into it.
+       In release 1.3 the deselected edge after every access closed the row.
+     - serious
+     - Each macro gate's enable is the port's select in this cycle or the one before,
+       so every access is followed by one deselected edge, and the gates are open
+       while the sample reset is asserted (*Cactus-PPU plan*, Power).
+     - ``make macro-clock-check``: a checker beside the bench on the ``workload``,
+       ``stall`` and ``rst_sample`` runs counts every port access and fails on one
+       without an edge after it; ``macro-clock-check-bad`` removes that edge from a
+       copy of the bank wrapper and must fail
+   * - PR-2
+     - The 23.0 mW of the macros' clock pins is the typical-only Liberty's flat
+       9.59 pJ on every edge, selected or not, at 1.80 V and 25 C, and gating to 7% of
+       the edges removes 21.4 mW, more than the 15.1 mW cut that 130 mW needs, though
+       a deselected edge switches only the macro's clock buffers and input registers.
+       The plan did not mark it as an estimate.
+     - serious
+     - The macro saving is marked an estimate and an upper bound, and the run
+       records give the macros' and the logic's savings apart.
+     - run record *Release 2.0: power recovery* (group table, macros apart)
+   * - PR-3
+     - A macro gate drives one pin, so the tree builder leaves its net without a
+       tree, and placed outside the group's keep-out it would sit up to 470 um from a
+       pin that faces the inner channel: 94 fF of wire and 0.41 to 0.48 ns of slew at
+       ss against the 0.18 ns clock limit.
+     - serious
+     - The floorplan fixes each macro gate in the halo 5 um off its pin, where the
+       tree's leaf buffers already stand, and the floorplan check admits exactly these
+       16 gates there.
+     - floorplan check of the finished layout (``keepouts:logic``), sign-off
+       ``clocks`` and ``electrical``, ``make check_clocks`` (gated groups with their
+       insertion and skew)
+   * - PR-4
+     - The kit's model of the macro drives ``dout1`` unknown after every rising edge
+       of ``clk1``, selected or not, so under it release 1.3's read-capture registers
+       load an unknown value after the cycle that is used, where release 2.0 holds the
+       word. The plan named the bank write register as the only register whose idle
+       value changes.
+     - minor
+     - The plan lists both, and states that only the cycle after a read reaches the
+       bank select.
+     - ``make lockstep``: release 1.3 and 2.0 side by side under the bench, every port
+       compared in every cycle
+   * - PR-5
+     - The plan gave a launching flop clocked after the gate as the hold-critical case
+       at a gate's latch. Hold slack there is the launch's arrival less the gate's, so
+       a launch clocked before the gate is the critical one.
+     - minor
+     - Plan corrected.
+     - sign-off ``slack`` (hold at ff in both modes, gating checks included)
+   * - PR-6
+     - The placed estimate has no clock tree, and release 1.3's 145.1 mW is routed
+       power with a tree of 15,454 sinks, so a placed estimate reads low whatever the
+       gating does.
+     - minor
+     - Levers are judged placed against placed, with each netlist's own activity, and
+       routed against routed.
+     - run record *Release 2.0: power recovery* (release 1.3's placed netlist by the
+       same estimate)
+
+The power review found sound: the enable timing of every gated group and the read
+latency (request at r, ``ev_data`` at r + 4), the gate and flop counts, the page
+tables' values in every cycle, back-pressure, which never reaches a gate's latch, a
+bank written and read in one cycle, scan shift and test capture with
+``test_mode | scan_en`` on every gate, the first cycle after each reset, and the
+gates' freedom from glitches.
 
 The first review also worked these through and found them sound: the bank map and the
 slot schedule over every phase, no row read and written in one cycle after a page is

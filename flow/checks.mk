@@ -44,7 +44,7 @@ check_ir_fast:
 check_clocks: $(addprefix check_clocks_,$(CHECK_CLOCK_CORNERS))
 
 check_clocks_%:
-	$(call run_check,scripts/check_clocks.tcl,clocks_$*,CORNER=$* \
+	$(call run_check,scripts/check_clocks.tcl,clocks_$*,CORNER=$* GATE_REPORT=$(CHECK_DIR)/clock_gates_$*.rpt \
 		SPEF_FILE=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$*.spef))
 
 check_outline:

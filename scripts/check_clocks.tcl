@@ -216,8 +216,87 @@ foreach pin_name $bank_clock_pins {
 verdict banks [expr {[llength $bank_clock_pins] == 16 && [llength $unclaimed] == 0}] \
     "[llength $bank_clock_pins] bank clock pins, without a clock: [expr {[llength $unclaimed] ? $unclaimed : {none}}]"
 
+# GATED GROUPS
+# Every clock gate with the sinks below it, through tree cells: the insertion delay at
+# the gate's clock pin, and the range and skew of its sinks' arrivals. A gate with no
+# sink, or a sink without an arrival, fails.
+proc sinks_below {net} {
+    global tree_cell_pattern
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp $tree_cell_pattern [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[sinks_below [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $sinks
+}
+
+set gate_lines [list [format "%-60s %6s %8s %8s %8s %8s" gate sinks "gate ns" "min ns" "max ns" "skew ns"]]
+set kinds {}
+set empty {}
+set untimed {}
+foreach inst [$block getInsts] {
+    if {![string match $CLOCK_GATE_MATCH [[$inst getMaster] getName]]} continue
+    set gclk [$inst findITerm GCLK]
+    set name [$inst getName]
+    if {[$gclk getNet] eq "NULL"} {
+        lappend empty $name
+        continue
+    }
+    set clock_pin [get_pins $name/CLK]
+    set clocks [get_property $clock_pin clocks]
+    if {![llength $clocks]} {
+        lappend untimed $name/CLK
+        continue
+    }
+    set clock [lindex $clocks 0]
+    set gate_latency [latency $clock_pin $clock rise]
+    set values {}
+    foreach sink [sinks_below [$gclk getNet]] {
+        set value [latency [get_pins $sink] $clock rise]
+        if {$value eq ""} {
+            lappend untimed $sink
+        } else {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        lappend empty $name
+        continue
+    }
+    lassign [summary $values] count low high mean skew
+    lappend gate_lines [format "%-60s %6d %8.3f %8.3f %8.3f %8.3f" $name $count \
+        [expr {$gate_latency eq "" ? -1 : $gate_latency}] $low $high $skew]
+    regsub -all {\[[0-9]+\]|[0-9]+} [string map {\\ {}} $name] {N} kind
+    dict lappend kinds $kind [list $count $low $high $skew]
+}
+set kind_lines [list [format "%-60s %5s %6s %8s %8s %8s" "gated group" gates sinks "min ns" "max ns" "max skew"]]
+dict for {kind entries} $kinds {
+    set sinks [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]]
+    set low [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    set high [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
+    set skew [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 3}]]
+    lappend kind_lines [format "%-60s %5d %6d %8.3f %8.3f %8.3f" $kind [llength $entries] $sinks $low $high $skew]
+}
+verdict gated [expr {[dict size $kinds] > 0 && [llength $empty] == 0 && [llength $untimed] == 0}] \
+    "[tcl::mathop::+ {*}[lmap {kind entries} $kinds {llength $entries}]] clock gates with sinks, without sinks: [expr {[llength $empty] ? [lrange $empty 0 4] : {none}}], sinks without arrival: [expr {[llength $untimed] ? [lrange $untimed 0 4] : {none}}]"
+if {[info exists ::env(GATE_REPORT)] && $::env(GATE_REPORT) ne ""} {
+    set channel [open $::env(GATE_REPORT) w]
+    puts $channel [join $gate_lines \n]
+    close $channel
+}
+
 # SUMMARY
 puts [join $lines \n]
+puts [join $kind_lines \n]
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
     exit 1
