@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/power.mk
+include tools/lockstep.mk
 
 # LAYOUT SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
@@ -127,7 +128,7 @@ clean_layout:
 # output is printed once both have ended.
 CI_DIR := build/ci
 CI_GROUP_1 := ci-function
-CI_GROUP_2 := ci-covers ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_GROUP_2 := ci-covers ci-lockstep ci-equiv ci-early ci-floorplan ci-floorplan-bad
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2)
 CI_CONFIG := signoff/ppu_power.toml
 
@@ -152,6 +153,10 @@ ci-function:
 
 ci-covers:
 	$(SELF_MAKE) sim-covers COVER_DIR=$(CI_DIR)/covers
+
+# Release 1.3 and 2.0 side by side under the bench, every port compared.
+ci-lockstep:
+	$(SELF_MAKE) lockstep LOCKSTEP_DIR=$(CI_DIR)/lockstep
 
 ci-equiv: place report
 	$(SELF_MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/2_3_place_detail.v EQ_SCAN=1 EQ_DIR=$(CI_DIR)/equiv
@@ -222,6 +227,9 @@ own-checks:
 	$(SELF_MAKE) check_floorplan_final || status=1; \
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(SELF_MAKE) spare-report || status=1; \
+	$(SELF_MAKE) macro-clock-check || status=1; \
+	$(SELF_MAKE) lockstep || status=1; \
+	$(SELF_MAKE) equiv-release || status=1; \
 	$(SELF_MAKE) scan-sim || status=1; \
 	$(SELF_MAKE) reset-sim || status=1; \
 	exit $$status

@@ -14,13 +14,23 @@ copy as a fault, which that sweep catches.
 On the machine of release 1.3's release run the command's proof that sets mutant 93
 aside stopped undecided, so the mutant was simulated and survived, and the control
 figure was 17 of 20 (``runs/release_1_3.rst``). It is listed in *Cactus-PPU known
-weaknesses*, Store and coverage.
+weaknesses*, Store and coverage. No test at the ports can see it, as shown below.
+
+On release 2.0's RTL, 30 of 30 mutants over all modules are caught (2 more proved
+equivalent and 1 set aside) and 18 of 20 in control logic (3 more proved equivalent
+and 1 set aside), and the runs cover 99.1% of the lines (984 of 993) and 98.3% of the
+branches (393 of 400). Sign-off set mutant 93 aside this time. The two control
+survivors are mutant 113, the multiplicity mutant of the earlier releases drawn again,
+and mutant 95 in the page manager's free list, which release 2.0 adds. Neither can be
+seen at the ports, as shown below.
 
 Surviving mutants
 -----------------
 
-Two mutants survive. Neither can be told from the design at the ports by any input
-sequence that the specification allows, and both stay listed.
+Four mutants have survived. The energy-done mutant did so in releases 1.0 to 1.3, the
+multiplicity mutant in releases 1.0 to 2.0, mutant 93 in release 1.3 and mutant 95 in
+release 2.0. None can be told from the design at the ports by any input sequence that
+the specification allows, and all four stay listed.
 
 ``ch_energy``, the energy-done flag of channel 0 never reset
     The flag is read only by the capture's ``energy_seen_q``, which its own reset holds
@@ -47,3 +57,163 @@ sequence that the specification allows, and both stay listed.
     twice (``ppu_channel`` and ``ch_capture``), and the assertions hold in every run.
     In every header cycle the register therefore equals the decided value in both
     designs.
+
+    Release 2.0 clocks the coincidence unit's pending hits through a gate that opens
+    on any trigger or pending hit. The count of ``seen`` changes only at a captured hit,
+    which needs a trigger, or while its hit is pending, so the gate drops only edges at
+    which those registers hold, and the argument stands (mutant 113).
+
+``ch_capture``, entry 4 of channel 2's staging buffer loaded at every pop that packs (mutant 93)
+    In the staging buffer's loop the step for entry 4 has its compare ``fill_q == 5``
+    held at 1, so at every edge with both ``pop`` and ``pack`` entry 4 takes the new
+    sample pair. In the design that branch never loads entry 4, because ``pack`` needs
+    ``fill_q`` below 5.
+
+    After such an edge the fill is at most 4, so entry 4 is not in use. An entry comes
+    into use only by the write at the tail, which both designs make alike, and a pop
+    moves unused entries only into places that are unused after it. Every entry below
+    ``fill_q`` therefore holds the same word in both designs. The fill stays within 0
+    to 5, because a pop needs ``wr_ack``, which the store gives only with ``wr_valid``.
+    The unused entries differ, and they reach ``wr_data`` while the buffer is empty
+    and ``wr_valid`` is low. In release 1.3 the store then loads them into the bank's
+    write register and onto the data pins of a deselected macro port, which is the
+    case that sign-off sets aside as a macro's pins while idle. In release 2.0 that
+    register is clocked only for a write and during the sample reset, when the port is
+    deselected as well.
+
+    We checked the argument with the equivalence check on channel 2's capture, the
+    mutated copy against the unchanged one, from reset, with registers free,
+    ``wr_data`` compared only while ``wr_valid`` is high and ``wr_ack`` given only with
+    ``wr_valid``. Both releases' captures are equivalent (36 s and 64 s). The same check
+    fails at once on a copy whose entry 0 is loaded the same way, which corrupts a word
+    in use. With registers paired the check stays undecided on entry 4 alone.
+
+``ppu_page_mgr``, entry 99 of the free list written at every put into its group (mutant 95)
+    Release 2.0 clocks the free list in groups of four entries, and only the group that
+    holds the tail sees an edge at a put. The mutant holds the select of the group's
+    last entry at 1, so a put with the tail at entry 96, 97 or 98 also writes the page
+    into entry 99, one to three places ahead of the tail. The put at entry 99 then
+    writes it again, so the list that is read is unchanged unless entry 99 still held
+    a listed page from the lap before. That takes 125 or more pages on the list, since
+    the live entries run from the head to the tail. Every channel holds its idle page
+    or the pages of its event from the first allocation after the reset on, so the list
+    holds at most 120 of the 128 pages, and the mutant never changes a listed page.
+
+    The locked testbench comes close to that limit. In the regs run the list takes 998
+    pages back, almost eight laps, eight of the twelve runs fill it to 120 pages, and
+    at the 69 puts with the tail at entry 96, 97 or 98 it held up to 119.
+
+Release 2.0 against release 1.3
+-------------------------------
+
+Release 2.0 adds clock gates and must keep release 1.3's function at every port,
+cycle for cycle. We run both RTLs side by side under the locked testbench, which is
+left as it is, so the stimulus is exactly that of its own runs.
+
+Release 1.3's RTL is taken from git at f5f08bea831990b120194b18e0154aaffbeaad60, where
+its patches were folded into ``rtl/``. Each copy has every module renamed with a prefix
+(``r13_`` and ``r20_``) in declarations and instances, the kit cells and the store
+macro apart. A wrapper named ``ppu`` (``tests/lockstep/ppu_lockstep.sv``) with exactly
+the top's ports drives both copies from the same inputs and passes release 2.0's
+outputs to the testbench. It compares the outputs as follows.
+
+- Every output is compared at every rising and falling edge of ``clk_sample`` and
+  ``pclk``, once as the edge arrives, before any register has taken it (the values
+  held just before the edge), and again 1 ps after it. A change of either reset port
+  is followed by one more comparison 1 ps later, because the resets act between edges.
+- Values are compared in four states. An x on one side against a value on the other
+  is a difference, and equal x's agree.
+- The outputs of a domain are compared from the first rising edge of its clock at
+  which its reset port is low: ``ev_data``, ``ev_valid``, ``ev_last`` and ``trig_out``
+  on ``clk_sample`` with ``rst_sample_n``, ``prdata``, ``pready`` and ``pslverr`` on
+  ``pclk`` with ``presetn``, and ``scan_out`` once both have started. The resets assert
+  at once, so by then every register behind the outputs holds its reset value in both
+  copies. Before that both hold power-up values, which the testbench does not judge
+  either. Later resets stay under comparison.
+- The first ten differences are reported with the output, the time, the comparison
+  point and both values, and all are counted. The summary gives the count of
+  differences and of comparisons.
+
+``make lockstep`` runs the twelve runs of ``design.json`` and passes only when each
+ends with BENCH PASS, exit status 0 and no difference in a nonzero number of
+comparisons. ``make lockstep-bad`` shows release 2.0's ``ev_valid`` one
+``clk_sample`` cycle late for one cycle, from the first change after 20 us of the
+workload, and passes only when that run fails with a difference on ``ev_valid``. The
+figures below are from the RTL with the gates in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - comparisons
+     - differences
+   * - workload
+     - 327,320
+     - 0
+   * - simultaneous
+     - 301,592
+     - 0
+   * - drop
+     - 226,968
+     - 0
+   * - pretrig
+     - 127,128
+     - 0
+   * - stall
+     - 271,256
+     - 0
+   * - coinc
+     - 699,144
+     - 0
+   * - link
+     - 501,656
+     - 0
+   * - pileup
+     - 1,213,816
+     - 0
+   * - rst_sample
+     - 1,159,112
+     - 0
+   * - rst_phase
+     - 7,979,544
+     - 0
+   * - rst_apb
+     - 414,920
+     - 0
+   * - regs
+     - 1,924,024
+     - 0
+   * - workload with the planted delay
+     - 5,343,576
+     - 6, the first at 23,541 ns
+
+The twelve runs take about a minute in series at four threads.
+
+The equivalence check covers what the testbench may not reach, unit by unit. Each unit
+of release 2.0 is synthesized alone with the flow's settings and proved against
+release 1.3's RTL of the unit, registers paired and clock gates read as enables, with
+a ``test_enable`` input that release 1.3's unit lacks held low (``make equiv-release``).
+The flow's netlist keeps no unit borders, and the whole of it left the check undecided
+after ten minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers paired
+   * - ``ppu_page_mgr``, ``ppu_readout``, ``ppu_regs``, ``ppu_apb``
+     - equivalent
+   * - ``ppu_channel``, each of channels 0 to 7
+     - equivalent
+   * - ``ppu_coinc`` as the channels use it
+     - equivalent
+   * - ``ppu_coinc`` alone
+     - differs from reset at ``dec_accept`` while ``dec_valid`` is low
+   * - ``ppu_store``
+     - differs at the macro clock pins and the gated bank and capture registers
+
+The coincidence unit alone differs only in decision fields outside the cycle of
+``dec_valid``, which the capture never reads, and where ``hit_captured`` is set without
+``trig`` of the same channel, which the channel never drives. A wrapper that states both
+(``tests/lockstep/ppu_coinc_seen.sv``) is proved instead. The store and the top level,
+whose instances gained the ``test_enable`` pins, are left to the lockstep comparison.
