@@ -45,7 +45,7 @@ FORCE:
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/macro_gates.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/check_supplies.tcl
+	flow/pins.tcl flow/pdn.tcl flow/check_supplies.tcl eco/pins_1_3.txt
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -227,6 +227,7 @@ own-checks:
 	$(SELF_MAKE) check_floorplan_final || status=1; \
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(SELF_MAKE) spare-report || status=1; \
+	$(SELF_MAKE) check-release-layout || status=1; \
 	$(SELF_MAKE) macro-clock-check || status=1; \
 	$(SELF_MAKE) lockstep || status=1; \
 	$(SELF_MAKE) equiv-release || status=1; \

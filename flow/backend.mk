@@ -1,7 +1,8 @@
 # BACK END SETTINGS
-# ECO=1 puts a round of repair and detailed routing between routing and the
-# finish. ECO_SPEF_DIR names sign-off's parasitics for it.
-ECO ?= 0
+# A round of repair and detailed routing on the routed block, on its own
+# extraction, stands between routing and the finish. ECO=0 leaves it out, and
+# ECO_SPEF_DIR names sign-off's parasitics for it in a trial.
+ECO ?= 1
 ECO_SPEF_DIR ?=
 KLAYOUT_PYTHON ?= python3
 PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef

@@ -76,3 +76,35 @@ check_outline_bad:
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_outline CHECK_DIR=$(BAD_DIR) \
 		CHECK_DEF=$(BAD_DIR)/die_wide.def; then echo "outline check passed a wider die" >&2; exit 1; fi
 	grep -q '^FAIL outline:die' $(BAD_DIR)/outline.rpt
+
+# RELEASE 1.3'S PLACE IN THE CHIP
+# The outline, the signal pins in order, the macro places and the power grid of the
+# finished layout against release 1.3's, recorded in eco/layout_1_3.txt. The floorplan
+# takes the pin boxes from eco/pins_1_3.txt. Both records are written from release 1.3
+# rebuilt by make rebuild-release.
+LAYOUT_RECORD := eco/layout_1_3.txt
+PIN_TABLE := eco/pins_1_3.txt
+RELEASE_1_3_DEF := $(RELEASES_DIR)/1.3/build/metal/layout/final.def
+
+.PHONY: check-release-layout check-release-layout-bad layout-record pin-table
+
+check-release-layout:
+	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
+	python3 scripts/pin_record.py $(CHECK_DEF) --check $(LAYOUT_RECORD)
+
+# A copy with one converter pin moved to the east edge must fail.
+check-release-layout-bad:
+	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/move_pin.py $(CHECK_DEF) 'adc_data[20]' east > $(BAD_DIR)/pin_moved.def
+	if python3 scripts/pin_record.py $(BAD_DIR)/pin_moved.def --check $(LAYOUT_RECORD) > $(BAD_DIR)/layout_record.log; then \
+		echo "layout record check passed a moved pin" >&2; exit 1; fi
+	grep -q '^FAIL pins' $(BAD_DIR)/layout_record.log
+	@echo "layout record check fails on a moved pin, as it must"
+
+layout-record pin-table:
+	@test -f $(RELEASE_1_3_DEF) || { echo "no $(RELEASE_1_3_DEF): make rebuild-release RELEASE=1.3 first" >&2; exit 1; }
+	python3 scripts/pin_record.py $(RELEASE_1_3_DEF) --write $(CHECK_DIR)/layout_record.txt
+	python3 scripts/pin_record.py $(RELEASE_1_3_DEF) --pin-table $(CHECK_DIR)/pin_table.txt
+	{ grep '^#' $(LAYOUT_RECORD); cat $(CHECK_DIR)/layout_record.txt; } > $(LAYOUT_RECORD)
+	{ grep '^#' $(PIN_TABLE); cat $(CHECK_DIR)/pin_table.txt; } > $(PIN_TABLE)

@@ -42,6 +42,16 @@ estimate_parasitics -placement
 # tree. With the store's chip selects on scan_en it spread the register arrivals
 # over 2.1 ns, so the skew is bounded. Port budgets count from the mean arrival.
 set CTS_MAX_SKEW 0.2
+
+# The clock gates stay where placement put them from here on. A legalization that
+# pushed one into a halo, and the move back out, shifted the whole branch behind it
+# after the tree was balanced (the register file's answer gate by 0.45 ns in a first
+# run), so every gate is fixed before the tree is built.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $CLOCK_GATE_MATCH [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+    }
+}
 clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_4
 report_cts -out_file $reports/cts.rpt
 

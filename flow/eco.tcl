@@ -29,110 +29,140 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -violators -max_slew -max_capacitance -max_fanout
 
-# STARTING POINT
-set block [ord::get_db_block]
-set masters {}
-set status {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set status [$inst getName] [$inst getPlacementStatus]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-}
-
-# REPAIR
-# The margin is small, since these parasitics read as sign-off's do.
+# SLEW TARGET
+# Sign-off's maximum-RC extraction read the slews of release 2.0's first routed block
+# 30 to 36% above this extraction (1.33 against 0.98 ns at the worst pin, on nets that
+# detour round the crowded mouths of the east group's channels), so the round holds
+# every slew to 0.7 ns of the 1.0 ns limit in this extraction. The hold margin is
+# small, since these parasitics read close to sign-off's.
+set ECO_SLEW 0.7
 set HOLD_MARGIN 0.05
+set CAP_MARGIN 20
+set ECO_ROUNDS 3
+set DIODE_CELL sky130_fd_sc_hd__diode_2
+set_max_transition $ECO_SLEW [current_design]
 set PADDED_CELLS [concat $TIE_CELLS sky130_fd_sc_hd__and2_0]
 set_placement_padding -masters $PADDED_CELLS -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup_margin 0.0 -hold_margin $HOLD_MARGIN
+set block [ord::get_db_block]
+source $flow_dir/keepouts.tcl
 
-# PLACEMENT
-# Only new and resized cells may move, so the rest of the routing stays.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+# Each round repairs on the present wires, routes again only the nets that changed and
+# extracts them. A net that a repair buffers can still detour when it is routed, so
+# the rounds go on until no pin is over the target.
+proc eco_round {block round} {
+    global HOLD_MARGIN CAP_MARGIN ECO_SLEW DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR
+    set reports $::env(REPORTS_DIR)
+
+    # Starting point
+    set masters {}
+    set status {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set status [$inst getName] [$inst getPlacementStatus]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+
+    # Repair
+    global_route -start_incremental
+    repair_design -cap_margin $CAP_MARGIN
+    if {$round == 1} {
+        repair_timing -setup_margin 0.0 -hold_margin $HOLD_MARGIN
+    }
+
+    # Only new and resized cells may move, so the rest of the routing stays.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $name
         }
-    } else {
-        lappend changed $name
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-        $inst setPlacementStatus [dict get $status $name]
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+        }
     }
-}
-check_placement -verbose
+    clear_keepouts $block
+    check_placement -verbose
 
-# TOUCHED NETS
-# A net whose pins changed, or that reaches a new or resized cell, loses its
-# wires and is routed again.
-set touched {}
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+    # A net whose pins changed, or that reaches a new or resized cell, loses its wires
+    # and is routed again.
+    set touched {}
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set now [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+        if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now} {
             dict set touched [$net getName] 1
         }
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set now [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-    if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now} {
-        dict set touched [$net getName] 1
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
-global_route -end_incremental
-
-# DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-
-# ANTENNAS
-# Rerouted long nets can break the antenna rule again.
-set DIODE_CELL sky130_fd_sc_hd__diode_2
-set antenna_count [check_antennas -report_file $reports/antenna_eco.rpt]
-if {$antenna_count > 0} {
-    repair_antennas $DIODE_CELL -ratio_margin 30
+    global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
         -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+    # Rerouted long nets can break the antenna rule again.
     set antenna_count [check_antennas -report_file $reports/antenna_eco.rpt]
+    if {$antenna_count > 0} {
+        repair_antennas $DIODE_CELL -ratio_margin 30
+        detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+            -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+        set antenna_count [check_antennas -report_file $reports/antenna_eco.rpt]
+    }
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0 || $antenna_count > 0} {
+        write_db $::env(RESULTS_DIR)/5_eco_faults.odb
+        error "ECO round $round leaves $violations router violations and $antenna_count antenna violations"
+    }
+
+    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
+    set over [sta::max_slew_violation_count]
+    puts "ECO round $round: [llength $changed] new or resized cells, [dict size $touched] nets routed again,\
+        $over pins over $ECO_SLEW ns"
+    return $over
 }
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations, antenna violations: $antenna_count"
-if {$violations > 0 || $antenna_count > 0} {
-    write_db $::env(RESULTS_DIR)/5_eco_faults.odb
-    error "ECO leaves $violations router violations and $antenna_count antenna violations"
+
+for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
+    set over [eco_round $block $round]
+    if {$over == 0} break
 }
+if {$over > 0} {
+    report_check_types -violators -max_slew > $reports/eco_slew.rpt
+    error "ECO: $over pins still over $ECO_SLEW ns after $ECO_ROUNDS rounds (reports/eco_slew.rpt)"
+}
+puts "router violations: 0, antenna violations: 0"
 
 # SAVE
 write_db $::env(RESULTS_DIR)/5_eco.odb
 write_def $::env(RESULTS_DIR)/5_eco.def
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
 puts "after the change"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

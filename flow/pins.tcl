@@ -36,3 +36,47 @@ set_io_pin_constraint -pin_names [get_ports $test_inputs] -region right:0-$lower
 set_io_pin_constraint -pin_names [get_ports scan_out*] -region right:$upper_top-$die_y1
 
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+
+# RELEASE 1.3'S PIN PLACES
+# The block must drop into the chip top in release 1.3's place, so every signal pin
+# goes back to the box that release 1.3 gave it. Each box must lie on the edge that
+# the placer chose above, which holds the table to the constraints.
+set tech [ord::get_db_tech]
+set channel [open $PIN_TABLE]
+set moved 0
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin table names $name, which the block does not have"
+    }
+    set old [lindex [$bterm getBPins] 0]
+    set old_box [$old getBBox]
+    set status [$old getPlacementStatus]
+    set edges [list [expr {[$old_box xMin] == [$die xMin]}] [expr {[$old_box yMin] == [$die yMin]}] \
+        [expr {[$old_box xMax] == [$die xMax]}] [expr {[$old_box yMax] == [$die yMax]}]]
+    set new_edges [list [expr {$x1 == [$die xMin]}] [expr {$y1 == [$die yMin]}] \
+        [expr {$x2 == [$die xMax]}] [expr {$y2 == [$die yMax]}]]
+    if {$edges ne $new_edges} {
+        error "pin $name: the table puts it on another edge than the constraints"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+    incr moved
+}
+close $channel
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} {
+        incr signal_pins
+    }
+}
+if {$moved != $signal_pins} {
+    error "pin table holds $moved pins of the block's $signal_pins signal pins"
+}
+puts "pins: $moved signal pins placed as in release 1.3"

@@ -31,6 +31,7 @@ set TAP_DISTANCE 14
 set IO_PLACER_H met3
 set IO_PLACER_V met2
 set PIN_SLICE_MARGIN 6.0
+set PIN_TABLE [file join [file dirname [info script]] .. eco pins_1_3.txt]
 
 # POWER GRID
 set POWER_NET VDD

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Record a layout's outline, pins in order, macro places and power grid, or check a DEF against a record."""
+
+import argparse
+import hashlib
+import re
+import sys
+
+
+def sections(path):
+    """The die area, every pin's text in order, the macros' places and the grid's digest."""
+    die = None
+    pins = []
+    macros = []
+    grid = hashlib.sha256()
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            text = " ".join(line.split())
+            if text.startswith("DIEAREA"):
+                die = text
+            elif re.match(r"^(PINS|COMPONENTS|SPECIALNETS) \d+ ;$", text):
+                section = text.split()[0]
+            elif text.startswith("END ") and section and text == "END " + section:
+                section = None
+            elif section == "PINS":
+                if text.startswith("- "):
+                    current = [text.split()[1], hashlib.sha256()]
+                    pins.append(current)
+                current[1].update(text.encode())
+            elif section == "COMPONENTS" and text.startswith("- ") and " sky130_sram_" in text:
+                fields = text.split()
+                place = re.search(r"\+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                if place is None:
+                    sys.exit(f"FAIL macro {fields[1]} has no place")
+                macros.append(f"{fields[1]} {fields[2]} {place.group(2)} {place.group(3)} {place.group(4)}")
+            elif section == "SPECIALNETS":
+                grid.update(text.encode())
+    if die is None or not pins or not macros:
+        sys.exit(f"FAIL {path}: die area, pins or macros missing")
+    lines = [die]
+    lines += [f"pin {name} {digest.hexdigest()[:16]}" for name, digest in pins]
+    lines += [f"macro {entry}" for entry in sorted(macros)]
+    lines.append(f"grid {grid.hexdigest()[:16]}")
+    return lines
+
+
+def pin_table(path):
+    """Every signal pin as name, layer and box in database units, in the DEF's order."""
+    rows = []
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            text = " ".join(line.split())
+            if re.match(r"^PINS \d+ ;$", text):
+                section = "PINS"
+                continue
+            if text == "END PINS":
+                break
+            if section != "PINS":
+                continue
+            if text.startswith("- "):
+                current = {"name": text.split()[1], "special": "+ SPECIAL" in text, "boxes": []}
+                rows.append(current)
+            shape = re.match(r"^\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$", text)
+            if shape:
+                current["boxes"].append([shape.group(1)] + [int(value) for value in shape.groups()[1:]])
+            place = re.match(r"^\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$", text)
+            if place:
+                current["place"] = (int(place.group(2)), int(place.group(3)), place.group(4))
+    table = []
+    for row in rows:
+        if row["special"]:
+            continue
+        if len(row["boxes"]) != 1 or "place" not in row or row["place"][2] != "N":
+            sys.exit(f"FAIL pin {row['name']} is not one box placed north")
+        layer, x1, y1, x2, y2 = row["boxes"][0]
+        x, y, _ = row["place"]
+        table.append(f"{row['name']} {layer} {x + x1} {y + y1} {x + x2} {y + y2}")
+    if not table:
+        sys.exit(f"FAIL no signal pins in {path}")
+    return table
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--write", help="record to write")
+    parser.add_argument("--check", help="record to compare with")
+    parser.add_argument("--pin-table", help="table of signal pin boxes to write, for the floorplan")
+    args = parser.parse_args()
+    if args.pin_table:
+        table = pin_table(args.def_file)
+        with open(args.pin_table, "w") as handle:
+            handle.write("\n".join(table) + "\n")
+        print(f"{len(table)} signal pins written to {args.pin_table}")
+        return
+    lines = sections(args.def_file)
+    if args.write:
+        with open(args.write, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"recorded {len(lines)} lines of {args.def_file}")
+        return
+    if not args.check:
+        sys.exit("FAIL give --write or --check")
+    record = [line.rstrip("\n") for line in open(args.check) if line.strip() and not line.startswith("#")]
+    kinds = {"DIEAREA": "outline", "pin": "pins", "macro": "macros", "grid": "grid"}
+    failed = 0
+    for kind, label in kinds.items():
+        expected = [line for line in record if line.split()[0] == kind]
+        found = [line for line in lines if line.split()[0] == kind]
+        if not expected:
+            sys.exit(f"FAIL the record holds no {label}")
+        if expected == found:
+            print(f"PASS {label}: {len(found)} lines as recorded")
+            continue
+        failed += 1
+        missing = [line for line in expected if line not in found]
+        added = [line for line in found if line not in expected]
+        order = "" if missing or added else ", same lines in another order"
+        print(f"FAIL {label}: {len(missing)} recorded lines not found, {len(added)} new{order}; "
+              f"first: {(missing + added)[:2]}")
+    print(f"{len(kinds) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
