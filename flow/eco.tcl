@@ -70,6 +70,21 @@ proc eco_round {block round} {
 
     # Repair
     global_route -start_incremental
+    if {$round == 1} {
+        # An input whose net already ran into a repair buffer at the clock tree stage got
+        # no buffer of its own, and a later repair took that buffer out (psel, in the
+        # third run). Every input gets its own buffer back here, and every port buffer is
+        # kept from repair. The outputs kept theirs.
+        buffer_ports -inputs
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+            set inst [[lindex [$net getITerms] 0] getInst]
+            if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
     repair_design -cap_margin $CAP_MARGIN
     if {$round == 1} {
         repair_timing -setup_margin 0.0 -hold_margin $HOLD_MARGIN
