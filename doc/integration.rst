@@ -4,55 +4,30 @@ Cactus-PPU integration notes
 ``ppu`` is delivered as a hard block of 3413.66 x 1145.12 um with eight store macros
 inside. Its ports, registers and behaviour are in *Cactus-PPU interface*, its
 structure in *Cactus-PPU plan*. These notes give what the chip top needs to place,
-route, time and test it. The block handed off is release 1.3. It is release 1.2
-(release 1.1's functional ECO on release 1.0's routed database, with clusters of spare
-cells added) with a fix made in metal alone on four of those spares, for the bridge's
-handling of an access set up just after a sample reset (*Cactus-PPU design review*,
-ER-2). Its cells, outline, pins, pin order and clock tree are release 1.2's, the one
-spare flop that joins a ``pclk`` leaf aside, so views of any release fit the same place
-in the chip. The figures are from release 1.3's
-closing sign-off run (run record *Release 1.3: metal-only fix of ER-2*), and where an
-earlier release differs it is said.
+route, time and test it. The block handed off is release 2.0, release 1.3's design
+implemented again from the RTL with clock gates that cut the sustained workload's
+power by about a third (*Cactus-PPU plan*, Power). The figures are from release 2.0's
+closing run (run record *Release 2.0: power recovery*), and where release 1.3 differs
+it is said.
 
-Release 1.3 changes one reset outcome at the ports. An APB access whose setup cycle
-begins at or after the end of ``rst_sample_n`` now runs normally at any phase. In
-releases 1.1 and 1.2 an access set up within the bridge synchronizer's resolution
-window after that end could end with ``pslverr``. *Cactus-PPU interface* (Resets)
-gives both. Software that retried a configuration write after such an error needs no
-change.
+Release 2.0 drops into the chip top in release 1.3's place:
+
+- The outline, the 300 signal pins with their layers, boxes and order, the eight
+  macro places and orientations and the power grid are release 1.3's, as recorded
+  from its final DEF (``make check-release-layout``). The abstract and the GDS keep
+  the same pin shapes.
+- The function at every port and register is release 1.3's in every cycle, the reset
+  outcomes included (*Cactus-PPU interface*, Resets).
+- The clocks, modes, constraints and port budgets are unchanged. What moves are the
+  clock insertion delays and the timing arcs of the models, given below.
 
 Views
 -----
 
-``make metal-layout`` builds release 1.3 from release 1.2's layout (``make
-spare-layout``), which is built from release 1.1's (``make eco-layout``) and that from
-release 1.0's (``make gds``). ``make views RELEASE=1.3`` writes release 1.3's hand-off
-views into ``build/metal/layout/views/``, ``RELEASE=1.2`` release 1.2's into
-``build/spare/layout/views/``, ``RELEASE=1.1`` release 1.1's into
-``build/eco/layout/views/``, and ``make views`` release 1.0's into
-``build/ppu/views/``.
-
-Release 1.3 re-issues only the masks of mcon, met1 to met4 and via to via3, the
-metal fill on met2 to met4 included. met5, via4 and every layer below mcon are as in
-release 1.2 (mask list of the closing run, ``make mask-diff``):
-
-.. list-table:: Masks that release 1.3 changes against release 1.2
-   :header-rows: 1
-
-   * - mask
-     - changed shapes
-   * - mcon
-     - 44
-   * - met1, via
-     - 1,095 and 150
-   * - met2, via2
-     - 791 and 25, and 122 fill shapes
-   * - met3, via3
-     - 102 and 2, and 27 fill shapes
-   * - met4
-     - 3, and 15 fill shapes
-   * - met5, via4, li1 and every base layer
-     - none
+``make gds`` builds release 2.0, and ``make views`` writes its hand-off views into
+``build/ppu/views/``. The views of an earlier release are made in that release's tree,
+laid out by ``make rebuild-release``. Release 2.0 is a new layout, so every mask is
+issued again.
 
 .. list-table::
    :header-rows: 1

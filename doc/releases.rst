@@ -1,11 +1,12 @@
 Cactus-PPU release notes
 ========================
 
-Release 1.0 is the block built from the RTL to GDS. Each later release is made on the
-routed database of the one before it, release 1.2 keeps release 1.1's RTL, and
-release 1.3 is made in metal alone. Every
-release is named by its commit hash and has the record of its release run in
-``runs/``.
+Release 1.0 is the block built from the RTL to GDS. Releases 1.1 to 1.3 are each made
+on the routed database of the one before it, release 1.2 keeps release 1.1's RTL, and
+release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS.
+Every release is named by its commit hash and has the record of its release run in
+``runs/``. ``make rebuild-release RELEASE=1.3`` (or 1.0 to 1.2) rebuilds an earlier
+release from git's copy of its commit and checks it against its hashes.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +26,27 @@ release is named by its commit hash and has the record of its release run in
    * - 1.3
      - cbd2cb0a93576cf9eaca91c30458ef929208f07d
      - ``runs/release_1_3.rst``
+
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.3's function at every port and register, cycle for cycle,
+and its ports, pins, pin order, clocks, modes, outline, macro places and power grid,
+so it drops into the chip top in release 1.3's place. It is implemented again from the
+RTL to GDS and draws about a third less power on the sustained workload.
+
+- Clock gates: 154 more, so that 9,101 of 15,531 flops and the 16 macro clock pins are
+  clocked only in cycles that load them. Each macro port runs in the cycle of an
+  access and the one after, which closes the accessed row (*Cactus-PPU plan*, Power,
+  and *Cactus-PPU design review*, PR-1 to PR-6).
+- Release 1.3's RTL (release 1.0's with ``eco/rtl.patch`` and ``eco/rtl_1_3.patch``) is
+  folded into ``rtl/``, and the testbench is release 1.3's, now locked.
+- The flow fixes the macro clock gates beside their pins, moves logic out of the
+  halos after each legalization, places the spare clusters after the clock tree and
+  routes them with the block, and ends with an ECO round that repairs slew with 30%
+  in hand against sign-off's extraction.
+- The bank write registers hold their last row and word between writes, where release
+  1.3 took the owner channel's unused bus; nothing reads them then.
 
 Release 1.3
 -----------

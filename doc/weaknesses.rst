@@ -1,8 +1,41 @@
 Cactus-PPU known weaknesses
 ===========================
 
-All four releases are signed off. We know of the weaknesses below in the design, its
-layout and its views, and of the faults that the checks would miss. Each stays listed.
+Releases 1.0 to 1.3 are signed off, and release 2.0 is the release in use. We know of
+the weaknesses below in the design, its layout and its views, and of the faults that
+the checks would miss. Each stays listed, and an item that names an earlier release
+holds for that release.
+
+Power and clock gating
+----------------------
+
+- The macros' share of the saving rests on their typical-only Liberty, which charges a
+  flat 9.59 pJ on every clock edge at 1.80 V and 25 C, selected or not, and which
+  sign-off uses unscaled at ss_100C_1v60. A deselected edge switches only the macro's
+  clock buffers and input registers, so the silicon saves less than the 20 mW that the
+  Liberty gives. The logic's saving alone brings the workload well under the goal
+  (run record *Release 2.0: power recovery*).
+- The edge after each macro access, which closes the accessed row, rests on the
+  control logic of the macro's netlist. The project's model of the macro does not
+  model an open row, so the bench cannot fail on it. ``make macro-clock-check`` holds
+  the RTL to the rule on three bench runs, and no gate-level run checks it.
+- The lockstep comparison with release 1.3 compares the ports only. The bank write
+  registers, which now hold between writes, and the read-capture registers under the
+  kit's model of the macro differ inside. The unit equivalence leaves the store and
+  the top-level wiring unproved, and the whole netlist against release 1.3's RTL ran
+  out of its 600 s budget undecided.
+- The gates only remove edges in which their registers hold, and every gate's enable
+  can be held open without a visible change, so a mutant that opens a gate is set
+  aside by the sign-off command's proof, or survives where that proof does not finish.
+- The ECO round's 30% slew margin comes from the ratio of sign-off's extraction to the
+  flow's on one layout (1.36 at the worst pin). A later layout with longer detours at
+  the channel mouths could need more.
+- The channel delay line (3,136 flops, about 17.8 mW) still shifts every bit in every
+  cycle. Pointer-addressed storage would save about 12 mW less its selects, and was
+  kept in reserve because it changes the channel's datapath and its timing.
+- In test capture (``test_mode`` high, ``scan_en`` low) every gate is open, so each
+  page-table group takes its selected entry at every edge. Release 1.3 was no more
+  functional in that mode, because its configuration registers reloaded at every edge.
 
 Spare cells
 -----------
@@ -93,8 +126,9 @@ Equivalence and scan
   does in shift is compared, the store banks' deselection included. The scan shift
   simulation covers the chains and the idle store.
 - The flow's own timing leaves ``scan_en`` free, so its paths to the ``pclk`` flops
-  under the crossing bound fail in the flow's reports (down to -0.53 ns) and repair
-  spends buffers on them. The ECO's three new flops show the same (-0.09 ns).
+  under the crossing bound fail in the flow's reports (down to -0.53 ns in release
+  1.0 and -1.32 ns after the clock tree in a trial of release 2.0) and repair spends
+  buffers on them. The ECO's three new flops show the same (-0.09 ns).
   Sign-off holds ``scan_en`` at 0 in the functional mode, where the paths do not
   exist.
 
@@ -113,9 +147,15 @@ Store and coverage
   command sets it aside by its rule (a change that reaches only the order of words and
   the like) when its own proof finishes within its CPU limit, as in the first release
   run of release 1.3 (13.9 s), and simulates it when the proof stops undecided, as in
-  the release run and in CI here, where the bench does not catch it. Whether a word
-  can be packed while one leaves with two or more staged was not settled, and no test
-  was added for it (*Release 1.3* run record).
+  the release run and in CI here, where the bench does not catch it. Release 2.0's
+  verification notes show what it changes and that no port can see it: the entry that
+  it writes is not in use, and its words reach ``wr_data`` only while ``wr_valid`` is
+  low (proved by the equivalence check from reset), so no test was added
+  (*Cactus-PPU verification notes*).
+- On release 2.0's RTL, mutants 113 (a channel's multiplicity register loaded every
+  cycle) and 95 (a free-list entry written three places ahead of the tail, which is
+  live only with 125 or more pages on the list, where at most 120 can be) survive
+  with no test at the ports that can see them.
 
 Layout and views
 ----------------

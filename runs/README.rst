@@ -190,3 +190,14 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 910,023
      - release_1_3.rst
+   * - release 2.0, first run (working tree of 5c7d17a)
+     - 5c7d17a
+     - sign-off stopped in DRC; electrical FAIL (10 pins over 1.0 ns slew, worst 1.33 ns),
+       every other finished check PASS; 96.86 mW
+     - +0.495
+     - 0
+     - +0.127
+     - none at full capacity, 1,691 tracks over the layer margins
+     - not reached
+     - 918,019
+     - power_2_0.rst

@@ -62,6 +62,27 @@ ppu_metal,setup_slack_ns,0.288853
 ppu_metal,synth_cells,60880
 ppu_metal,timed_endpoints,86699
 ppu_metal,wire_length_um,4.64964e+06
+ppu_power,bench_capture_words_per_cycle,4
+ppu_power,bench_cycles,7647
+ppu_power,bench_drain_latency_cycles,4
+ppu_power,bench_event_cycles_32,20
+ppu_power,bench_free_pages_at_drop,0
+ppu_power,bench_link_idle_cycles,0
+ppu_power,bench_workload_steady_end_ns,56078.1
+ppu_power,bench_workload_steady_start_ns,16076.1
+ppu_power,cell_area_um2,923364
+ppu_power,core_area_um2,3.7893e+06
+ppu_power,die_area_um2,3.90905e+06
+ppu_power,excepted_endpoints,26002
+ppu_power,exceptions,12
+ppu_power,hold_slack_ns,0.114762
+ppu_power,max_delays_ns,33.333
+ppu_power,period_ns,13.333
+ppu_power,power_mw,98.3217
+ppu_power,setup_slack_ns,0.133291
+ppu_power,synth_cells,60729
+ppu_power,timed_endpoints,87103
+ppu_power,wire_length_um,4.82862e+06
 ppu_spare,bench_capture_words_per_cycle,4
 ppu_spare,bench_cycles,7647
 ppu_spare,bench_drain_latency_cycles,4
