@@ -192,23 +192,38 @@ foreach row [$block getRows] {
     set free_row_area [expr {$free_row_area + double([$box dx]) * [$box dy] - $in_halos}]
 }
 
-# Clock gates that drive a macro clock pin alone are placed in the halo beside it.
+# Clock gates that drive a macro clock pin alone, directly or through tree buffers,
+# are placed in the halo beside it.
+proc macro_sinks {net} {
+    global halo_buffer_pattern
+    set sinks {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        if {[regexp $halo_buffer_pattern [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[macro_sinks [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks $sink
+        }
+    }
+    return $sinks
+}
+
 proc is_macro_gate {inst} {
     global CLOCK_GATE_MATCH
     if {![string match $CLOCK_GATE_MATCH [[$inst getMaster] getName]]} {
         return 0
     }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set sinks {}
-        foreach sink [[$iterm getNet] getITerms] {
-            if {$sink ne $iterm} {
-                lappend sinks $sink
-            }
-        }
-        return [expr {[llength $sinks] == 1 && [[[lindex $sinks 0] getInst] getMaster] isBlock]}]
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+        return 0
     }
-    return 0
+    set sinks [macro_sinks [$gclk getNet]]
+    return [expr {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]}]
 }
 
 set cell_area 0.0
