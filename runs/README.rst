@@ -201,3 +201,27 @@ reaches the stage that measures them.
      - not reached
      - 918,019
      - power_2_0.rst
+   * - release 2.0, third run (release 1.3's pins, fixed clock gates, ECO round)
+     - 5301735
+     - sign-off: electrical FAIL (``psel`` without a port buffer), every other check PASS
+       but DRC, not waited for; 98.32 mW
+     - +0.133
+     - 0
+     - +0.115
+     - none at full capacity, 798 tracks over the layer margins; the ECO round
+       rerouted 449, 4 and 3 nets
+     - not reached
+     - 923,364
+     - power_2_0.rst
+   * - release 2.0, clean clone, ``--release`` (closing run)
+     - f286a22
+     - SIGNOFF PASS for ppu_power (release bars, 29 passed); own checks all pass but
+       the clock skew target (0.512 ns at ss against 0.5 ns); 98.38 mW
+     - +0.085
+     - 0
+     - +0.115
+     - none at full capacity, 798 tracks over the layer margins; the ECO round
+       rerouted 1,097, 9 and 3 nets
+     - 0 (KLayout deck, density on)
+     - 924,895
+     - release_2_0.rst, power_2_0.rst
