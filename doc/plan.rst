@@ -1566,7 +1566,12 @@ Metal-only fixes
 A change after the base layers are out must be made in the contacts, metals and vias
 alone, with every cell where it is. Release 1.3 makes the first such fix, for ER-2
 (*Cactus-PPU design review*), on release 1.2's routed database. The rules below hold
-for every such fix, and the stage (``make metal-layout``) enforces them.
+for every such fix, and the stage (``make metal-layout`` in release 1.3's tree, which
+``make rebuild-release RELEASE=1.3`` lays out) enforces them. Its scripts
+(``flow/metal_edit.tcl``, ``flow/metal_timing.tcl``, ``scripts/metal_changes.py``,
+``scripts/spare_map.py``) stay in the main line, and a fix of release 2.0 runs them
+from a make include of its own on release 2.0's final database, whose spares the flow
+places before the final routing (see Spare cells).
 
 Masks
 ~~~~~

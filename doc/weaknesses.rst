@@ -27,6 +27,12 @@ Power and clock gating
 - The gates only remove edges in which their registers hold, and every gate's enable
   can be held open without a visible change, so a mutant that opens a gate is set
   aside by the sign-off command's proof, or survives where that proof does not finish.
+- The ``clk_sample`` register skew of release 2.0 is 0.512 ns at ss with sign-off's
+  parasitics, over the project's own 0.5 ns target (0.148 ns at ff). The tree builder
+  holds its own estimate within 0.2 ns, but the gated branches, each a tree of its
+  own, spread by routing to 3.99 to 4.50 ns, the latest behind the register file's
+  threshold gates. Port budgets count from the mean arrival and sign-off's clocks
+  check passes, so no path is at risk, but the target is missed and stays open.
 - The ECO round's 30% slew margin comes from the ratio of sign-off's extraction to the
   flow's on one layout (1.36 at the worst pin). A later layout with longer detours at
   the channel mouths could need more.
