@@ -26,8 +26,9 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make model``
      - the two Murphi models of the page protocol (outside CI)
    * - ``make gds``
-     - clock tree, spare cells, global and detailed routing, the ECO round on the
-       routed block, fill and GDS in ``build/ppu`` (``ECO=0`` leaves the ECO round out)
+     - clock tree, spare cells, global and detailed routing, the ECO round and the
+       clock skew repair on the routed block, fill and GDS in ``build/ppu`` (``ECO=0``
+       leaves both out; ``make skew`` runs the skew repair alone)
    * - ``make route_picture``
      - the picture of the routed block (``IMAGE_WIDTH=700`` for the README's)
    * - ``make spare-netlist``

@@ -1,18 +1,19 @@
 # BACK END SETTINGS
 # A round of repair and detailed routing on the routed block, on its own
-# extraction, stands between routing and the finish. ECO=0 leaves it out, and
-# ECO_SPEF_DIR names sign-off's parasitics for it in a trial.
+# extraction, stands between routing and the finish, and the clock skew repair
+# after it. ECO=0 leaves both out, and ECO_SPEF_DIR names sign-off's parasitics
+# for the repair round in a trial.
 ECO ?= 1
 ECO_SPEF_DIR ?=
 KLAYOUT_PYTHON ?= python3
 PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef
 GDS_LEFS := $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(STORE_LEF)
 GDS_CELLS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(STORE_MACRO).gds
-ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco,5_route)
+ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_skew,5_route)
 TIMED_INPUTS := $(FLOW_COMMON) $(SDC_SHIFT) $(SDC_COMMON) flow/scenes.tcl flow/keepouts.tcl flow/eco_procs.tcl
 SHIFT_SDC := SHIFT_SDC_FILE=$(SDC_SHIFT)
 
-.PHONY: cts spare route_global route eco finish gds route_picture
+.PHONY: cts spare route_global route eco skew finish gds route_picture
 
 # CLOCK TREE AND REPAIR
 CTS_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl
@@ -72,6 +73,18 @@ $(STAMP_DIR)/eco: $(ECO_INPUTS) FORCE
 
 $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(STAMP_DIR)/eco
 	$(call run_stage,eco,$(LAYOUT_DIR)/5_route.odb,$(SHIFT_SDC) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+# CLOCK SKEW REPAIR
+SKEW_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/5_eco.odb flow/skew.tcl flow/eco_procs.tcl
+
+skew: $(LAYOUT_DIR)/5_skew.odb
+
+$(STAMP_DIR)/skew: $(SKEW_INPUTS) FORCE
+	$(call stamp,$(SKEW_INPUTS))
+
+$(LAYOUT_DIR)/5_skew.odb $(LAYOUT_DIR)/5_skew.def &: $(STAMP_DIR)/skew
+	$(call run_stage,skew,$(LAYOUT_DIR)/5_eco.odb)
+	@grep -E '^(before|after the repair|skew repair)' $(LOG_DIR)/skew.log
 
 # FILL AND FINAL DATABASE
 FINISH_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/$(ROUTED_STAGE).odb flow/finish.tcl flow/check_supplies.tcl
