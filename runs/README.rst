@@ -213,7 +213,7 @@ reaches the stage that measures them.
      - not reached
      - 923,364
      - power_2_0.rst
-   * - release 2.0, clean clone, ``--release`` (closing run)
+   * - release 2.0, clean clone, ``--release``, first release run
      - f286a22
      - SIGNOFF PASS for ppu_power (release bars, 29 passed); own checks all pass but
        the clock skew target (0.512 ns at ss against 0.5 ns); 98.38 mW
@@ -224,4 +224,16 @@ reaches the stage that measures them.
        rerouted 1,097, 9 and 3 nets
      - 0 (KLayout deck, density on)
      - 924,895
+     - release_2_0.rst, power_2_0.rst
+   * - release 2.0, clean clone, ``--release``, with the skew repair (closing run)
+     - ef385f7
+     - SIGNOFF PASS for ppu_power (release bars, 30 passed); every own check passes,
+       ``clk_sample`` skew 0.405 ns at ss; 98.38 mW
+     - +0.085
+     - 0
+     - +0.115
+     - none at full capacity, 798 tracks over the layer margins; the ECO round
+       rerouted 1,097, 9 and 3 nets, the skew repair 15, 2, 3 and 3
+     - 0 (KLayout deck, density on)
+     - 924,954
      - release_2_0.rst, power_2_0.rst

@@ -6,7 +6,7 @@ gates on the macro ports and on every register group that holds in most cycles
 (*Cactus-PPU plan*, Power). Its goal is the sustained workload's power at
 ss_100C_1v60 at most 130 mW, against release 1.3's 145.1 mW (run record *Release 1.3:
 where the workload's power goes*). The closing run, which is the release run of
-commit f286a22, draws 98.38 mW, 46.7 mW less, with SIGNOFF PASS and every locked limit
+commit ef385f7, draws 98.38 mW, 46.7 mW less, with SIGNOFF PASS and every locked limit
 met.
 
 Four layouts were signed off or tried. The first passed every check it finished but
@@ -14,8 +14,12 @@ failed the electrical check on ten pins whose slew sign-off read over 1.0 ns, an
 pins were found off release 1.3's places. A second layout tried the ECO round that
 followed, which left pins over the limit. The third, with release 1.3's pins, the fixed
 clock gates and an ECO round that repeats, failed only one item, an input without a
-buffer of its own. The fourth, with every input buffered again in the ECO round, is the
-closing run.
+buffer of its own. The fourth, with every input buffered again in the ECO round, was
+the first release run (commit f286a22): it passed sign-off but missed the project's
+own clock skew target. The fifth adds a clock skew repair on the routed block and is
+the closing run. Its power breakdown by group and by unit equals the first release
+run's to the digits printed here (``make power-breakdown`` on both), so the tables
+below serve both.
 
 Levers, judged at placement and routed
 --------------------------------------
@@ -311,59 +315,62 @@ keeps every port buffer from repair (4 inputs took one; a trial that gave the ou
 one as well doubled their 77 buffers and was dropped). Its figures were recorded
 (``runs/signoff.csv``): 98.32 mW, setup +0.133 ns, hold +0.115 ns.
 
-Closing run, the release run of commit f286a22 (run record *Release 2.0*), with the
-rounds leaving 10, 8 and 0 pins over 0.7 ns:
+First release run, commit f286a22: SIGNOFF PASS for ``ppu_power`` with the release
+bars (29 passed, the lock not applicable in its clone), 98.38 mW, setup +0.085 ns,
+hold +0.115 ns, with the ECO rounds leaving 10, 8 and 0 pins over 0.7 ns; one own check
+failed, the ``clk_sample`` register skew at ss (0.512 ns against 0.5 ns).
+
+Closing run, the release run of commit ef385f7 (run record *Release 2.0*), with the
+same ECO rounds and the skew repair stepping 13 tree cells:
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  design       14 of 14 items passed, 4 s
-    PASS  size         2 of 2 items passed, 29 s
-    PASS  structure    7 of 7 items passed, 74 s
-    PASS  bench        16 of 16 items passed, 224 s
-    PASS  equiv        6 of 6 items passed, 238 s
-    PASS  crossings    7 of 7 items passed, 266 s
-    PASS  placement    4 of 4 items passed, 288 s
-    PASS  antenna      1 of 1 items passed, 411 s
-    PASS  coverage     3 of 3 items passed, 515 s
-    PASS  grid         7 of 7 items passed, 778 s
-    PASS  macros       7 of 7 items passed, 822 s
-    PASS  parasitics   3 of 3 items passed, 946 s
-    PASS  electrical   19 of 19 items passed, 947 s
-    PASS  corners      12 of 12 items passed, 950 s
-    PASS  slack        45 of 45 items passed, 950 s
-    PASS  power        4 of 4 items passed, 1175 s
-    PASS  rtl          6 of 6 items passed, 1234 s
-    PASS  ir           2 of 2 items passed, 1484 s
-    PASS  gatesim      24 of 24 items passed, 1534 s
-    PASS  exceptions   3 of 3 items passed, 1618 s
-    PASS  clocks       16 of 16 items passed, 1619 s
-    PASS  constrained  19 of 19 items passed, 1619 s
-    PASS  sdc          21 of 21 items passed, 1620 s
-    PASS  routing      6 of 6 items passed, 1655 s
-    PASS  lvs          10 of 10 items passed, 1781 s
-    PASS  mutants      2 of 2 items passed, 2052 s
-    PASS  drc          3 of 3 items passed, 3305 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  bench        16 of 16 items passed, 149 s
+    PASS  crossings    7 of 7 items passed, 214 s
+    PASS  equiv        6 of 6 items passed, 305 s
+    PASS  coverage     3 of 3 items passed, 385 s
+    PASS  placement    4 of 4 items passed, 463 s
+    PASS  antenna      1 of 1 items passed, 516 s
+    PASS  grid         7 of 7 items passed, 534 s
+    PASS  rtl          6 of 6 items passed, 613 s
+    PASS  macros       7 of 7 items passed, 624 s
+    PASS  parasitics   3 of 3 items passed, 705 s
+    PASS  electrical   19 of 19 items passed, 706 s
+    PASS  slack        45 of 45 items passed, 736 s
+    PASS  corners      12 of 12 items passed, 752 s
+    PASS  exceptions   3 of 3 items passed, 1241 s
+    PASS  constrained  19 of 19 items passed, 1242 s
+    PASS  clocks       16 of 16 items passed, 1243 s
+    PASS  sdc          21 of 21 items passed, 1243 s
+    PASS  gatesim      24 of 24 items passed, 1427 s
+    PASS  routing      6 of 6 items passed, 1540 s
+    PASS  power        4 of 4 items passed, 1587 s
+    PASS  ir           2 of 2 items passed, 1701 s
+    PASS  lvs          10 of 10 items passed, 1971 s
+    PASS  mutants      2 of 2 items passed, 1981 s
+    PASS  drc          3 of 3 items passed, 3151 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        6 of 6 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       23 of 23 items passed, 0 s
-    SIGNOFF PASS ppu_power: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppu_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Own checks of the closing run (``make own-checks``):
+Own checks of the closing run (``make own-checks``), all passing:
 
 - floorplan on the finished layout: 27 passed, 1 not judged (utilization after
   placement), the 16 macro clock gates the only cells in the halos but buffers,
   15,539 scan flops on chains of 1,942 and 1,943, 208 spare flops off them;
 - release 1.3's place: outline, 300 signal pins in order, 8 macro places and the grid
   as recorded from its final DEF (4 of 4);
-- IR drop at ff 7 of 7 (0.76 mV, 0.039%); clock trees at ss 8 of 9: ``clk_sample``
-  skew 0.512 ns over the register clock pins against the project's own 0.5 ns target,
-  which fails (``pclk`` 0.064 ns). The make stopped there, so the clock trees at ff
-  (9 of 9, ``clk_sample`` skew 0.148 ns) and the outline (5 of 5) were run after the
-  release run on its build, with its parasitics;
+- IR drop at ff 7 of 7 (0.76 mV, 0.039%); clock trees at ss 9 of 9 (``clk_sample``
+  skew 0.405 ns, ``pclk`` 0.064 ns) and at ff 9 of 9 (``clk_sample`` 0.138 ns);
+  outline 5 of 5;
 - spare-cell report: 104 full clusters, 1,872 spares (2.42% of the logic cells),
   reach 142.93 um over the 76,400 logic cells outside the blockages;
 - macro clock check: 6,320, 4,032 and 5,581 port accesses in the workload, stall and
@@ -379,11 +386,13 @@ What failed on the way and what went unchecked
 
 - The first run's electrical failure, clock skew and moved pins, and the third run's
   missing port buffer, above.
-- The project's own clock check misses its 0.5 ns target in the closing run:
-  ``clk_sample`` skew 0.512 ns at ss with sign-off's parasitics (0.148 ns at ff). The
-  tree builder balanced the tree within its 0.2 ns, and routing spread the gated
-  branches to 3.99 to 4.50 ns, the latest behind the register file's threshold gates.
-  Sign-off's clocks check passes. It stays listed in ``signoff/pending``.
+- The first release run missed the project's own 0.5 ns clock skew target:
+  ``clk_sample`` skew 0.512 ns at ss with sign-off's parasitics. The tree builder had
+  balanced the tree within its 0.2 ns, and routing spread the gated branches, the
+  falling edge at a bank clock pin earliest and a leaf of the register file's
+  threshold gates latest. The skew repair on the routed block stepped 13 tree cells
+  and brought it to 0.405 ns in the closing run, with power and slack unchanged to the
+  third decimal (run record *Release 2.0*).
 - The flow's own timing still reports the ``scan_en`` paths to the ``pclk`` flops under
   the crossing bound as failing (down to -0.206 ns after the ECO round). Sign-off
   holds ``scan_en`` at 0 in the functional mode, where those paths do not exist.
