@@ -85,7 +85,7 @@ Clocks and timing
 
 - ``clk_sample`` (13.333 ns) enters at the south centre, ``pclk`` (40 ns) on the
   west edge. They are asynchronous.
-- Insertion delay at the registers: ``clk_sample`` 3.99 to 4.50 ns at ss and 1.49 to 1.64 ns at ff, ``pclk`` 1.70 to 1.76 ns at ss and 0.64 to 0.68 ns at ff (``make check_clocks`` with sign-off's parasitics). Release 1.3's were 3.92 to 4.28 ns
+- Insertion delay at the registers: ``clk_sample`` 4.05 to 4.45 ns at ss and 1.50 to 1.64 ns at ff, ``pclk`` 1.70 to 1.76 ns at ss and 0.64 to 0.68 ns at ff (``make check_clocks`` with sign-off's parasitics, release run). Release 1.3's were 3.92 to 4.28 ns
   and 1.48 to 1.61 ns for ``clk_sample`` and 2.04 to 2.07 ns and 0.76 to 0.79 ns for
   ``pclk``. The top's tree must allow for the insertion delay when it times the
   block's ports against its own registers.
@@ -93,12 +93,12 @@ Clocks and timing
   beside the pin, that runs only in the cycle of an access of that port and the one
   after, and while the sample reset is asserted (*Cactus-PPU plan*, Power). The
   gates are held open in shift and in test capture, so a tester sees the macros
-  clocked as in release 1.3. The 16 macro pins arrive 3.98 to 4.25 ns at ss and 1.48 to 1.58 ns at ff, 0.17 ns on average before the registers at ss.
+  clocked as in release 1.3. The 16 macro pins arrive 3.98 to 4.28 ns at ss and 1.48 to 1.59 ns at ff, 0.14 ns on average before the registers at ss. Three of them, and four leaves of bank 2's capture registers, take their clock through a clock delay cell that the skew repair put in place of a clock buffer (*Cactus-PPU plan*, Clock and scan).
 - Port budgets count from the mean clock arrival at the registers, as the
   specification asks, and are met with the specification's drivers (buf_2) and
   loads (10 fF). The table gives the worst slack left inside the block.
 
-.. list-table:: Port budgets in the functional mode, release 2.0 (``make handoff_reports``)
+.. list-table:: Port budgets in the functional mode, release 2.0 (``make handoff_reports`` on the release run)
    :header-rows: 1
 
    * - ports
@@ -115,8 +115,8 @@ Clocks and timing
      - +0.20 ns (release 1.3: +0.15 ns)
    * - ``ev_data``, ``ev_valid``, ``ev_last``, ``trig_out``
      - output 5.3 ns, ``trig_out`` 6.0 ns
-     - +4.33 ns (release 1.3: +4.69 ns)
-     - +0.25 ns (release 1.3: +0.35 ns)
+     - +4.39 ns (release 1.3: +4.69 ns)
+     - +0.22 ns (release 1.3: +0.35 ns)
    * - APB ports
      - input and output 16 ns
      - +18.46 ns (release 1.3: +18.61 ns)
@@ -148,7 +148,7 @@ lost.
      - -0.363 to +0.345
    * - ``clk_sample``
      - insertion, late
-     - +0.094 to +0.094
+     - +0.045 to +0.045
      - -0.011 to -0.011
    * - ``clk_sample``
      - insertion, early
@@ -192,8 +192,8 @@ lost.
      - -0.128 to -0.128
    * - ``paddr``
      - hold to pclk
-     - -0.483 to -0.273
-     - -0.200 to -0.063
+     - -0.484 to -0.273
+     - -0.200 to -0.064
    * - ``paddr``
      - setup to pclk
      - +0.096 to +0.495
@@ -204,7 +204,7 @@ lost.
      - +0.010 to +0.010
    * - ``pclk``
      - insertion, early
-     - -0.209 to -0.209
+     - -0.210 to -0.210
      - -0.006 to -0.006
    * - ``pclk``
      - pulse width
@@ -216,7 +216,7 @@ lost.
      - +0.095 to +0.095
    * - ``prdata``
      - clock to output from pclk
-     - -0.722 to -0.069
+     - -0.722 to -0.070
      - -0.258 to -0.040
    * - ``pready``
      - clock to output from pclk
@@ -240,19 +240,19 @@ lost.
      - +0.293 to +0.293
    * - ``pwdata``
      - hold to pclk
-     - -0.539 to -0.227
+     - -0.538 to -0.228
      - -0.175 to -0.058
    * - ``pwdata``
      - setup to pclk
-     - -0.109 to +0.446
-     - -0.003 to +0.185
+     - -0.108 to +0.446
+     - -0.002 to +0.185
    * - ``pwrite``
      - hold to pclk
-     - -0.221 to -0.221
+     - -0.222 to -0.222
      - -0.055 to -0.055
    * - ``pwrite``
      - setup to pclk
-     - -0.027 to -0.027
+     - -0.026 to -0.026
      - +0.023 to +0.023
    * - ``rst_sample_n``
      - setup to clk_sample
@@ -260,7 +260,7 @@ lost.
      - +0.193 to +0.193
    * - ``rst_sample_n``
      - setup to pclk
-     - +1.042 to +1.042
+     - +1.043 to +1.043
      - +0.368 to +0.368
    * - ``scan_in``
      - hold to clk_sample

@@ -832,6 +832,22 @@ over 2.1 ns, which sign-off accepted but the project's clock check (0.5 ns) did 
 The 16 bank clock pins arrive 3.71 to 4.11 ns at ss, on average 0.23 ns before the
 registers.
 
+With release 2.0's clock gates the tree builder balances the gated branches on
+estimated wires, and routing moves them apart: the first release layout of 2.0 read
+0.512 ns of register skew at ss on sign-off's parasitics, the falling-edge arrival at
+a bank clock pin earliest and a leaf of the register file's threshold gates latest.
+A skew repair on the routed block (``make skew``, between the ECO round and the
+finish) therefore extracts with sign-off's slow-corner rules, takes the arrivals as
+the clock check does, and steps one tree cell on the path of each pin outside a
+0.40 ns window: a clock delay cell (``clkdlybuf4s15_2``) in place of a clock buffer
+on an early branch, and a buffer one size larger on a late one. A step is taken only
+where the cell's branch holds no pin near the window's other edge and the slew at
+every pin that it drives stays within the tree's 0.18 ns. The window lies 0.1 ns
+inside the target for the fill, which the finish adds after the repair, and for the
+functional constraints that the check reads. On release 2.0's release layout it
+stepped 13 cells in four rounds, and the skew at ss fell to 0.405 ns on sign-off's
+parasitics, with the setup and hold slacks unchanged (run record *Release 2.0*).
+
 The long latency comes from the width of the die. Port budgets count from the mean
 clock arrival at the registers, so they follow it. In shift mode the shorter
 ``pclk`` tree makes hold critical on the crossings, so the flow repairs hold in both

@@ -27,12 +27,16 @@ Power and clock gating
 - The gates only remove edges in which their registers hold, and every gate's enable
   can be held open without a visible change, so a mutant that opens a gate is set
   aside by the sign-off command's proof, or survives where that proof does not finish.
-- The ``clk_sample`` register skew of release 2.0 is 0.512 ns at ss with sign-off's
-  parasitics, over the project's own 0.5 ns target (0.148 ns at ff). The tree builder
-  holds its own estimate within 0.2 ns, but the gated branches, each a tree of its
-  own, spread by routing to 3.99 to 4.50 ns, the latest behind the register file's
-  threshold gates. Port budgets count from the mean arrival and sign-off's clocks
-  check passes, so no path is at risk, but the target is missed and stays open.
+- The ``clk_sample`` register skew is met by a repair after routing, not by the tree
+  builder. The builder balances the gated branches on estimated wires, routing spread
+  them to 0.512 ns at ss on sign-off's parasitics, and the skew repair stepped 13 tree
+  cells (clock delay cells on early branches, larger buffers on late ones) to bring it
+  to 0.405 ns. The repair judges a window 0.1 ns inside the 0.5 ns target on its own
+  extraction before fill; a layout whose fill or routing moves the arrivals further
+  could need a narrower window. The bank clock pins' rising-edge arrivals, which the
+  clock check reports but does not hold to the target, spread wider than before the
+  repair (0.304 against 0.266 ns), since the repair judges them by the falling edge
+  that the macro's view times.
 - The ECO round's 30% slew margin comes from the ratio of sign-off's extraction to the
   flow's on one layout (1.36 at the worst pin). A later layout with longer detours at
   the channel mouths could need more.
