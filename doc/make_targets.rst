@@ -95,6 +95,8 @@ macro clock check, the lockstep comparison and unit equivalence with release 1.3
 scan shift simulation and the reset simulation. With ``--release`` it rebuilds release
 1.3 from its commit beside the sign-off, at that commit's four threads.
 
-The layout of release 2.0 takes about 15 minutes from synthesis to GDS at four threads,
-and the sign-off about 30 minutes at 8 jobs (run record *Release 2.0: power recovery*).
-The rebuild of release 1.3 from its commit took 40 minutes beside other runs.
+In release 2.0's release run the layout took 11.5 minutes from synthesis to GDS at
+four threads, the sign-off 52 minutes at 8 jobs, most of it the kit's DRC, and the own
+checks 7 minutes, 71 minutes in all (run record *Release 2.0*). The rebuild of release
+1.3 from its commit took 15 minutes beside the sign-off there, and 40 minutes beside
+other runs in the first release run.

@@ -11,10 +11,11 @@ showed was needed (below).
 From a clean clone of it with an empty ``build/``, beside a copy of the locked files,
 ``make signoff SIGNOFF_FLAGS=--release`` built release 2.0 from the RTL to GDS, ran
 the sign-off command with the release bars at 8 jobs and then the own checks, and
-rebuilt release 1.3 from its commit beside the sign-off. It took 71 minutes (4,259 s)
-and ended with exit 0: the layout 11.5 minutes, the sign-off 52 minutes (the kit's DRC
-53 minutes of it, run beside the other checks), the own checks 7 minutes. CI ran from
-a fresh clone of the same commit beside the layout and the first part of the sign-off.
+rebuilt release 1.3 from its commit beside the sign-off (15 minutes). It took 71
+minutes (4,259 s) and ended with exit 0: the layout 11.5 minutes, the sign-off 52
+minutes, most of it the kit's DRC (3,151 s, beside the other checks), and the own
+checks 7 minutes. CI ran from a fresh clone of the same commit beside the layout and
+the first part of the sign-off.
 
 ::
 
@@ -96,7 +97,9 @@ RELEASE=1.3``), matched all eight hashes of releases 1.0 to 1.3:
 The synthesized netlist, the netlist for sign-off and the final DEF of this run are
 byte for byte those of the working tree's build, and their hashes are kept in
 ``eco/release_2_0.sha256`` for the next release (``make rebuild-release RELEASE=2.0``).
-The README's picture (``runs/route_power.png``) is this run's routed layout.
+``make rebuild-release RELEASE=2.0``, run after it in the working tree, rebuilt commit
+ef385f7 from git's copy and matched all three hashes. The README's picture
+(``runs/route_power.png``) is this run's routed layout.
 
 The skew repair
 ---------------
