@@ -3,17 +3,17 @@ ifndef LOCKSTEP_MK
 LOCKSTEP_MK := $(lastword $(MAKEFILE_LIST))
 
 # LOCKSTEP
-# Release 1.3's RTL, taken from git, and the RTL of design.json run side by side under the locked bench, with
+# Release 2.0's RTL, taken from git, and the RTL of design.json run side by side under the locked bench, with
 # tests/lockstep/ppu_lockstep.sv as its dut. A run passes with BENCH PASS, exit 0 and no difference at any output.
 LOCKSTEP_DIR ?= build/lockstep
-LOCKSTEP_BASE ?= f5f08bea831990b120194b18e0154aaffbeaad60
+LOCKSTEP_BASE ?= ef385f73336d07ac8587f82d0c49a108ceba5936
 LOCKSTEP_TESTS ?= $(BENCH_TESTS)
 LOCKSTEP_FLAGS ?=
 LOCKSTEP_WRAPPER := tests/lockstep/ppu_lockstep.sv
 LOCKSTEP_SOURCES := $(LOCKSTEP_DIR)/sources.f
 LOCKSTEP_SIM = poppy sim $(SIM_OPTIONS) $(STORE_MODEL) -f $(LOCKSTEP_SOURCES) $(LOCKSTEP_WRAPPER) $(BENCH_FILES)
 
-# The planted run delays release 2.0's ev_valid by one cycle once, in the workload's steady part.
+# The planted run delays the current RTL's ev_valid by one cycle once, in the workload's steady part.
 LOCKSTEP_PLANT ?= +test=workload +lockstep_plant=ev_valid +lockstep_plant_ns=20000
 LOCKSTEP_PLANT_OUTPUT = $(patsubst +lockstep_plant=%,%,$(filter +lockstep_plant=%,$(LOCKSTEP_PLANT)))
 
@@ -22,15 +22,15 @@ LOCKSTEP_PLANT_OUTPUT = $(patsubst +lockstep_plant=%,%,$(filter +lockstep_plant=
 lockstep-sources: $(LOCKSTEP_SOURCES)
 
 $(LOCKSTEP_SOURCES): $(RTL_FILES) scripts/lockstep_rename.py $(LOCKSTEP_MK)
-	rm -rf $(LOCKSTEP_DIR)/base $(LOCKSTEP_DIR)/r13 $(LOCKSTEP_DIR)/r20
+	rm -rf $(LOCKSTEP_DIR)/base $(LOCKSTEP_DIR)/r20 $(LOCKSTEP_DIR)/r30
 	mkdir -p $(LOCKSTEP_DIR)/base
 	git archive $(LOCKSTEP_BASE) rtl design.json | tar -x -C $(LOCKSTEP_DIR)/base
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
 		$(LOCKSTEP_DIR)/base/design.json > $(LOCKSTEP_DIR)/base.list
-	python3 scripts/lockstep_rename.py --prefix r13_ --out $(LOCKSTEP_DIR)/r13 --list $(LOCKSTEP_DIR)/r13.f \
+	python3 scripts/lockstep_rename.py --prefix r20_ --out $(LOCKSTEP_DIR)/r20 --list $(LOCKSTEP_DIR)/r20.f \
 		$$(sed 's|^|$(LOCKSTEP_DIR)/base/|' $(LOCKSTEP_DIR)/base.list)
-	python3 scripts/lockstep_rename.py --prefix r20_ --out $(LOCKSTEP_DIR)/r20 --list $(LOCKSTEP_DIR)/r20.f $(RTL_FILES)
-	cat $(LOCKSTEP_DIR)/r13.f $(LOCKSTEP_DIR)/r20.f > $@
+	python3 scripts/lockstep_rename.py --prefix r30_ --out $(LOCKSTEP_DIR)/r30 --list $(LOCKSTEP_DIR)/r30.f $(RTL_FILES)
+	cat $(LOCKSTEP_DIR)/r20.f $(LOCKSTEP_DIR)/r30.f > $@
 
 # Each run's log must end the bench with BENCH PASS and hold the wrapper's summary with zero differences in a
 # nonzero number of comparisons, so a run that stopped early or never armed the comparison fails.
@@ -66,9 +66,9 @@ lockstep-bad: $(LOCKSTEP_SOURCES)
 	echo "lockstep: the planted delay of $(LOCKSTEP_PLANT_OUTPUT) fails the comparison, as it must"
 
 # RELEASE EQUIVALENCE
-# Each unit of the current RTL is synthesized alone with the flow's settings and proved against release 1.3's RTL
+# Each unit of the current RTL is synthesized alone with the flow's settings and proved against release 2.0's RTL
 # of the same unit, registers paired and clock gates read as enables. The flow's flat netlist keeps no unit
-# borders, and the whole of it left the proof undecided within ten minutes. A test_enable input that release 1.3's
+# borders, and the whole of it left the proof undecided within ten minutes. A test_enable input that release 2.0's
 # unit lacks is tied low in the copy of the netlist, so each claim holds in functional mode. ppu_coinc_seen is the
 # coincidence unit inside a wrapper that holds it to its inputs and outputs as the channels use them, because the
 # bare unit differs in decision fields that nothing reads. EQ_RELEASE_UNITS must prove equivalent.

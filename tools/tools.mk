@@ -47,7 +47,7 @@ SYNTH_DEPTHS ?= 16 24 32
 DEPTHS_DIR ?= build/depths
 
 .PHONY: synth synth-depths
-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/$(TOP).sdc $(SYNTH_DIR)/$(TOP)_flow.sdc
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/$(TOP).sdc
 
 $(SYNTH_DIR)/depth-$(ENERGY_DEPTH):
 	mkdir -p $(SYNTH_DIR)
@@ -68,17 +68,10 @@ $(SYNTH_DIR)/units.txt: $(SYNTH_NETLIST) scripts/unit_counts.py
 	python3 scripts/unit_counts.py $(SYNTH_DIR)/$(TOP)_hier.v --top $(TOP) --label d$(ENERGY_DEPTH) > $@
 	cat $@
 
-# The flow gets the functional constraints in one file, and a copy with scan_en left free so that repair also
-# sees the scan paths. test_mode keeps its case analysis: it is static in every mode, and left free it would
-# time the reset bypass against the crossing bound.
+# The flow gets the functional constraints in one file, with scan_en held low as sign-off holds it. The scan
+# paths are repaired in the flow's shift scenes from the clock tree on.
 $(SYNTH_DIR)/$(TOP).sdc: $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_NETLIST)
 	sed -e '/^source \[file join/{r $(SDC_COMMON)' -e 'd}' $(SDC_FUNC) > $@
-
-$(SYNTH_DIR)/$(TOP)_flow.sdc: $(SYNTH_DIR)/$(TOP).sdc
-	awk '/^#/ { if (held != "") print held; held = $$0; next } \
-		/^set_case_analysis .*scan_en/ { held = ""; next } \
-		{ if (held != "") print held; held = ""; print } \
-		END { if (held != "") print held }' $< > $@
 
 synth-depths:
 	for depth in $(SYNTH_DEPTHS); do \
