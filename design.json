@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sample", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_sample", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_sample_n", "active": "low", "sync": false},

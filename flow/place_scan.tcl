@@ -6,9 +6,13 @@ source $flow_dir/scan_stitch.tcl
 # ELECTRICAL REPAIR
 # The fanout bound applies to this session only. It gives scan enable and the
 # resets a tree of buffers instead of one net with thousands of loads.
+# The functional constraints hold scan_en low, and repair leaves a constant net
+# alone, so scan_en is set free while the trees are built.
 set_max_fanout $MAX_FANOUT [current_design]
 estimate_parasitics -placement
+unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 repair_design
+set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 
 # CONSTRAINT CHECK
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {

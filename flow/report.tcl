@@ -66,9 +66,6 @@ foreach bank $banks {
 }
 
 # FUNCTIONAL MODE
-# The flow leaves scan_en free so that repair sees the scan paths. With it held low,
-# as in the functional mode's constraints, only the functional paths remain.
-set_case_analysis 0 [get_ports scan_en]
 set functional $reports/${stage}_timing_func.rpt
 report_checks -path_delay max -group_path_count $REPORT_PATHS -endpoint_path_count 1 \
     -format end > $functional

@@ -67,7 +67,7 @@ handoff_reports_bad:
 
 # SCAN ENABLE TO THE STORE
 # The store's chip selects take scan_en, which both modes hold by case analysis.
-# These reports time it free, with the flow's copy of the constraints.
+# These reports set it free after the functional constraints.
 SCAN_SELECT_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scan_select_$(corner).rpt)
 
 .PHONY: scan_select_reports

@@ -12,10 +12,11 @@ read_db $::env(LOAD_DB)
 read_spef $::env(SPEF_FILE)
 
 # CONSTRAINTS
-# The flow's copy of the functional constraints leaves scan_en free, so its
-# paths to the macros' chip selects are timed as an input of clk_sample.
+# scan_en is set free after the functional constraints are read, so its paths
+# to the macros' chip selects are timed as an input of clk_sample.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 

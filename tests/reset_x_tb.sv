@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module reset_x_tb;
 
-    localparam real SAMPLE_PERIOD = 13.333;
+    localparam real SAMPLE_PERIOD = 10.0;
     localparam real APB_PERIOD = 40.0;
     localparam int RESET_CYCLES = 8;     // pclk cycles with both resets asserted
     localparam int SETTLE_CYCLES = 2;    // pclk cycles before the first check
