@@ -24,7 +24,7 @@ ESTIMATE_CLOCK_SLEW ?= 0.12
 ESTIMATE_CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 ESTIMATE_SIM_OPTIONS := --top $(SIM_TOP) --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
-	-DFUNCTIONAL -DUNIT_DELAY=
+	-DFUNCTIONAL -DUNIT_DELAY= +period_ns=$(SIM_PERIOD)
 ESTIMATE_NETLIST_SIM = poppy sim $(ESTIMATE_SIM_OPTIONS) --x-initial 0 -initreg 0 -nospecify \
 	-v $(CELL_DIR)/verilog/primitives.v $(ESTIMATE_DIR)/sim/cells.v $(STORE_MODEL) $(ESTIMATE_DIR)/netlist.v \
 	$(BENCH_FILES) +test=$(ESTIMATE_TEST)

@@ -130,8 +130,10 @@ SIM_TOP ?= ppu_tb
 SIM_TEST ?= workload
 SIM_SEED ?= 1
 SIM_NETLIST ?= $(SYNTH_NETLIST)
+# Every run of the bench takes the first clock's period of the design description, as sign-off's runs do.
+SIM_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 SIM_OPTIONS := --top $(SIM_TOP) --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
-	-DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)
+	-DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS) +period_ns=$(SIM_PERIOD)
 
 .PHONY: sim sim-gates sim-covers
 sim:
