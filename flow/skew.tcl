@@ -4,21 +4,16 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
 # CLOCK SKEW REPAIR ON THE ROUTED BLOCK
-# The tree builder balances the gated branches on estimated wires, and routing
-# then moves them apart: release 2.0's first release layout read 0.399 ns of
-# register skew on clk_sample with the flow's extraction and 0.512 ns with
-# sign-off's, over the project's 0.5 ns target. The bank clock pins came earliest
-# (3.98 ns) and one leaf of the register file's threshold gates latest (4.50 ns).
-# This stage extracts with sign-off's rules at the slow corner (the kit's
-# Calibre-fitted maximum rules and the cut resistances that sign-off sets) and
-# takes the arrivals as the clock check does, bank clock pins included. Each pin
-# outside a window of SKEW_TARGET steps one tree cell on its path: a late pin makes
-# a cell faster, an early pin makes one slower (a clock delay cell in place of a
-# clock buffer, or a smaller buffer). Only the stepped cells move, and only their
-# nets are routed again. The rounds stop when every pin is inside the window.
-# The window is 0.1 ns inside the target, for the fill that the finish adds after
-# this stage and for the functional constraints, which the clock check reads: on
-# the closing layout this stage read 0.391 ns and the check 0.405 ns.
+# The parasitics are extracted with sign-off's rules at the slow corner (the
+# kit's Calibre-fitted maximum rules and the cut resistances that sign-off sets),
+# and the arrivals are taken as the clock check takes them, bank clock pins
+# included. Each pin outside a window of SKEW_TARGET steps one tree cell on its
+# path: a late pin makes a cell faster, an early pin makes one slower (a clock
+# delay cell in place of a clock buffer, or a smaller buffer). Only the stepped
+# cells move, and only their nets are routed again. The rounds stop when every
+# pin is inside the window. The window lies inside the project's skew target,
+# because the fill that the finish adds and the functional constraints that the
+# clock check reads move the arrivals a little.
 set SKEW_CLOCK clk_sample
 set SKEW_TARGET [expr {[info exists ::env(SKEW_TARGET)] ? $::env(SKEW_TARGET) : 0.40}]
 set SKEW_GUARD 0.15
