@@ -227,22 +227,31 @@ reset-sim-bad: final-netlist
 # MACRO CLOCK CHECK
 # Every access of a store macro port must be followed by a clock edge at that port, so
 # that the macro closes the accessed row (Cactus-PPU plan, Power). The checker runs as
-# a second top beside the bench, on the RTL. The bad twin removes the edge after each
-# access from a copy of the bank wrapper and must fail.
+# a second top beside the bench, on the RTL and on the final netlist, where it reaches
+# each macro by its flat instance name. The bad twins remove the edge after an access,
+# from a copy of the bank wrapper and from a copy of the final netlist, and must fail.
 MACRO_CHECK_DIR ?= build/macro_check
 MACRO_CHECK_TESTS ?= workload stall rst_sample
 MACRO_CHECK_SIM = poppy sim $(SIM_OPTIONS) --top macro_clock_check $(STORE_MODEL)
+MACRO_CHECK_NETLIST_SIM = $(MACRO_CHECK_SIM) -nospecify -DMACRO_CHECK_NETLIST
+MACRO_CHECK_FAULT_DIR := $(MACRO_CHECK_DIR)/netlist_bad
 
-.PHONY: macro-clock-check macro-clock-check-bad
+.PHONY: macro-clock-check macro-clock-check-bad macro-clock-check-netlist macro-clock-check-netlist-bad
+
+# $(1) folder of the logs, $(2) simulator command and design files, $(3) label of the summary lines
+define macro_check_runs
+	@mkdir -p $(1)
+	@test -n '$(MACRO_CHECK_TESTS)' || { echo "macro clock check: no bench runs listed" >&2; exit 1; }
+	@for test in $(MACRO_CHECK_TESTS); do \
+		$(2) $(BENCH_FILES) tests/macro_clock_check.sv +test=$$test \
+			> $(1)/$$test.log 2>&1 || { grep -E 'macro clock|BENCH|rror' $(1)/$$test.log | head; exit 1; }; \
+		grep -q '^BENCH PASS' $(1)/$$test.log || { echo "$$test: no BENCH PASS" >&2; exit 1; }; \
+		grep '^macro clock check: PASS' $(1)/$$test.log | sed "s/^/$(strip $(3) $$test): /" || exit 1; \
+	done
+endef
 
 macro-clock-check:
-	@mkdir -p $(MACRO_CHECK_DIR)
-	@for test in $(MACRO_CHECK_TESTS); do \
-		$(MACRO_CHECK_SIM) $(RTL_FILES) $(BENCH_FILES) tests/macro_clock_check.sv +test=$$test \
-			> $(MACRO_CHECK_DIR)/$$test.log 2>&1 || { grep -E 'macro clock|BENCH|rror' $(MACRO_CHECK_DIR)/$$test.log | head; exit 1; }; \
-		grep -q '^BENCH PASS' $(MACRO_CHECK_DIR)/$$test.log || { echo "$$test: no BENCH PASS" >&2; exit 1; }; \
-		grep '^macro clock check: PASS' $(MACRO_CHECK_DIR)/$$test.log | sed "s/^/$$test: /" || exit 1; \
-	done
+	$(call macro_check_runs,$(MACRO_CHECK_DIR),$(MACRO_CHECK_SIM) $(RTL_FILES))
 
 macro-clock-check-bad:
 	@mkdir -p $(MACRO_CHECK_DIR)/bad
@@ -254,3 +263,23 @@ macro-clock-check-bad:
 		echo "macro clock check passed gates that stop after an access" >&2; exit 1; fi
 	grep -q '^macro clock check: FAIL' $(MACRO_CHECK_DIR)/bad.log
 	@echo "macro clock check fails on gates that stop after an access, as it must"
+
+# The netlist starts from X in every flop and in the store, as the other netlist runs of the
+# bench do. The resets clear all that the bench and the checker judge, so no fill is needed.
+macro-clock-check-netlist: final-netlist
+	@test -s $(FINAL_NETLIST) || { echo "no $(FINAL_NETLIST)" >&2; exit 1; }
+	$(call macro_check_runs,$(MACRO_CHECK_DIR)/netlist,$(MACRO_CHECK_NETLIST_SIM) $(FINAL_NETLIST),netlist)
+
+# The read gate of bank 3 takes its enable from the port select alone, so the edge after
+# each read is lost at that one port, and only that port may be reported.
+macro-clock-check-netlist-bad: final-netlist
+	@mkdir -p $(MACRO_CHECK_FAULT_DIR)
+	python3 scripts/netlist_fault.py $(FINAL_NETLIST) $(MACRO_CHECK_FAULT_DIR)/gate_select.v --fault gate-select \
+		--macro '\u_store.u_bank3.u_macro ' --port 1
+	if $(MACRO_CHECK_NETLIST_SIM) $(MACRO_CHECK_FAULT_DIR)/gate_select.v $(BENCH_FILES) tests/macro_clock_check.sv \
+		+test=workload > $(MACRO_CHECK_FAULT_DIR)/workload.log 2>&1; then \
+		echo "macro clock check passed a netlist whose bank 3 read gate stops after a read" >&2; exit 1; fi
+	grep '^macro clock check: FAIL' $(MACRO_CHECK_FAULT_DIR)/workload.log
+	grep -m 1 '^macro clock check: bank3 read access' $(MACRO_CHECK_FAULT_DIR)/workload.log
+	! grep 'has no edge after it' $(MACRO_CHECK_FAULT_DIR)/workload.log | grep -v '^macro clock check: bank3 read '
+	@echo "macro clock check fails on the netlist at the bank 3 read port alone, as it must"
