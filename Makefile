@@ -229,6 +229,8 @@ own-checks:
 	$(SELF_MAKE) spare-report || status=1; \
 	$(SELF_MAKE) check-release-layout || status=1; \
 	$(SELF_MAKE) macro-clock-check || status=1; \
+	$(SELF_MAKE) macro-clock-check-netlist || status=1; \
+	$(SELF_MAKE) macro-clock-check-netlist-bad || status=1; \
 	$(SELF_MAKE) lockstep || status=1; \
 	$(SELF_MAKE) equiv-release || status=1; \
 	$(SELF_MAKE) scan-sim || status=1; \

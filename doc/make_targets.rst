@@ -45,9 +45,11 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make scan-sim``, ``make reset-sim``
      - scan shift through every chain of the final netlist with the store idle, and the
        four-state reset run (``scan-sim-bad`` and ``reset-sim-bad`` show them failing)
-   * - ``make macro-clock-check``
-     - every store macro access followed by a clock edge at its port, on the RTL beside
-       the bench (``macro-clock-check-bad`` shows it failing)
+   * - ``make macro-clock-check``, ``make macro-clock-check-netlist``
+     - every store macro access followed by a clock edge at its port, beside the bench
+       on the RTL and on the final netlist (``macro-clock-check-bad`` and
+       ``macro-clock-check-netlist-bad`` show them failing, the netlist's with the read
+       gate of bank 3 enabled by the port select alone)
    * - ``make lockstep``
      - release 1.3's RTL and release 2.0's side by side under the bench, every port
        compared in every cycle (``lockstep-bad`` plants a one-cycle difference)
@@ -91,9 +93,10 @@ Sign-off
 ``make signoff`` runs outside CI. It builds release 2.0 from the RTL and runs its
 sign-off configuration, ``signoff/ppu_power.toml``. On the finished layout it then runs
 the floorplan check, the IR drop, clock and outline checks, the spare-cell report, the
-macro clock check, the lockstep comparison and unit equivalence with release 1.3, the
-scan shift simulation and the reset simulation. With ``--release`` it rebuilds release
-1.3 from its commit beside the sign-off, at that commit's four threads.
+macro clock check on the RTL and on the final netlist, the lockstep comparison and unit
+equivalence with release 1.3, the scan shift simulation and the reset simulation. With
+``--release`` it rebuilds release 1.3 from its commit beside the sign-off, at that
+commit's four threads.
 
 In release 2.0's release run the layout took 11.5 minutes from synthesis to GDS at
 four threads, the sign-off 52 minutes at 8 jobs, most of it the kit's DRC, and the own

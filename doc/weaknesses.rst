@@ -18,7 +18,9 @@ Power and clock gating
 - The edge after each macro access, which closes the accessed row, rests on the
   control logic of the macro's netlist. The project's model of the macro does not
   model an open row, so the bench cannot fail on it. ``make macro-clock-check`` holds
-  the RTL to the rule on three bench runs, and no gate-level run checks it.
+  the RTL to the rule on three bench runs, and ``make macro-clock-check-netlist`` holds
+  the final netlist to it on the same runs. Both run without delays, so a late or
+  glitching edge of a gated clock is left to the timing checks.
 - The lockstep comparison with release 1.3 compares the ports only. The bank write
   registers, which now hold between writes, and the read-capture registers under the
   kit's model of the macro differ inside. The unit equivalence leaves the store and

@@ -30,18 +30,51 @@ def pin_net(text, span, pin):
     return match
 
 
+def driver(text, net):
+    match = re.search(r"\.(?:X|GCLK)\(\s*" + re.escape(net.strip()) + r"\s*\)", text)
+    if not match:
+        sys.exit(f"netlist fault: no driver of {net.strip()}")
+    start = text.rfind(";", 0, match.start()) + 1
+    head = re.match(r"\s*(\S+)\s+(\\\S+\s|[^\s(]+)", text[start:match.start()])
+    return head.group(1), head.group(2), (start, text.index(";", match.end()))
+
+
+def gate_select(text, macro_name, port):
+    macro = find_instance(text, macro_name)
+    net = pin_net(text, macro, f"clk{port}").group(1)
+
+    # back through the clock tree
+    cell, name, span = driver(text, net)
+    while re.fullmatch(r"sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf\w+)_\d+", cell):
+        net = pin_net(text, span, "A").group(1)
+        cell, name, span = driver(text, net)
+    if not re.fullmatch(r"sky130_fd_sc_hd__s?dlclkp_\d+", cell):
+        sys.exit(f"netlist fault: clk{port} of {macro_name.strip()} comes from {cell} {name.strip()}, not a clock gate")
+
+    select = pin_net(text, macro, f"csb{port}").group(1)
+    enable = pin_net(text, span, "GATE")
+    text = text[:enable.start(1)] + "fault_gate_enable" + text[enable.end(1):]
+    inverter = ("\n wire fault_gate_enable;"
+                f"\n sky130_fd_sc_hd__inv_1 fault_gate_inverter (.A({select}),\n    .Y(fault_gate_enable));")
+    print(f"netlist fault: {name.strip()} GATE takes the inverted csb{port} of {macro_name.strip()}")
+    return text[:span[0]] + inverter + text[span[0]:]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Copy of a netlist with one scan fault, for checks that must fail.")
+    parser = argparse.ArgumentParser(description="Copy of a netlist with one fault, for checks that must fail.")
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--order", help="flop order written by scan_chains.py")
     parser.add_argument("--chain", type=int)
     parser.add_argument("--position", type=int, help="flop index in the chain, from scan_in")
     parser.add_argument("--instance", help="the flop itself, in place of --position")
-    parser.add_argument("--macro", help="store macro instance, for store-select")
-    parser.add_argument("--fault", choices=["sce-low", "skip", "store-select"], required=True,
+    parser.add_argument("--macro", help="store macro instance, for store-select and gate-select")
+    parser.add_argument("--port", type=int, choices=[0, 1], default=1, help="macro port, for gate-select")
+    parser.add_argument("--fault", choices=["sce-low", "skip", "store-select", "gate-select"], required=True,
                         help="sce-low ties the flop's scan enable low, skip feeds the next flop past it, "
-                             "store-select ties the macro's read select low as if it had no scan gate")
+                             "store-select ties the macro's read select low as if it had no scan gate, "
+                             "gate-select opens the clock gate of the macro's port only while the port is "
+                             "selected, so no edge follows an access")
     args = parser.parse_args()
     text = open(args.netlist).read()
 
@@ -53,6 +86,13 @@ def main():
         print(f"netlist fault: {args.macro.strip()} csb1 tied low")
         with open(args.out, "w") as out:
             out.write(text)
+        return
+
+    if args.fault == "gate-select":
+        if not args.macro:
+            sys.exit("netlist fault: gate-select needs --macro")
+        with open(args.out, "w") as out:
+            out.write(gate_select(text, args.macro, args.port))
         return
 
     if args.order is None or args.chain is None or (args.position is None and args.instance is None):
