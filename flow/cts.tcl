@@ -82,7 +82,7 @@ report_slack_summary
 # The placement's fanout bound holds in this session too, so that scan enable
 # and the resets stay trees of buffers.
 set_max_fanout $MAX_FANOUT [current_design]
-repair_design
+repair_design_scan_free
 
 # SCAN ENABLE TREE
 # scan_en must reach every scan flop's SCE through buffers and an even number

@@ -34,9 +34,12 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout
 # 30 to 36% above this extraction (1.33 against 0.98 ns at the worst pin, on nets that
 # detour round the crowded mouths of the east group's channels), so the round holds
 # every slew to 0.7 ns of the 1.0 ns limit in this extraction. The hold margin is
-# small, since these parasitics read close to sign-off's.
+# small, since these parasitics read close to sign-off's. Setup is not: on the first
+# 10 ns layout sign-off read the scan inputs' long port wires and the reset's paths to
+# the clock gates 0.12 ns below this extraction, so setup is repaired to that margin.
 set ECO_SLEW 0.7
 set HOLD_MARGIN 0.05
+set SETUP_MARGIN 0.15
 set CAP_MARGIN 20
 set ECO_ROUNDS 3
 set DIODE_CELL sky130_fd_sc_hd__diode_2
@@ -50,7 +53,7 @@ source $flow_dir/keepouts.tcl
 # extracts them. A net that a repair buffers can still detour when it is routed, so
 # the rounds go on until no pin is over the target.
 proc eco_round {block round} {
-    global HOLD_MARGIN CAP_MARGIN ECO_SLEW DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR
+    global HOLD_MARGIN SETUP_MARGIN CAP_MARGIN ECO_SLEW DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR
     set reports $::env(REPORTS_DIR)
 
     # Starting point
@@ -85,9 +88,9 @@ proc eco_round {block round} {
             }
         }
     }
-    repair_design -cap_margin $CAP_MARGIN
+    repair_design_scan_free -cap_margin $CAP_MARGIN
     if {$round == 1} {
-        repair_timing -setup_margin 0.0 -hold_margin $HOLD_MARGIN
+        repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
     }
 
     # Only new and resized cells may move, so the rest of the routing stays.

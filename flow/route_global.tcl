@@ -148,7 +148,7 @@ report_worst_slack -min -digits 3
 set SETUP_MARGIN 0.10
 set HOLD_MARGIN 0.15
 global_route -start_incremental
-repair_design
+repair_design_scan_free
 repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 detailed_placement
 source $flow_dir/keepouts.tcl

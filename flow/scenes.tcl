@@ -37,6 +37,24 @@ proc read_constraints_with_tree {} {
     }
 }
 
+# ELECTRICAL REPAIR
+# Both modes hold scan_en constant, and repair leaves a constant net alone, so
+# scan_en is set free in both modes while slew, capacitance and fanout are
+# repaired, and held again for the timing that follows. Without this the scan
+# enable tree and the clock gates' test enables kept slews of up to 3.4 ns.
+proc repair_design_scan_free {args} {
+    global SCAN_ENABLE_PORT
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
+    }
+    repair_design {*}$args
+    foreach {mode value} {shift 1 func 0} {
+        set_mode $mode
+        set_case_analysis $value [get_ports $SCAN_ENABLE_PORT]
+    }
+}
+
 # TIMING REPORTS
 proc report_scenes {file} {
     global REPORT_PATHS
