@@ -77,13 +77,14 @@ check_outline_bad:
 		CHECK_DEF=$(BAD_DIR)/die_wide.def; then echo "outline check passed a wider die" >&2; exit 1; fi
 	grep -q '^FAIL outline:die' $(BAD_DIR)/outline.rpt
 
-# RELEASE 1.3'S PLACE IN THE CHIP
+# RELEASE 2.0'S PLACE IN THE CHIP
 # The outline, the signal pins in order, the macro places and the power grid of the
-# finished layout against release 1.3's, recorded in eco/layout_1_3.txt. The floorplan
-# takes the pin boxes from eco/pins_1_3.txt. Both records are written from release 1.3
-# rebuilt by make rebuild-release.
-LAYOUT_RECORD := eco/layout_1_3.txt
+# finished layout against release 2.0's, recorded in eco/layout_2_0.txt from release
+# 2.0 rebuilt by make rebuild-release. Release 2.0 kept release 1.3's, and the
+# floorplan takes the pin boxes from eco/pins_1_3.txt, written from release 1.3 rebuilt.
+LAYOUT_RECORD := eco/layout_2_0.txt
 PIN_TABLE := eco/pins_1_3.txt
+RELEASE_2_0_DEF := $(RELEASES_DIR)/2.0/build/ppu/final.def
 RELEASE_1_3_DEF := $(RELEASES_DIR)/1.3/build/metal/layout/final.def
 
 .PHONY: check-release-layout check-release-layout-bad layout-record pin-table
@@ -102,9 +103,12 @@ check-release-layout-bad:
 	grep -q '^FAIL pins' $(BAD_DIR)/layout_record.log
 	@echo "layout record check fails on a moved pin, as it must"
 
-layout-record pin-table:
-	@test -f $(RELEASE_1_3_DEF) || { echo "no $(RELEASE_1_3_DEF): make rebuild-release RELEASE=1.3 first" >&2; exit 1; }
-	python3 scripts/pin_record.py $(RELEASE_1_3_DEF) --write $(CHECK_DIR)/layout_record.txt
-	python3 scripts/pin_record.py $(RELEASE_1_3_DEF) --pin-table $(CHECK_DIR)/pin_table.txt
+layout-record:
+	@test -f $(RELEASE_2_0_DEF) || { echo "no $(RELEASE_2_0_DEF): make rebuild-release RELEASE=2.0 first" >&2; exit 1; }
+	python3 scripts/pin_record.py $(RELEASE_2_0_DEF) --write $(CHECK_DIR)/layout_record.txt
 	{ grep '^#' $(LAYOUT_RECORD); cat $(CHECK_DIR)/layout_record.txt; } > $(LAYOUT_RECORD)
+
+pin-table:
+	@test -f $(RELEASE_1_3_DEF) || { echo "no $(RELEASE_1_3_DEF): make rebuild-release RELEASE=1.3 first" >&2; exit 1; }
+	python3 scripts/pin_record.py $(RELEASE_1_3_DEF) --pin-table $(CHECK_DIR)/pin_table.txt
 	{ grep '^#' $(PIN_TABLE); cat $(CHECK_DIR)/pin_table.txt; } > $(PIN_TABLE)

@@ -1,5 +1,5 @@
-# Outline, signal pins in order, macro places and power grid of release 1.3's final DEF, written by
-# scripts/pin_record.py --write from release 1.3 rebuilt by make rebuild-release (make layout-record).
+# Outline, signal pins in order, macro places and power grid of release 2.0's final DEF, written by
+# scripts/pin_record.py --write from release 2.0 rebuilt by make rebuild-release RELEASE=2.0 (make layout-record).
 DIEAREA ( 0 0 ) ( 3413660 1145120 ) ;
 pin VDD 4e449707d1adf8d0
 pin VSS b41a6b054d523ac0
