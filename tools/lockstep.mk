@@ -71,11 +71,12 @@ lockstep-bad: $(LOCKSTEP_SOURCES)
 # borders, and the whole of it left the proof undecided within ten minutes. A test_enable input that release 2.0's
 # unit lacks is tied low in the copy of the netlist, so each claim holds in functional mode. ppu_coinc_seen is the
 # coincidence unit inside a wrapper that holds it to its inputs and outputs as the channels use them, because the
-# bare unit differs in decision fields that nothing reads. EQ_RELEASE_UNITS must prove equivalent.
-# EQ_RELEASE_OPEN are run and reported without failing the target.
+# bare unit differs in decision fields that nothing reads. EQ_RELEASE_UNITS must prove equivalent. EQ_RELEASE_OPEN
+# are run and reported without failing the target: the page manager and the channels have registers that release
+# 2.0 lacks (a registered hit, tap and pending flag), which cannot pair, and the lockstep covers them.
 EQ_RELEASE_DIR ?= build/equiv_release
-EQ_RELEASE_UNITS ?= ppu_page_mgr ppu_readout ppu_regs ppu_apb $(addprefix ppu_channel.,0 1 2 3 4 5 6 7) ppu_coinc_seen
-EQ_RELEASE_OPEN ?= ppu_coinc ppu_store
+EQ_RELEASE_UNITS ?= ppu_readout ppu_regs ppu_apb ppu_store ppu_coinc ppu_coinc_seen
+EQ_RELEASE_OPEN ?= ppu_page_mgr $(addprefix ppu_channel.,0 1 2 3 4 5 6 7)
 EQ_RELEASE_BUDGET ?= 300
 
 # A unit is a module name, with .N for channel N.
@@ -155,11 +156,11 @@ equiv-release: $(LOCKSTEP_SOURCES)
 	done; \
 	[ $$failed -eq 0 ] || { echo "equiv-release: $$failed claimed units not proven" >&2; exit 1; }
 
-# The store's gated bank registers and macro clocks differ from release 1.3's, so claiming it must fail.
+# The page manager's registered pending flag has no partner in release 2.0, so claiming it must fail.
 equiv-release-bad: $(LOCKSTEP_SOURCES)
-	if $(LOCKSTEP_MAKE) equiv-release EQ_RELEASE_UNITS=ppu_store EQ_RELEASE_OPEN= \
+	if $(LOCKSTEP_MAKE) equiv-release EQ_RELEASE_UNITS=ppu_page_mgr EQ_RELEASE_OPEN= \
 		EQ_RELEASE_DIR=$(EQ_RELEASE_DIR)/bad LOCKSTEP_DIR=$(LOCKSTEP_DIR); then \
-		echo "equiv-release passed with the store claimed" >&2; exit 1; fi
-	@echo "equiv-release fails when it claims the store, as it must"
+		echo "equiv-release passed with the page manager claimed" >&2; exit 1; fi
+	@echo "equiv-release fails when it claims the page manager, as it must"
 
 endif
