@@ -77,6 +77,28 @@ check_outline_bad:
 		CHECK_DEF=$(BAD_DIR)/die_wide.def; then echo "outline check passed a wider die" >&2; exit 1; fi
 	grep -q '^FAIL outline:die' $(BAD_DIR)/outline.rpt
 
+# CLOCK DRIFT
+# The clk_sample paths of the tree stage's estimate against those of the finished
+# layout with extracted parasitics at ss (CHECK_SPEF_DIR), compared by net class,
+# gated group and sink. Both databases are read as the flow wrote them.
+DRIFT_CORNER := ss_100C_1v60
+DRIFT_DIR = $(CHECK_DIR)/clock_drift
+
+.PHONY: clock_drift
+
+clock_drift:
+	@test -n '$(PNR)' || { echo 'tools/tools.mk sets no PNR command' >&2; exit 1; }
+	@test -f $(CHECK_SPEF_DIR)/$(DRIFT_CORNER).spef || { echo "CHECK_SPEF_DIR holds no $(DRIFT_CORNER).spef" >&2; exit 1; }
+	@mkdir -p $(DRIFT_DIR)
+	MACRO_TCL=$(MACRO_TCL) SDC_FILE=$(SDC_FUNC) CORNER=$(DRIFT_CORNER) LOAD_DB=$(LAYOUT_DIR)/3_cts.odb \
+		PATHS_FILE=$(DRIFT_DIR)/tree.tsv $(PNR) scripts/clock_paths.tcl > $(DRIFT_DIR)/tree.log 2>&1
+	MACRO_TCL=$(MACRO_TCL) SDC_FILE=$(SDC_FUNC) CORNER=$(DRIFT_CORNER) LOAD_DB=$(LAYOUT_DIR)/final.odb \
+		SPEF_FILE=$(CHECK_SPEF_DIR)/$(DRIFT_CORNER).spef PATHS_FILE=$(DRIFT_DIR)/routed.tsv \
+		$(PNR) scripts/clock_paths.tcl > $(DRIFT_DIR)/routed.log 2>&1
+	python3 scripts/clock_drift.py $(DRIFT_DIR)/tree.tsv $(DRIFT_DIR)/routed.tsv --def $(LAYOUT_DIR)/final.def \
+		> $(DRIFT_DIR)/clock_drift.rpt
+	head -2 $(DRIFT_DIR)/clock_drift.rpt
+
 # RELEASE 2.0'S PLACE IN THE CHIP
 # The outline, the signal pins in order, the macro places and the power grid of the
 # finished layout against release 2.0's, recorded in eco/layout_2_0.txt from release

@@ -36,6 +36,13 @@ set CTS_BUFFERS {
     sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 }
 set_max_transition $CTS_MAX_SLEW -clock_path [all_clocks]
+
+# CLOCK WIRES
+# The builder prices the wires above the leaves by the layers they will take.
+# With the table's met4, the branches that run far on met4 came up to 0.37 ns
+# later after routing than the estimate showed and the store's banks 0.05 ns,
+# which spread the registers from 0.21 to 0.39 ns at ss.
+set_layer_rc -layer met4 -capacitance $CLOCK_MET4_CAPACITANCE
 estimate_parasitics -placement
 
 # Unbounded, the builder spends skew on data paths that would gain from a later
@@ -52,7 +59,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_4
+# Every level above the leaves is routed with the builder's wider spacing.
+# Coupling to signal wires made a third of the routed tree's capacitance and
+# ranged from 0.03 to 0.08 fF/um between nets, which no estimate foresees.
+clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_4 \
+    -apply_ndr full
 report_cts -out_file $reports/cts.rpt
 
 # MACRO CLOCK PINS

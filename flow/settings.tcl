@@ -68,6 +68,12 @@ set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
 set MAX_FANOUT 24
 
+# CLOCK TREE
+# The tree is built with met4 priced above the platform's 0.148 fF/um. Routed
+# with the builder's spaced rule, its met4 wires extract at about 0.17 fF/um at
+# ss, over wires a tenth longer than the estimate's.
+set CLOCK_MET4_CAPACITANCE 1.90E-04       ;# pF/um
+
 # REPORTS
 set REPORT_PATHS 20
 set DENSITY_BIN 100.0
