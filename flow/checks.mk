@@ -43,8 +43,12 @@ check_ir_fast:
 
 check_clocks: $(addprefix check_clocks_,$(CHECK_CLOCK_CORNERS))
 
+# The register skew target of the 100 MHz grade (Cactus-PPU plan, Speed grade).
+CLOCK_SKEW_LIMIT := 0.375
+
 check_clocks_%:
-	$(call run_check,scripts/check_clocks.tcl,clocks_$*,CORNER=$* GATE_REPORT=$(CHECK_DIR)/clock_gates_$*.rpt \
+	$(call run_check,scripts/check_clocks.tcl,clocks_$*,CORNER=$* SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT) \
+		GATE_REPORT=$(CHECK_DIR)/clock_gates_$*.rpt \
 		SPEF_FILE=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$*.spef))
 
 check_outline:

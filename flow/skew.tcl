@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # because the fill that the finish adds and the functional constraints that the
 # clock check reads move the arrivals a little.
 set SKEW_CLOCK clk_sample
-set SKEW_TARGET [expr {[info exists ::env(SKEW_TARGET)] ? $::env(SKEW_TARGET) : 0.40}]
+set SKEW_TARGET [expr {[info exists ::env(SKEW_TARGET)] ? $::env(SKEW_TARGET) : 0.30}]
 set SKEW_GUARD 0.15
 set SKEW_ROUNDS [expr {[info exists ::env(SKEW_ROUNDS)] ? $::env(SKEW_ROUNDS) : 4}]
 set DIODE_CELL sky130_fd_sc_hd__diode_2
