@@ -4,7 +4,6 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/reset_release.sv",
     "rtl/sram_256x32.sv",
     "rtl/ch_cfd.sv",
     "rtl/ch_energy.sv",

@@ -6,7 +6,6 @@ module ch_capture #(
     input  logic              rst_n,
     input  logic              test_enable,
     input  logic              hit,
-    input  logic              request,         // copy of hit
     input  logic [4:0]        cfg_trace_len,
     input  logic [4:0]        cfg_pretrig,
     output logic              resv_req,
@@ -68,9 +67,9 @@ module ch_capture #(
 
     // The event needs ceil((4 + N/2) / 16) pages. The idle page is its first, so the count
     // reserved here covers the others and the next idle page.
-    assign resv_req   = request;
+    assign resv_req   = hit;
     assign resv_pages = 4'((6'(cfg_trace_len) + 6'd4) >> 2);
-    assign started    = request && resv_grant;
+    assign started    = hit && resv_grant;
     assign idle       = state_q == IDLE;
 
     // EVENT FIELDS

@@ -63,11 +63,7 @@ module ch_energy #(
     logic [ENERGY_DEPTH-1:0][15:0]      block_line;     // entry j holds d[m - 1 - j] with block_done
     logic [2**INDEX_WIDTH-1:0][15:0]    tap_choices;
     logic [INDEX_WIDTH-1:0]             tap_index_q;    // K + F - 1
-    logic [INDEX_WIDTH-1:0]             tap_index_next;
-    logic [INDEX_WIDTH-1:0]             line_index;
     logic [6:0]                         tap_blocks;
-    logic [15:0]                        tap_next;
-    logic [15:0]                        tap_q;          // entry tap_index_q of the line
     logic signed [16:0]                 difference_q;   // d[m] - d[m - K - F]
     logic                               difference_valid;
 
@@ -89,35 +85,8 @@ module ch_energy #(
 
     // K + F above the depth is outside the specification. The tap stops at the last entry,
     // and the padding of the choices is never selected.
-    assign tap_blocks     = 7'(cfg_rise) + 7'(cfg_flat);
-    assign tap_choices    = (2**INDEX_WIDTH * 16)'(block_line);
-    assign tap_index_next = tap_blocks > 7'(ENERGY_DEPTH) ? INDEX_WIDTH'(ENERGY_DEPTH - 1) : INDEX_WIDTH'(tap_blocks - 7'd1);
-
-    // TAP
-
-    // The tapped entry is taken from the line and index that the next edge will hold, so
-    // the difference starts at a register. When the line shifts, entry i comes from entry
-    // i - 1, and entry 0 from the block sum.
-    logic tap_clock;
-
-    assign line_index = tap_index_next - INDEX_WIDTH'(block_done);
-    assign tap_next   = block_done && tap_index_next == '0 ? block_sum : tap_choices[line_index];
-
-    // The entry changes only when the line shifts or the index moves.
-    clock_gate u_tap_gate (
-        .clk        (clk),
-        .enable     (block_done | (tap_index_next != tap_index_q) | ~rst_n),
-        .test_enable(test_enable),
-        .gclk       (tap_clock)
-    );
-
-    always_ff @(posedge tap_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            tap_q <= '0;
-        end else begin
-            tap_q <= tap_next;
-        end
-    end
+    assign tap_blocks  = 7'(cfg_rise) + 7'(cfg_flat);
+    assign tap_choices = (2**INDEX_WIDTH * 16)'(block_line);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -125,9 +94,8 @@ module ch_energy #(
             difference_q     <= '0;
             difference_valid <= 1'b0;
         end else begin
-            assert (tap_q == tap_choices[tap_index_q]);
-            tap_index_q      <= tap_index_next;
-            difference_q     <= $signed({1'b0, block_sum}) - $signed({1'b0, tap_q});
+            tap_index_q      <= tap_blocks > 7'(ENERGY_DEPTH) ? INDEX_WIDTH'(ENERGY_DEPTH - 1) : INDEX_WIDTH'(tap_blocks - 7'd1);
+            difference_q     <= $signed({1'b0, block_sum}) - $signed({1'b0, tap_choices[tap_index_q]});
             difference_valid <= block_done;
         end
     end

@@ -41,25 +41,17 @@ module ppu #(
 
     // RESETS AND TEST
 
-    logic [7:0] channel_rst_n;
-    logic       store_rst_n;
-    logic       pages_rst_n;
-    logic       rst_n;            // register file, coincidence and trace settings
-    logic       presetn_sync;
-    logic       test_enable;
+    logic rst_n;
+    logic presetn_sync;
+    logic test_enable;
 
     assign test_enable = test_mode || scan_en;
 
-    // The sample reset's release reaches some 16,000 clear pins and clock gate enables.
-    // Each region gets its own copy of the release register, so no release net spans
-    // the strip.
-    reset_release #(
-        .COPIES(11)
-    ) u_reset_sample (
+    reset_sync u_reset_sample (
         .clk      (clk_sample),
         .arst_n   (rst_sample_n),
         .test_mode(test_mode),
-        .rst_n    ({rst_n, pages_rst_n, store_rst_n, channel_rst_n})
+        .rst_n    (rst_n)
     );
 
     reset_sync u_reset_apb (
@@ -245,7 +237,7 @@ module ppu #(
             .ENERGY_DEPTH(ENERGY_DEPTH)
         ) u_channel (
             .clk            (clk_sample),
-            .rst_n          (channel_rst_n[c]),
+            .rst_n          (rst_n),
             .test_enable    (test_enable),
             .adc_sample     (adc_data[14 * c +: 14]),
             .cfg_enable     (cfg_ch_enable[c]),
@@ -314,7 +306,7 @@ module ppu #(
 
     ppu_page_mgr u_page_mgr (
         .clk              (clk_sample),
-        .rst_n            (pages_rst_n),
+        .rst_n            (rst_n),
         .test_enable      (test_enable),
         .cfg_trace_len    (cfg_trace_len),
         .resv_req         (resv_req),
@@ -354,7 +346,7 @@ module ppu #(
 
     ppu_store u_store (
         .clk        (clk_sample),
-        .rst_n      (store_rst_n),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .test_enable(test_enable),
         .wr_valid   (wr_valid),
@@ -369,7 +361,7 @@ module ppu #(
 
     ppu_readout u_readout (
         .clk            (clk_sample),
-        .rst_n          (pages_rst_n),
+        .rst_n          (rst_n),
         .test_enable    (test_enable),
         .link_needed    (link_needed),
         .link_from      (link_from),

@@ -205,10 +205,8 @@ module ppu_channel #(
 
     logic above;
     logic above_q;
-    logic trig_next;
 
-    assign above     = filter_q > $signed({2'b00, cfg_thresh});
-    assign trig_next = enabled && above && !above_q;
+    assign above = filter_q > $signed({2'b00, cfg_thresh});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -216,7 +214,7 @@ module ppu_channel #(
             trig    <= 1'b0;
         end else begin
             above_q <= above;
-            trig    <= trig_next;
+            trig    <= enabled && above && !above_q;
         end
     end
 
@@ -264,9 +262,6 @@ module ppu_channel #(
     logic [8:0] energy_span_q;           // (m_e + 1) * D - n_t
     logic [8:0] longest_span;
     logic [8:0] dead_count;              // busy samples left, this one included
-    logic [8:0] dead_next;
-    logic       hit_q;
-    logic       request_q;               // copy of hit_q for the reservation
 
     assign decim_shift = cfg_decim[1] ? 2'd2 : {1'b0, cfg_decim[0]};
 
@@ -293,7 +288,7 @@ module ppu_channel #(
     end
 
     assign busy = starting_q || dead_count != '0;
-    assign hit  = hit_q;
+    assign hit  = trig && !busy;
 
     // Settings are taken in the hit cycle and the count is loaded one cycle later, while
     // starting_q covers sample n_t + 1.
@@ -318,35 +313,22 @@ module ppu_channel #(
         end
     end
 
-    always_comb begin
-        dead_next = dead_count;
-        if (starting_q) begin
-            dead_next = longest_span + 9'd39;
-        end else if (dead_count != '0) begin
-            dead_next = dead_count - 9'd1;
-        end
-    end
-
-    // The hit is trig && !busy, registered from the terms of the cycle before, so that the
-    // reservation starts at a flop. A hit's own capture cannot mark the next cycle busy in
-    // time, but trig never holds for two cycles, so the next cycle has no hit anyway.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             starting_q <= 1'b0;
             dead_count <= '0;
-            hit_q      <= 1'b0;
-            request_q  <= 1'b0;
         end else begin
             starting_q <= started;
 
             // The event must be closed, its header written or its pages returned, by the
             // end of its dead time.
             assert (busy || capture_idle);
-            assert (hit_q == (trig && !busy));
 
-            dead_count <= dead_next;
-            hit_q      <= trig_next && dead_next == '0;
-            request_q  <= trig_next && dead_next == '0;
+            if (starting_q) begin
+                dead_count <= longest_span + 9'd39;
+            end else if (dead_count != '0) begin
+                dead_count <= dead_count - 9'd1;
+            end
         end
     end
 
@@ -453,7 +435,6 @@ module ppu_channel #(
         .rst_n          (rst_n),
         .test_enable    (test_enable),
         .hit            (hit),
-        .request        (request_q),
         .cfg_trace_len  (cfg_trace_len),
         .cfg_pretrig    (cfg_pretrig),
         .resv_req       (resv_req),

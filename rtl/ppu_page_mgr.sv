@@ -287,9 +287,6 @@ module ppu_page_mgr (
     // the tail event's last word. Otherwise the page goes to the readout directly, through
     // direct_page_q or in the same cycle, so no link lands in a page that is being freed.
     logic [7:0] waiting_q;
-    logic       events_pending_q;      // waiting_q is not zero
-    logic       waiting_up;
-    logic       waiting_down;
     logic [6:0] chain_tail_q;
     logic       chain_open_q;
     logic [6:0] direct_page_q;
@@ -312,10 +309,8 @@ module ppu_page_mgr (
     end
 
     assign completing        = |complete_req;
-    assign events_pending    = events_pending_q;
+    assign events_pending    = waiting_q != '0;
     assign st_events_waiting = waiting_q;
-    assign waiting_up        = completing && !read_start;
-    assign waiting_down      = !completing && read_start;
 
     always_comb begin
         if (direct_valid_q) begin
@@ -329,26 +324,18 @@ module ppu_page_mgr (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            waiting_q        <= '0;
-            events_pending_q <= 1'b0;
-            chain_tail_q     <= '0;
+            waiting_q      <= '0;
+            chain_tail_q   <= '0;
             chain_open_q   <= 1'b0;
             direct_page_q  <= '0;
             direct_valid_q <= 1'b0;
         end else begin
             // The start comes late in the cycle, after ev_ready, so both sums are formed
-            // ahead of it. The zero test of the next count is registered with it, because
-            // the pending flag steers the next-page lookup early in the readout's cycle.
-            assert (events_pending_q == (waiting_q != '0));
-            if (waiting_up) begin
+            // ahead of it.
+            if (completing && !read_start) begin
                 waiting_q <= waiting_q + 8'd1;
-            end else if (waiting_down) begin
+            end else if (!completing && read_start) begin
                 waiting_q <= waiting_q - 8'd1;
-            end
-            if (waiting_up) begin
-                events_pending_q <= waiting_q != 8'hff;
-            end else if (waiting_down) begin
-                events_pending_q <= waiting_q != 8'd1;
             end
             if (completing) begin
                 chain_tail_q <= complete_last_page;
