@@ -70,13 +70,14 @@ lockstep-bad: $(LOCKSTEP_SOURCES)
 # of the same unit, registers paired and clock gates read as enables. The flow's flat netlist keeps no unit
 # borders, and the whole of it left the proof undecided within ten minutes. A test_enable input that release 2.0's
 # unit lacks is tied low in the copy of the netlist, so each claim holds in functional mode. ppu_coinc_seen is the
-# coincidence unit inside a wrapper that holds it to its inputs and outputs as the channels use them, because the
-# bare unit differs in decision fields that nothing reads. EQ_RELEASE_UNITS must prove equivalent. EQ_RELEASE_OPEN
-# are run and reported without failing the target: the page manager and the channels have registers that release
-# 2.0 lacks (a registered hit, tap and pending flag), which cannot pair, and the lockstep covers them.
+# coincidence unit inside a wrapper that holds it to its inputs and outputs as the channels use them. EQ_RELEASE_UNITS
+# must prove equivalent. EQ_RELEASE_OPEN are run and reported without failing the target. EQ_UNIT_RTL names the
+# current sources, so that the bad twin can swap one file.
 EQ_RELEASE_DIR ?= build/equiv_release
-EQ_RELEASE_UNITS ?= ppu_readout ppu_regs ppu_apb ppu_store ppu_coinc ppu_coinc_seen
-EQ_RELEASE_OPEN ?= ppu_page_mgr $(addprefix ppu_channel.,0 1 2 3 4 5 6 7)
+EQ_RELEASE_UNITS ?= ppu_page_mgr ppu_readout ppu_regs ppu_apb ppu_store ppu_coinc ppu_coinc_seen \
+	$(addprefix ppu_channel.,0 1 2 3 4 5 6 7)
+EQ_RELEASE_OPEN ?=
+EQ_UNIT_RTL ?= $(RTL_FILES)
 EQ_RELEASE_BUDGET ?= 300
 
 # A unit is a module name, with .N for channel N.
@@ -106,7 +107,7 @@ equiv-unit: $(LOCKSTEP_SOURCES) $(STORE_LIB) $(STORE_LEF)
 	grep -q 'UNIT_PARAMETERS' $(EQ_UNIT_DIR)/synth/unit.tcl && grep -q 'UNIT_RESETS' $(EQ_UNIT_DIR)/synth/unit.tcl
 	UNIT_PARAMETERS="$(addprefix -parameter ,$(EQ_UNIT_PARAMETERS))" UNIT_RESETS="$(EQ_UNIT_RESETS)" \
 	SYNTH_TOP=$(EQ_UNIT_TOP) SYNTH_OUT=$(EQ_UNIT_DIR)/synth SYNTH_THREADS=$(TOOL_THREADS) \
-	SYNTH_SOURCES="$(RTL_FILES) $(EQ_UNIT_SOURCES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_SOURCES="$(EQ_UNIT_RTL) $(EQ_UNIT_SOURCES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
 	SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_MACRO_LIB=$(STORE_LIB) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(STORE_LEF) \
 	gatesyn $(EQ_UNIT_DIR)/synth/unit.tcl > $(EQ_UNIT_DIR)/synth/synth.log 2>&1 \
@@ -156,11 +157,19 @@ equiv-release: $(LOCKSTEP_SOURCES)
 	done; \
 	[ $$failed -eq 0 ] || { echo "equiv-release: $$failed claimed units not proven" >&2; exit 1; }
 
-# The page manager's registered pending flag has no partner in release 2.0, so claiming it must fail.
+# A copy of the readout whose last-word flag leaves inverted must fail when the readout is claimed.
+EQ_BAD_READOUT := $(EQ_RELEASE_DIR)/bad/ppu_readout.sv
+
 equiv-release-bad: $(LOCKSTEP_SOURCES)
-	if $(LOCKSTEP_MAKE) equiv-release EQ_RELEASE_UNITS=ppu_page_mgr EQ_RELEASE_OPEN= \
+	@mkdir -p $(dir $(EQ_BAD_READOUT))
+	sed -e 's/{ev_last, ev_data} <= {select_last_q, select_data_q};/{ev_last, ev_data} <= {~select_last_q, select_data_q};/' \
+		rtl/ppu_readout.sv > $(EQ_BAD_READOUT)
+	! cmp -s rtl/ppu_readout.sv $(EQ_BAD_READOUT)
+	if $(LOCKSTEP_MAKE) equiv-release EQ_RELEASE_UNITS=ppu_readout EQ_RELEASE_OPEN= \
+		EQ_UNIT_RTL="$(subst rtl/ppu_readout.sv,$(EQ_BAD_READOUT),$(RTL_FILES))" \
 		EQ_RELEASE_DIR=$(EQ_RELEASE_DIR)/bad LOCKSTEP_DIR=$(LOCKSTEP_DIR); then \
-		echo "equiv-release passed with the page manager claimed" >&2; exit 1; fi
-	@echo "equiv-release fails when it claims the page manager, as it must"
+		echo "equiv-release passed a readout with its last-word flag inverted" >&2; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_RELEASE_DIR)/bad/ppu_readout/run.log
+	@echo "equiv-release fails on a readout with its last-word flag inverted, as it must"
 
 endif
