@@ -14,7 +14,11 @@ handshake under random reset pulses and random synchronizer resolution. The powe
 section of the plan for release 2.0 was reviewed (PR) from the requirements and that
 section, with the rest of the plan, the interface and the macro's models and Liberty,
 working each gate's enable cycle by cycle through resets, scan, back-pressure and the
-macro's own control logic.
+macro's own control logic. The speed grade of release 3.0 (GR) was reviewed from the
+requirements, the plan with its Speed grade section, the interface, the grade's limits
+and constraints and the RTL of the changes then proposed, working each retimed
+register cycle by cycle through resets, test capture and setting changes against
+release 2.0, and recomputing the budgets, the skew target and the power.
 Every finding below was shown with a concrete failing case. Each was fixed in the plan
 or, from release 1.1, in the design, except where the fix column says that the
 interface states the outcome. *Cactus-PPU plan* and *Cactus-PPU interface* describe
@@ -305,12 +309,80 @@ the design as fixed.
      - run record *Release 2.0: power recovery* (release 1.3's placed netlist by the
        same estimate)
 
+   * - GR-1
+     - The eleven copies of the reset release stage were all placed beside the first
+       stage at the die centre (x = 1,499 to 1,663 um), so the store's copy drove
+       clock gates from x = 48 to 3,361 um, the class that had missed by 1.87 ns.
+     - minor
+     - The copies were taken out with the other RTL changes, and the plan says why
+       they failed (Speed grade, Resets). The single release and its chain are listed
+       among the known weaknesses.
+     - fifth 10 ns layout (store gate enables 1.26 ns short before repair, stopped);
+       the closing run's slack check
+   * - GR-2
+     - The plan's "no class is bound by wire" counted wire RC delay only, while the
+       reset release (42 buffers over 1,716 um), the crossing's decode (25 buffers,
+       1,986 um) and the register file's counters (1,982 um) are limited by
+       distance through repeaters.
+     - minor
+     - Speed grade, Floorplan names the four distance-bound classes and rests the
+       unchanged floorplan on the routed sign-off results.
+     - second 10 ns layout and the closing run (sign-off slack check)
+   * - GR-3
+     - The RTL changes were justified by a placed miss of 0.116 ns that the flow
+       already closed: release 2.0's RTL at 10 ns routed to +0.518 ns with the flow's
+       extraction, the RTL changes to +0.122 ns.
+     - minor
+     - The choice was made on sign-off's figures (+0.383 ns against +0.091 ns), and
+       release 3.0 keeps release 2.0's RTL.
+     - second and fourth 10 ns layouts (sign-off slack check)
+   * - GR-4
+     - In test capture (``test_mode`` high, ``scan_en`` low) the energy line's gate and
+       the proposed tap gate are both open, so the line shifts without
+       ``block_done`` while the tap took the entry at the unshifted index, and its
+       assertion fired.
+     - minor
+     - The tapped entry is not in release 3.0.
+     - lockstep and unit equivalence with release 2.0 (every unit paired)
+   * - GR-5
+     - Figures true at 13.333 ns were stated as current: ``ev_ready``'s 6.0 ns budget,
+       6.65 ns of slack on the read request to the far banks and +3.51 ns on the read
+       data, the 0.5 ns skew check and 0.40 ns window, 15,454 sinks and chains of
+       1,939 or 1,940 flops, and a 1.28 us rise time read as a 100 MHz figure.
+     - minor
+     - Each is restated for 10 ns or labelled with its release and period.
+     - not a run: a reading of the plan
+   * - GR-6
+     - The skew repair's window was said to sit inside the 0.375 ns target by the
+       fill's allowance of release 2.0 (0.014 ns), which gives 0.361 ns, not 0.30 ns.
+     - minor
+     - The plan states the derivation used: release 2.0's 0.1 ns allowance scaled
+       with the period.
+     - the closing run's clock check
+   * - GR-7
+     - The held APB words were said to be qualified two periods after they settle,
+       while they are used one period after the 10 ns bound and two after launch;
+       and 3.5 and 4.0 ns are 35.0% and 40.0% of the period against release 2.0's
+       35.25% and 39.75%.
+     - minor
+     - Both statements are corrected, the budgets called rounded to 0.5 ns.
+     - the closing run's sdc and constrained checks
+
 The power review found sound: the enable timing of every gated group and the read
 latency (request at r, ``ev_data`` at r + 4), the gate and flop counts, the page
 tables' values in every cycle, back-pressure, which never reaches a gate's latch, a
 bank written and read in one cycle, scan shift and test capture with
 ``test_mode | scan_en`` on every gate, the first cycle after each reset, and the
 gates' freedom from glitches.
+
+The speed grade review found sound: the registered hit, the pending flag and the
+energy tap in the functional mode against release 2.0 (first cycle after reset,
+channel enable, filter restart, count wrap, settings written at a block's end, a tap
+index clamped to 15), the reset copies' common release edge and their test-mode
+bypass, the port budgets against the 50% limit, the crossing from ``clk_sample`` to
+``pclk``, the skew target of 3.75% of the period, the power scaling (117.64 mW,
+12.36 mW to spare), the cell count under 74,000, the macro's minimum period and
+pulse width, the throughput cycle counts and the power grid's reserve.
 
 The first review also worked these through and found them sound: the bank map and the
 slot schedule over every phase, no row read and written in one cycle after a page is

@@ -1,7 +1,8 @@
 Cactus-PPU interface
 ====================
 
-The block ``ppu`` takes eight 14-bit converter channels on ``clk_sample`` (75 MHz),
+The block ``ppu`` takes eight 14-bit converter channels on ``clk_sample`` (100 MHz
+in release 3.0, 75 MHz in release 2.0, with the same behaviour in every cycle),
 finds and measures pulses, stores accepted events in a paged store of 2,048 words and
 sends them on a 32-bit valid/ready stream. Registers are reached over APB on ``pclk``
 (25 MHz), which is asynchronous to ``clk_sample``.
@@ -24,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 13.333 ns
+     - sample clock, 10.0 ns (release 2.0: 13.333 ns)
    * - ``rst_sample_n``
      - in
      - 1

@@ -1,8 +1,9 @@
 Cactus-PPU plan
 ===============
 
-Cactus-PPU (level ``ppu``) takes eight 14-bit converter channels at 75 MHz, finds
-pulses on each, measures their energy and constant-fraction time, and keeps the
+Cactus-PPU (level ``ppu``) takes eight 14-bit converter channels at 100 MHz (release
+3.0, the speed grade below) or 75 MHz (release 2.0, the same design), finds pulses on
+each, measures their energy and constant-fraction time, and keeps the
 accepted events in a paged waveform store of 2,048 words. A readout follows the stored
 events and sends each as four header words and its waveform on a 32-bit valid/ready
 stream to the link block. The store is built from eight 256x32 macros
@@ -131,9 +132,10 @@ Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for
 hold. The derate is 5% on cells and nets and 10% on the macros in every mode, because
 their Liberty is typical only. Every figure that rests on the macro timing is marked
 as an estimate. Uncertainty, port budgets, drivers and loads are the locked limits of
-the level (``signoff/ppu.limits.toml``). The requirements give no budget for
-``ev_ready`` or the APB outputs, so we hold ``ev_ready`` to the 6.0 ns of the other
-north-edge inputs and the APB outputs to the APB input budget.
+the level (``signoff/ppu_fast.limits.toml`` for the 100 MHz grade, whose budgets are
+under Speed grade). The requirements give no budget for ``ev_ready`` or the APB
+outputs, so we hold ``ev_ready`` to the budget of the other north-edge inputs and the
+APB outputs to the APB input budget.
 
 The constraints have no multicycle path, clock group or blanket false path. The
 resets are bounded by a maximum delay of one sample period to the clear pins, with no
@@ -315,8 +317,9 @@ Here we describe how they are built.
   dropped or piled up, and is taken at the hit.
 
 ``ENERGY_DEPTH`` is set to 16, the depth nearest the planned size (see Cell counts).
-At depth 16 and decimation 4 the longest rise time is 16 x 4 x 13.33 ns = 0.85 us,
-against about 1.3 us (1.28 us) at the planned depth of 24. The range of 16 to 32
+At depth 16 and decimation 4 the longest rise time is 16 x 4 x 13.33 ns = 0.85 us at
+75 MHz (0.64 us at 100 MHz), against about 1.3 us (1.28 us, 0.96 us at 100 MHz) at
+the planned depth of 24. The range of 16 to 32
 that the requirements accept allows it, and every depth in that range was at least
 58,000 cells, so the deeper filters would have cost area without bringing the block
 nearer its planned size.
@@ -408,8 +411,8 @@ link included, loses and repeats nothing.
 Note that the word leaving at the same edge must count as room. With four registers
 from the request to ``ev_data`` and a count on registered state alone, the stream
 drops one cycle after a stall is released, which the pipeline model found. ``ev_ready``
-therefore enters the request enable without a register, within its 6.0 ns input
-budget. Two other forms keep the count registered and the stream gapless in the
+therefore enters the request enable without a register, within its input budget
+(4.5 ns of the 10.0 ns period in release 3.0, 6.0 of 13.333 in release 2.0). Two other forms keep the count registered and the stream gapless in the
 model, a sixth place or ``ev_data`` loaded straight from the bank select. We use the
 combinational term because it keeps the five places and the four pipeline registers
 of the plan.
@@ -807,7 +810,7 @@ bank as ordinary sinks, balanced with the flops, and the flow stops if a macro c
 pin is left off the tree. ``pclk`` enters on the west edge and clocks only the
 bridge. The clock slew is held to 0.18 ns at ss on the clock paths.
 
-.. list-table:: Clock trees of the routed block, with extracted parasitics (run record *Whole sign-off, third run*, ``make check_clocks``)
+.. list-table:: Clock trees of release 1.0's routed block, with extracted parasitics (run record *Whole sign-off, third run*, ``make check_clocks``)
    :header-rows: 1
 
    * - clock
@@ -828,7 +831,8 @@ bridge. The clock slew is held to 0.18 ns at ss on the clock paths.
 
 The tree builder is held to 0.2 ns of skew. Unbounded, it spent skew on data paths
 that it judged would gain from a later tree and spread the ``clk_sample`` arrivals
-over 2.1 ns, which sign-off accepted but the project's clock check (0.5 ns) did not.
+over 2.1 ns, which sign-off accepted but the project's clock check (0.5 ns at 13.333 ns,
+0.375 ns in the 100 MHz grade) did not.
 The 16 bank clock pins arrive 3.71 to 4.11 ns at ss, on average 0.23 ns before the
 registers.
 
@@ -839,7 +843,7 @@ a bank clock pin earliest and a leaf of the register file's threshold gates late
 A skew repair on the routed block (``make skew``, between the ECO round and the
 finish) therefore extracts with sign-off's slow-corner rules, takes the arrivals as
 the clock check does, and steps one tree cell on the path of each pin outside a
-0.40 ns window: a clock delay cell (``clkdlybuf4s15_2``) in place of a clock buffer
+0.40 ns window (0.30 ns in the 100 MHz grade, see Speed grade): a clock delay cell (``clkdlybuf4s15_2``) in place of a clock buffer
 on an early branch, and a buffer one size larger on a late one. A step is taken only
 where the cell's branch holds no pin near the window's other edge and the slew at
 every pin that it drives stays within the tree's 0.18 ns. The window lies 0.1 ns
@@ -858,8 +862,9 @@ The chains are stitched after the first global placement. The ``clk_sample`` flo
 are cut by x into eight strips of equal count. The ``pclk`` flops join the strip
 nearest to them behind a lockup latch, and that strip takes fewer ``clk_sample``
 flops so the chains stay even. Each chain snakes over row bands of 30 um from south
-to north, and ``scan_out`` has its own buffer. At depth 16 the chains hold 1,939 or 1,940 flops each (chain 0 with the 82 ``pclk``
-flops), and no ``scan_en`` net drives more than 24 loads.
+to north, and ``scan_out`` has its own buffer. In release 3.0 the chains hold 1,942 or
+1,943 flops each (chain 0 with the 82 ``pclk`` flops), and no ``scan_en`` net drives
+more than 24 loads.
 
 Routing
 -------
@@ -1197,8 +1202,8 @@ theirs, and setup at ss loses that much against a flop at the same place. Every 
 comes from registers through at most a few gates:
 
 - The macro gates sit beside their macro. ``bank_valid_q`` is a bank-local register,
-  and ``request_bank_q`` reaches the far banks with 6.65 ns or more to spare at ss (see
-  Budgets). The enable adds one OR of that select, its copy one cycle late and the
+  and ``request_bank_q`` reached the far banks of release 1.3's layout with 6.65 ns or
+  more to spare at 13.333 ns (see Budgets), about 3.3 ns at 10 ns. The enable adds one OR of that select, its copy one cycle late and the
   reset term, all from registers.
 - The write register's enable is the crossbar's acknowledge term, which already loads
   ``bank_valid_q`` in the same cycle, with the 8 ns crossbar budget of the write path.
@@ -1215,8 +1220,9 @@ pin, too far for the 0.18 ns clock slew. The floorplan therefore fixes each macr
 in the halo 5 um off its pin (``flow/macro_gates.tcl``), as the tree's leaf buffers
 already are, and the floorplan check admits exactly these gates in the halos. The gate
 adds its delay to the macro pin's insertion, about 0.3 to 0.5 ns at ss, which the
-read-data path (+3.51 ns or more, see Budgets) and the write pins' setup absorb, and
-which helps hold into the macro.
+read-data path (+3.51 ns or more at 13.333 ns, see Budgets, about 1.8 ns at 10 ns with
+its half cycle of 5.0 ns) and the write pins' setup absorb, and which helps hold into
+the macro.
 
 Scan, test and resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1252,6 +1258,252 @@ sign-off uses it unscaled at ss_100C_1v60. The deselected edges that the gates r
 cost the real macro less than that, since only its clock buffers and input registers
 switch, so the Liberty's 19 to 20 mW saving is an upper bound on the silicon's. The
 records give the macros' saving and the logic's saving apart.
+
+Speed grade
+-----------
+
+Release 3.0 is release 2.0's design closed at 100 MHz, for a product that pairs the
+block with a 100 MS/s converter. It keeps release 2.0's function at every port in
+every cycle, and its ports, pins and pin order, APB and shift clocks, modes, outline,
+macro places and power grid, so that it takes release 2.0's place in the chip top.
+Release 2.0 stays the 75 MHz product and is rebuilt from its own commit.
+
+.. list-table:: Sample-clock budgets of the grade (the functional constraints)
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 3.0
+   * - ``clk_sample`` period, setup and hold uncertainty
+     - 13.333 ns, 0.4 and 0.05 ns
+     - 10.0 ns, 0.4 and 0.05 ns
+   * - ``adc_data`` input
+     - 4.7 ns
+     - 3.5 ns
+   * - ``ts_time``, ``ext_valid`` and ``ev_ready`` input
+     - 6.0 ns
+     - 4.5 ns
+   * - ``ev_data``, ``ev_valid`` and ``ev_last`` output
+     - 5.3 ns
+     - 4.0 ns
+   * - ``trig_out`` output
+     - 6.0 ns
+     - 4.5 ns
+   * - scan ports in the functional mode
+     - 6.7 ns
+     - 5.0 ns
+   * - resets and the held words between the clocks
+     - 13.333 ns
+     - 10.0 ns
+
+The port budgets keep release 2.0's share of the period, rounded to 0.5 ns (the
+converter's 3.5 ns is 35.0% against 35.25%, the event stream's 4.0 ns 40.0% against
+39.75%). The APB budgets, the shift
+mode, the drivers and loads are unchanged. The workload at 100 MHz must draw at most
+130 mW at ss_100C_1v60, the rail budget of the 75 MHz product.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed block misses 10 ns by 3.16 ns over 2,822 endpoints (run record
+*Release 2.0 timed at 10 ns*). The paths fall into four kinds:
+
+- Logic depth in the channels (CFD, energy, trigger, capture), the coincidence unit,
+  the page manager, the readout and the register file: 16 to 30 cells, with at most
+  0.13 ns of wire on any of them. The netlist was mapped for 13.333 ns, with chains of
+  full adders and cells sized for area.
+- The reset release, one net from the synchronizer to about 16,000 clear pins and
+  clock gate enables, which repair laid out as a chain of 42 buffers.
+- The held APB address decoded into the register file's answer and counter clears
+  under the one-period crossing bound.
+- The scan inputs, timed in the functional mode at half the period, into chain heads
+  up to 1.2 mm from their ports.
+
+No read address, read capture or bank write path of the store misses by more than
+1.3 ns, and none of them is bound by wire.
+
+Synthesis
+~~~~~~~~~
+
+The logic classes are fixed first by synthesis at the grade's clock, with the same
+settings as release 2.0 (the 5% of extra late derate for placement's wires among
+them). On release 2.0's RTL it meets 10.0 ns by its own estimate with 0.03 ns to spare
+and maps the adders for speed: 61,649 cells against 58,753 (+4.9%), 15,539 flops as
+before. Placed with ideal clocks the block then misses by 0.116 ns on 12 endpoints, 11 of
+them on the reservation path below and one at a bank's read clock gate. No other setting of synthesis
+or placement is changed, because no path calls for one.
+
+RTL
+~~~
+
+After synthesis at 10 ns the worst class is the reservation path. A channel's hit
+(``trig && !busy``, with ``busy`` from the dead count) fans out inside the channel to
+its clock gate enables, the CFD and energy starts and the capture, and reaches the
+page manager as the reservation request. There the popcount of the requests ranks
+them, the grant follows from ``fits[rank]``, and the grant goes three ways: into the
+free count ``available_q``, back to the channel as ``started`` into the capture state
+and the page request, and as ``hit_captured`` into the coincidence unit's ``seen`` and
+``remaining``. It takes about 24 cells and 9.0 of the 9.6 ns.
+
+Three changes that keep every port cycle were built and measured:
+
+- the hit as a register loaded from the trigger's and the dead count's next values,
+  with a copy that drives only the reservation (``trig`` is the rising edge of
+  ``above`` and never holds for two cycles, so a hit's own start need not mark the
+  next cycle busy), 16 flops;
+- the energy filter's tapped line entry registered a cycle early, behind its own clock
+  gate, 128 flops and 8 gates;
+- the readout's pending flag as a register loaded from the next waiting count's zero
+  test, one flop.
+
+Each was held to the expression it replaces by an assertion in every cycle, and the
+lockstep with release 2.0 found no difference on the twelve bench runs. Placed, the
+block then met 10 ns with +0.28 ns (the reservation class at +0.75 ns or more). Routed,
+it did not gain: with these changes sign-off's slack check read +0.091 ns, against
++0.383 ns for release 2.0's RTL with the same flow (run record *Release 3.0: closing
+the 100 MHz grade*). The placed gain went to placement noise of 0.3 to 1.0 ns on the
+same paths between runs, and the first layout with the changes also lost its reset
+release (below). Release 3.0 therefore keeps release 2.0's RTL unchanged, every unit
+still pairs register for register with release 2.0's, and the logic classes are
+closed by synthesis at 10 ns and by the flow's repair. The baseline's loop (shift,
+borrow compare, carry-in) and the register file's fanout of ``polarity``, ``bl_shift``
+and ``fast_gap`` into the channels start the worst placed paths after the reservation
+path. The CFD divider would need more cycles, which would move ``cfd_done`` and with
+it the header, so it stays as it is.
+
+Resets, crossings and ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The reset release reaches about 16,000 clear pins and clock gate enables (the reset
+  term that holds each gate open during a reset) from one register. Repair lays that
+  net out as a chain of buffers along the strip: 42 in release 2.0, and 35 in the
+  first layout with the RTL changes above, which left the store's and channels' gate
+  enables 1.87 ns short after global route. Eleven copies of the synchronizer's second
+  stage, one for each region and all loaded from the one first stage, were tried next.
+  Placement put every copy beside the first stage at the die centre, since it gives
+  nets of thousands of loads little weight, so the store's copy still reached both
+  macro groups and its gate enables were 1.26 ns short before repair at global route.
+  The copies were taken out with the rest of the RTL changes. With release 2.0's
+  netlist the chain falls where the routed block meets 10 ns, which the flow's repair
+  and the ECO round's setup margin keep, and the known weaknesses list it.
+- The crossing bound stays one sample period, now 10.0 ns. The held words are loaded
+  in the bridge before the request rises and are taken by the register file one
+  ``clk_sample`` edge after the synchronized request is seen, so they are used at
+  least two periods after launch and one after the bound, a margin of a whole period.
+  The decode meets the bound at sign-off after synthesis at 10 ns.
+- The scan input budget in the functional mode is half the period, as the limits ask
+  of every port. The chain heads stay where the stitch puts them, and the port wires
+  are buffered by repair. Sign-off's extraction read these long wires, and the reset's
+  paths to the clock gates, 0.12 ns slower than the flow's on the first layout, so the
+  ECO round on the routed block repairs setup to a margin of 0.15 ns.
+
+Floorplan
+~~~~~~~~~
+
+Four classes are bound by distance rather than logic: the reset release, the
+crossing's decode, the register file's counters and the scan inputs, which reach 1.2
+to 2.0 mm through repeaters (up to 42 buffers, run record *Release 2.0 timed at 10
+ns*). None of them ends at a far bank, and each is a net that repair buffers. The
+store's far-bank paths meet 10 ns on release 2.0's placement. With the same outline,
+pins, macro places and grid, the second 10 ns layout met every timing check at
+sign-off, so they stay as release 2.0's, which the layout record check holds them to.
+
+Clock
+~~~~~
+
+At 10 ns release 2.0's register skew of 0.405 ns would take 4% of the period. Its
+0.5 ns target took 3.75% of 13.333 ns, and the grade keeps that share: the
+``clk_sample`` register skew at ss, bank clock pins included, must stay within
+0.375 ns on sign-off's parasitics (``make check_clocks``). The skew repair on the
+routed block keeps its method. Release 2.0 kept its window 0.1 ns inside its target
+for the fill and the functional constraints, of which they took 0.014 ns, and the
+grade scales that allowance with the period, so its window is 0.30 ns.
+
+Release 2.0 needed that repair because routing spread the branches that the tree
+builder had balanced: its tree read 0.10 ns of skew by the builder's estimate and
+0.51 ns once routed and extracted. We compared the two sink by sink. Routing made
+every sink later by 0.20 ns on average, almost all of it in the tree's cells driving
+more capacitance than estimated (the wires' own RC delay rose by a uniform 0.03 ns),
+and 70 to 77% of the spread lay in the cells of the shared trunk, the rest in the
+gated branches and leaves. The change along each path followed the capacitance that
+the estimate had missed (correlation 0.96) and the routed met4 length on the path
+(0.66), not the met3 length:
+
+- The builder prices the wires above the leaves by the layers they will be routed on,
+  and the platform's table gives met4 0.148 fF/um. Sign-off's extraction of the routed
+  tree gives about 0.19 fF/um on met4 (met3 agrees with the table's 0.215), so the
+  branches that run far on met4, to the channels and the register file, came out up
+  to 0.37 ns late and the banks, on short met4 runs, 0.05 ns.
+- Coupling to signal wires was a third of the trunk's and the gated branches'
+  capacitance and ranged from 0.03 to 0.08 fF/um between nets. The top nets that
+  already had the builder's spaced rule matched their estimate.
+
+The tree stage therefore prices met4 at 0.19 fF/um and routes every level above the
+leaves with the spaced rule. On the 10 ns layout without the ECO round and repair
+the register skew at ss fell from 0.393 to 0.336 ns, for 181 more tree cells (5,186)
+and no overflow at full capacity (304 tracks over the layer margins against 159).
+Pricing met4 as met3 gave 0.329 ns but three more tree levels, 0.5 ns more latency and
+12% more tree cells, so it was left out. The repair on the routed block stays, now
+with less to do. ``make clock_drift`` compares the tree stage's estimate with the
+routed block by net class, gated group and sink.
+
+Timing by mode in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow reads the functional constraints exactly as sign-off does, with ``scan_en``
+held low, and times scan shift in scenes of its own from the clock tree on. Release
+2.0's flow left ``scan_en`` free in the functional constraints, so that repair would
+see the scan paths, and it reported the paths from ``scan_en`` into the ``pclk`` flops
+as failing under the crossing bound, which sign-off never times in the functional
+mode. Repair leaves a constant net alone, so the electrical repair of every stage sets
+``scan_en`` free in both modes while it runs and holds it again for the timing that
+follows. Without that, the first 10 ns layout kept slews of up to 3.4 ns on the scan
+enable tree and the clock gates' test enables.
+
+Power
+~~~~~
+
+The workload's activity per cycle is unchanged, so the dynamic power of release 2.0
+scales by 4/3. The macros' estimate (8 x 5 mW) and the leakage do not.
+
+.. list-table:: Expected power at 100 MHz (mW), from release 2.0's sign-off breakdown
+   :header-rows: 1
+
+   * - group
+     - release 2.0 at 75 MHz
+     - scaled to 100 MHz
+   * - clock tree
+     - 20.03
+     - 26.71
+   * - sequential
+     - 26.47
+     - 35.29
+   * - combinational
+     - 8.23
+     - 10.97
+   * - macros (Liberty)
+     - 3.02
+     - 4.03
+   * - macro estimate (8 x 5 mW)
+     - 40.00
+     - 40.00
+   * - leakage
+     - 0.64
+     - 0.64
+   * - total
+     - 98.38
+     - 117.64
+
+That leaves 12.4 mW for what the timing fixes add. What each costs:
+
+- Synthesis at 10 ns adds 2,896 cells, mostly faster adders and larger drives. The
+  placed estimate of release 2.0's RTL synthesized at 10 ns (90.35 mW with no tree)
+  equals release 2.0's placed estimate at 75 MHz with its dynamic part scaled by 4/3
+  (90.7 mW), so the faster netlist costs no power that the placement shows.
+- The clock tree fix adds 181 tree cells (3.8% of the tree's cell area) and its clock
+  wire capacitance falls by 6%, so the tree's power stays near the scaled 26.7 mW.
+- The second layout at 10 ns drew 116.0 mW at sign-off, 1.6 mW under the scaled
+  figure.
 
 Spare cells
 -----------
