@@ -6,3 +6,8 @@ patience = 3
 synth = "build/ppu/spare_netlist/ppu.v"
 def = "build/ppu/final.def"
 gds = "build/ppu/final.gds"
+
+[[extra_bench]]
+top = "ppu_pages_tb"
+files = ["tests/ppu_pages_tb.sv"]
+plusargs = ["+test=pages", "+test=multiplicity"]
