@@ -174,7 +174,7 @@ foreach clock [all_clocks] {
     verdict arrival:$name [expr {$count > 0 && [llength $unclocked] == 0}] \
         "$count register clock pins timed, $gates clock gates left out, without arrival: [expr {[llength $unclocked] ? [lrange $unclocked 0 4] : {none}}]"
     verdict skew:$name [expr {$count > 0 && $skew <= $skew_limit}] \
-        [format "%.3f ns over the register clock pins (target %.2f ns)" $skew $skew_limit]
+        [format "%.3f ns over the register clock pins (target %.3f ns)" $skew $skew_limit]
 
     # Bank clock pins of this clock, each fed by a tree cell.
     set banks {}
