@@ -1,9 +1,9 @@
 Cactus-PPU make targets
 =======================
 
-Every target below runs from a clean checkout. Release 2.0's layout is built in
+Every target below runs from a clean checkout. Release 3.0's layout is built in
 ``build/ppu``. A target named with ``-bad`` or ``_bad`` runs its check on a broken input
-and passes only if the check fails. The targets of releases 1.0 to 1.3 are in those
+and passes only if the check fails. The targets of releases 1.0 to 2.0 are in those
 releases' own trees, which ``make rebuild-release`` lays out from git.
 
 .. list-table::
@@ -51,19 +51,21 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        ``macro-clock-check-netlist-bad`` show them failing, the netlist's with the read
        gate of bank 3 enabled by the port select alone)
    * - ``make lockstep``
-     - release 1.3's RTL and release 2.0's side by side under the bench, every port
-       compared in every cycle (``lockstep-bad`` plants a one-cycle difference)
+     - release 2.0's RTL and the current RTL side by side under the bench at the
+       design's period, every port compared in every cycle (``lockstep-bad`` plants a
+       one-cycle difference)
    * - ``make equiv-release``
-     - release 2.0's units proved equal to release 1.3's with registers paired
-       (``equiv-release-bad`` claims the store and must fail)
+     - the units whose registers still pair proved equal to release 2.0's with
+       registers paired, and the page manager and channels reported without a claim
+       (``equiv-release-bad`` claims the page manager and must fail)
    * - ``make power-estimate``
      - the workload's power on a layout stage (``ESTIMATE_STAGE``, placement by
        default), by group and by unit; ``power-calibration`` compares it with a sign-off
        run, ``power-estimate-bad`` shows it failing
    * - ``make power-breakdown``
      - sign-off's power of a run by group and by unit (``POWER_SIGNOFF``)
-   * - ``make rebuild-release RELEASE=1.3``
-     - rebuilds release 1.0, 1.1, 1.2 or 1.3 from its commit in ``build/releases`` and
+   * - ``make rebuild-release RELEASE=2.0``
+     - rebuilds release 1.0, 1.1, 1.2, 1.3 or 2.0 from its commit in ``build/releases`` and
        checks its netlist and final DEF, and those of the releases it is built on,
        against the release hashes in ``eco/`` (``check-release-bad`` shows the check
        failing)
@@ -80,9 +82,9 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make sim-covers``
      - every bench run on the RTL with the page-protocol covers built
    * - ``make signoff``
-     - release 2.0 built and signed off, with the project's own checks on its layout
+     - release 3.0 built and signed off, with the project's own checks on its layout
        (``SIGNOFF_FLAGS=--record`` after a change that moves the figures, ``--release``
-       for a release, which also rebuilds release 1.3 beside the sign-off and checks its
+       for a release, which also rebuilds release 2.0 beside the sign-off and checks its
        hashes)
    * - ``make ci``
      - the CI checks (README, Test command)
@@ -90,13 +92,13 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It builds release 2.0 from the RTL and runs its
-sign-off configuration, ``signoff/ppu_power.toml``. On the finished layout it then runs
-the floorplan check, the IR drop, clock and outline checks, the spare-cell report, the
-macro clock check on the RTL and on the final netlist, the lockstep comparison and unit
-equivalence with release 1.3, the scan shift simulation and the reset simulation. With
-``--release`` it rebuilds release 1.3 from its commit beside the sign-off, at that
-commit's four threads.
+``make signoff`` runs outside CI. It builds release 3.0 from the RTL and runs its
+sign-off configuration, ``signoff/ppu_fast.toml``. On the finished layout it then runs
+the floorplan check, the IR drop, clock and outline checks, the layout record against
+release 2.0, the spare-cell report, the macro clock check on the RTL and on the final
+netlist, the lockstep comparison and unit equivalence with release 2.0, the scan shift
+simulation and the reset simulation. With ``--release`` it rebuilds release 2.0 from
+its commit beside the sign-off, at that commit's four threads.
 
 In release 2.0's release run the layout took 11.5 minutes from synthesis to GDS at
 four threads, the sign-off 52 minutes at 8 jobs, most of it the kit's DRC, and the own

@@ -3,9 +3,10 @@ Cactus-PPU release notes
 
 Release 1.0 is the block built from the RTL to GDS. Releases 1.1 to 1.3 are each made
 on the routed database of the one before it, release 1.2 keeps release 1.1's RTL, and
-release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS.
+release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS,
+and release 3.0 is its 100 MHz grade, built from the same RTL.
 Every release is named by its commit hash and has the record of its release run in
-``runs/``. ``make rebuild-release RELEASE=1.3`` (or 1.0 to 1.2) rebuilds an earlier
+``runs/``. ``make rebuild-release RELEASE=2.0`` (or 1.0 to 1.3) rebuilds an earlier
 release from git's copy of its commit and checks it against its hashes.
 
 .. list-table::
@@ -26,6 +27,34 @@ release from git's copy of its commit and checks it against its hashes.
    * - 1.3
      - cbd2cb0a93576cf9eaca91c30458ef929208f07d
      - ``runs/release_1_3.rst``
+   * - 2.0
+     - ef385f73336d07ac8587f82d0c49a108ceba5936
+     - ``runs/power_2_0.rst``, ``runs/release_2_0.rst``
+   * - 3.0
+     - the commit of its release run (``runs/release_3_0.rst``)
+     - ``runs/grade_3_0.rst``, ``runs/release_3_0.rst``
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's design closed at a 10.0 ns sample clock for a 100 MS/s
+converter. Its RTL is release 2.0's, so its function at every port and register is
+release 2.0's in every cycle, and it keeps release 2.0's ports, pins, pin order, APB
+and shift clocks, modes, outline, macro places and power grid, so it drops into the
+chip top in release 2.0's place. Release 2.0 stays the 75 MHz product.
+
+- The constraints are the grade's: ``clk_sample`` at 10.0 ns, the converter input at
+  3.5 ns, timestamp, validation and ``ev_ready`` at 4.5 ns, the event stream at 4.0 ns,
+  the trigger at 4.5 ns, the scan ports at 5.0 ns in the functional mode, and the
+  resets and crossings bounded by one 10.0 ns period (*Cactus-PPU plan*, Speed grade).
+- Synthesis runs at the grade's clock and gives 61,649 cells against 58,753.
+- The flow reads the functional constraints as sign-off does, with ``scan_en`` held
+  low, and frees it only while slew, capacitance and fanout are repaired. The ECO
+  round repairs setup to a margin of 0.15 ns against sign-off's extraction.
+- The clock tree prices met4 at what the routed tree extracts to and routes every
+  level above the leaves with the spaced rule. The project's skew target is 0.375 ns
+  and the skew repair's window 0.30 ns.
+- Every mask is issued again, since the whole block is laid out again.
 
 Release 2.0
 -----------

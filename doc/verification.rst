@@ -217,3 +217,103 @@ The coincidence unit alone differs only in decision fields outside the cycle of
 ``trig`` of the same channel, which the channel never drives. A wrapper that states both
 (``tests/lockstep/ppu_coinc_seen.sv``) is proved instead. The store and the top level,
 whose instances gained the ``test_enable`` pins, are left to the lockstep comparison.
+
+Release 3.0 against release 2.0
+-------------------------------
+
+Release 3.0 is the 100 MHz grade of release 2.0 and must keep its function at every
+port, cycle for cycle. The lockstep comparison above now runs release 2.0's RTL from
+git at ef385f73336d07ac8587f82d0c49a108ceba5936 (prefix ``r20_``) beside the current
+RTL (``r30_``), with the same rules, and every run of the bench takes the period of
+``design.json``, 10.0 ns, as sign-off's runs do. The bench's own default period is
+13.333 ns, so a run without it would have compared the grade at 75 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - comparisons
+     - differences
+   * - workload
+     - 324,200
+     - 0
+   * - simultaneous
+     - 300,520
+     - 0
+   * - drop
+     - 243,400
+     - 0
+   * - pretrig
+     - 136,360
+     - 0
+   * - stall
+     - 271,880
+     - 0
+   * - coinc
+     - 679,400
+     - 0
+   * - link
+     - 488,200
+     - 0
+   * - pileup
+     - 1,269,320
+     - 0
+   * - rst_sample
+     - 1,334,776
+     - 0
+   * - rst_phase
+     - 8,740,776
+     - 0
+   * - rst_apb
+     - 496,456
+     - 0
+   * - regs
+     - 2,015,416
+     - 0
+   * - workload with the planted delay
+     - 5,026,920
+     - 4, the first at 20,335 ns
+
+The units whose registers still pair are proved equal to release 2.0's with registers
+paired (``make equiv-release``): the readout, the register file, the bridge, the
+store, the coincidence unit alone and as the channels use it. The page manager and the
+channels hold registers that release 2.0 lacks (the registered pending flag, the
+registered hit and its copy, the energy tap), which have no partner, and the check
+stops on them as unmatched (``equiv-release-bad`` claims the page manager and fails
+so). They are covered by the lockstep on all twelve runs and by three assertions in
+the RTL that hold each new register to the expression it replaces in every cycle
+(``hit_q == trig && !busy``, ``tap_q`` against the tapped line entry,
+``events_pending_q`` against a nonzero waiting count). A failing assertion stops the
+run. The top level, whose reset now comes from eleven copies of the release stage, is
+left to the lockstep comparison as before.
+
+Release 3.0's RTL is release 2.0's, and the bench now runs at 10.0 ns. Sign-off's
+draw is the same, and so are its verdicts: 30 of 30 mutants over all modules caught
+(2 more proved equivalent, 1 set aside) and 18 of 20 in control logic (3 more proved
+equivalent, mutant 93 set aside), with 95 and 113 surviving as in release 2.0. The runs
+cover 99.1% of the lines (984 of 993) and 98.0% of the branches (392 of 400), one
+branch fewer than at 13.333 ns.
+
+The survivors got a better test, an extra bench of the same top
+(``tests/ppu_pages_tb.sv``, written from *Cactus-PPU interface*), which sign-off runs
+for mutants and coverage. Every channel's converter input carries a ramp with the
+timestamp at the edge count, so each stored word names the edge it came from, and
+every header and sample word of every event is checked against the inputs, with the
+event order per channel, ``FREE_PAGES``, ``HITS``, ``DROPS``, ``ACCEPTED`` and
+``REJECTED``.
+
+- ``+test=pages`` enables channel 0 alone with one-page events and holds batches of
+  1 to 117 events in the store with ``ev_ready`` low, 969 events in all, so the free
+  list laps nearly eight times at its fullest. ``FREE_PAGES`` reads 120 with one
+  channel enabled as with eight, because every channel holds its idle page from the
+  reset on, and the list held at most 119 pages at the 21 puts with the tail at
+  entries 96 to 98, where mutant 95 needs 125. A copy that never writes entry 99 fails
+  the run (an event never leaves), and the copy with mutant 95 passes it.
+- ``+test=multiplicity`` changes everything that could reach channel 6's header
+  between its coincidence decision and the header's write: other channels' hits, a
+  pileup on channel 6, ``ext_valid`` just after the window, new coincidence settings
+  and the channel's enable. The header keeps its decided multiplicity and validation,
+  with and without mutant 113, as argued above.
+
+Neither survivor is caught, which agrees with the arguments above. Both runs take
+about 2 s in the sign-off bench's simulator and 3 to 4 s in the project's.

@@ -1,7 +1,8 @@
 Cactus-PPU known weaknesses
 ===========================
 
-Releases 1.0 to 1.3 are signed off, and release 2.0 is the release in use. We know of
+Releases 1.0 to 2.0 are signed off, release 2.0 is the 75 MHz product and release 3.0
+its 100 MHz grade, with the same design. We know of
 the weaknesses below in the design, its layout and its views, and of the faults that
 the checks would miss. Each stays listed, and an item that names an earlier release
 holds for that release.
@@ -30,12 +31,15 @@ Power and clock gating
   can be held open without a visible change, so a mutant that opens a gate is set
   aside by the sign-off command's proof, or survives where that proof does not finish.
 - The ``clk_sample`` register skew is met by a repair after routing, not by the tree
-  builder. The builder balances the gated branches on estimated wires, routing spread
-  them to 0.512 ns at ss on sign-off's parasitics, and the skew repair stepped 13 tree
-  cells (clock delay cells on early branches, larger buffers on late ones) to bring it
-  to 0.405 ns. The repair judges a window 0.1 ns inside the 0.5 ns target on its own
-  extraction before fill; a layout whose fill or routing moves the arrivals further
-  could need a narrower window. The bank clock pins' rising-edge arrivals, which the
+  builder alone. In release 2.0 routing spread the gated branches to 0.512 ns at ss on
+  sign-off's parasitics, and the skew repair stepped 13 tree cells to bring it to
+  0.405 ns. Release 3.0's tree prices met4 at what the routed tree extracts to and
+  spaces the levels above the leaves, which took the routed skew from 0.393 to 0.336
+  ns before any repair in a trial without the ECO round. With the ECO round it read
+  0.412 ns before the repair, which stepped 40 cells to 0.343 ns on its own
+  extraction, against the grade's 0.375 ns target. The repair judges a window 0.075 ns
+  inside the target before fill; a layout whose fill or routing moves the arrivals
+  further could need a narrower window. The bank clock pins' rising-edge arrivals, which the
   clock check reports but does not hold to the target, spread wider than before the
   repair (0.304 against 0.266 ns), since the repair judges them by the falling edge
   that the macro's view times.
@@ -48,6 +52,27 @@ Power and clock gating
 - In test capture (``test_mode`` high, ``scan_en`` low) every gate is open, so each
   page-table group takes its selected entry at every edge. Release 1.3 was no more
   functional in that mode, because its configuration registers reloaded at every edge.
+
+Speed grade
+-----------
+
+- The sample reset is released by one register, whose net of about 16,000 clear pins
+  and clock gate enables repair lays out as a chain of buffers along the strip. In
+  release 3.0 it meets 10 ns, but an RTL change elsewhere moved the chain in a trial
+  and left the store's gate enables 1.87 ns short. Copies of the release stage failed
+  because placement put them at the die centre. A change to the RTL or placement of
+  release 3.0 must look at this class first (*Cactus-PPU plan*, Speed grade).
+- The worst setup paths at sign-off are the held APB address into the register file's
+  answer under the one-period crossing bound and the scan inputs timed in the
+  functional mode, both long nets that the flow's extraction reads about 0.12 ns
+  faster than sign-off's. The ECO round's setup margin of 0.15 ns covers that gap on
+  the layouts seen so far.
+- The routed slack varied by 0.3 ns between layouts of similar netlists, so a figure
+  from one layout says little about the next. The RTL changes for the reservation path
+  were judged on one routed layout each way.
+- The port budgets of the grade are rounded to 0.5 ns, so two of them take a slightly
+  different share of the period than release 2.0's (35.0% against 35.25%, 40.0%
+  against 39.75%).
 
 Spare cells
 -----------
@@ -137,12 +162,13 @@ Equivalence and scan
   because the checker counts them as registers without a partner. Nothing the netlist
   does in shift is compared, the store banks' deselection included. The scan shift
   simulation covers the chains and the idle store.
-- The flow's own timing leaves ``scan_en`` free, so its paths to the ``pclk`` flops
-  under the crossing bound fail in the flow's reports (down to -0.53 ns in release
-  1.0 and -1.32 ns after the clock tree in a trial of release 2.0) and repair spends
-  buffers on them. The ECO's three new flops show the same (-0.09 ns).
-  Sign-off holds ``scan_en`` at 0 in the functional mode, where the paths do not
-  exist.
+- Up to release 2.0 the flow's own timing left ``scan_en`` free, so its paths to the
+  ``pclk`` flops under the crossing bound failed in the flow's reports (down to -0.53
+  ns in release 1.0 and -1.32 ns after the clock tree in a trial of release 2.0) and
+  repair spent buffers on them. Release 3.0's flow holds ``scan_en`` as sign-off does
+  and sets it free only while slew, capacitance and fanout are repaired, so the scan
+  enable tree is still built and kept. A net that a later step holds constant in both
+  modes in some other way would again be left out of the electrical repair.
 
 Store and coverage
 ------------------
