@@ -237,3 +237,75 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 924,954
      - release_2_0.rst, power_2_0.rst
+   * - release 2.0's release layout timed at 10 ns (no new layout)
+     - 3702c54
+     - timing with sign-off's extraction
+     - -3.160
+     - -2,663.6
+     - +0.115
+     -
+     -
+     -
+     - grade_2_0.rst
+   * - release 3.0, run 1: release 2.0's RTL synthesized at 10 ns
+     - 6958209
+     - GDS; sign-off ``--only``: slack FAIL (6 endpoints), electrical FAIL (326 pins
+       over the slew limit), clocks and power PASS, 116.19 mW
+     - -0.104 (sign-off; placed -0.116)
+     - -0.281
+     - +0.142
+     - none at full capacity, 159 tracks over the layer margins
+     - not run
+     - 
+     - grade_3_0.rst
+   * - release 3.0, run 2: electrical repair with ``scan_en`` free, ECO setup margin
+     - b7ebdd3
+     - whole sign-off: 29 passed, the record not yet written; 116.02 mW
+     - +0.383 (sign-off)
+     - 0
+     - +0.136
+     - none at full capacity, 146 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 919,501
+     - grade_3_0.rst
+   * - release 3.0, run 3: registered hit, energy tap and pending flag
+     - c9aed31
+     - detailed route, stopped in the ECO round
+     - -1.322 (flow; placed +0.283)
+     - -5.294
+     - -0.008
+     - none at full capacity
+     - not run
+     -
+     - grade_3_0.rst
+   * - release 3.0, run 4: and eleven copies of the reset release stage
+     - c3ae4f8
+     - GDS; sign-off ``--only``: slack, electrical, clocks and power PASS, 116.91 mW
+     - +0.091 (sign-off)
+     - 0
+     - +0.126
+     - none at full capacity, 400 tracks over the layer margins
+     - not run
+     -
+     - grade_3_0.rst
+   * - release 3.0, run 5: and the clock tree's met4 price and spaced rule
+     - 45fd544
+     - global route, stopped (reset copies at the die centre)
+     - -1.264 (before repair)
+     -
+     -
+     -
+     - not run
+     -
+     - grade_3_0.rst
+   * - release 3.0, run 6: release 2.0's RTL with runs 2 and 5's flow
+     - 2c5be07
+     - whole sign-off with ``--record``: SIGNOFF PASS (29 passed); every own check
+       passes, clock skew 0.334 ns at ss; 116.52 mW
+     - +0.088 (sign-off)
+     - 0
+     - +0.133
+     - none at full capacity, 305 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 922,023
+     - grade_3_0.rst

@@ -41,6 +41,27 @@ ppu_eco,setup_slack_ns,0.294841
 ppu_eco,synth_cells,58885
 ppu_eco,timed_endpoints,86693
 ppu_eco,wire_length_um,4.63652e+06
+ppu_fast,bench_capture_words_per_cycle,4
+ppu_fast,bench_cycles,8081
+ppu_fast,bench_drain_latency_cycles,4
+ppu_fast,bench_event_cycles_32,20
+ppu_fast,bench_free_pages_at_drop,0
+ppu_fast,bench_link_idle_cycles,0
+ppu_fast,bench_workload_steady_end_ns,44707
+ppu_fast,bench_workload_steady_start_ns,14707
+ppu_fast,cell_area_um2,922023
+ppu_fast,core_area_um2,3.7893e+06
+ppu_fast,die_area_um2,3.90905e+06
+ppu_fast,excepted_endpoints,26006
+ppu_fast,exceptions,12
+ppu_fast,hold_slack_ns,0.132828
+ppu_fast,max_delays_ns,30
+ppu_fast,period_ns,10
+ppu_fast,power_mw,116.521
+ppu_fast,setup_slack_ns,0.087828
+ppu_fast,synth_cells,63617
+ppu_fast,timed_endpoints,87105
+ppu_fast,wire_length_um,4.91342e+06
 ppu_metal,bench_capture_words_per_cycle,4
 ppu_metal,bench_cycles,7647
 ppu_metal,bench_drain_latency_cycles,4
