@@ -1413,8 +1413,9 @@ Clock
 
 At 10 ns release 2.0's register skew of 0.405 ns would take 4% of the period. Its
 0.5 ns target took 3.75% of 13.333 ns, and the grade keeps that share: the
-``clk_sample`` register skew at ss, bank clock pins included, must stay within
-0.375 ns on sign-off's parasitics (``make check_clocks``). The skew repair on the
+``clk_sample`` register skew at ss, over the register clock pins, must stay within
+0.375 ns on sign-off's parasitics (``make check_clocks``, which reports the bank
+clock pins apart, as in release 2.0). The skew repair on the
 routed block keeps its method. Release 2.0 kept its window 0.1 ns inside its target
 for the fill and the functional constraints, of which they took 0.014 ns, and the
 grade scales that allowance with the period, so its window is 0.30 ns.
