@@ -309,3 +309,15 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 922,023
      - grade_3_0.rst
+   * - release 3.0, clean clone, ``--release`` (closing run)
+     - af2c7b1
+     - SIGNOFF PASS for ppu_fast (release bars, 30 passed); every own check passes,
+       ``clk_sample`` skew 0.334 ns at ss; 116.52 mW; release 2.0 rebuilt beside it
+       with its three hashes
+     - +0.088
+     - 0
+     - +0.133
+     - none at full capacity, 305 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 922,023
+     - release_3_0.rst, grade_3_0.rst
