@@ -65,7 +65,7 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make power-breakdown``
      - sign-off's power of a run by group and by unit (``POWER_SIGNOFF``)
    * - ``make rebuild-release RELEASE=2.0``
-     - rebuilds release 1.0, 1.1, 1.2, 1.3 or 2.0 from its commit in ``build/releases`` and
+     - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0 from its commit in ``build/releases`` and
        checks its netlist and final DEF, and those of the releases it is built on,
        against the release hashes in ``eco/`` (``check-release-bad`` shows the check
        failing)
@@ -100,8 +100,7 @@ netlist, the lockstep comparison and unit equivalence with release 2.0, the scan
 simulation and the reset simulation. With ``--release`` it rebuilds release 2.0 from
 its commit beside the sign-off, at that commit's four threads.
 
-In release 2.0's release run the layout took 11.5 minutes from synthesis to GDS at
-four threads, the sign-off 52 minutes at 8 jobs, most of it the kit's DRC, and the own
-checks 7 minutes, 71 minutes in all (run record *Release 2.0*). The rebuild of release
-1.3 from its commit took 15 minutes beside the sign-off there, and 40 minutes beside
-other runs in the first release run.
+In release 3.0's release run the layout took 11 minutes from synthesis to GDS at four
+threads, the sign-off 40 minutes at 8 jobs, most of it the kit's DRC, and the own
+checks 9.5 minutes, 61 minutes in all (run record *Release 3.0*). The rebuild of
+release 2.0 from its commit took 10 minutes beside the sign-off.

@@ -6,7 +6,7 @@ on the routed database of the one before it, release 1.2 keeps release 1.1's RTL
 release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS,
 and release 3.0 is its 100 MHz grade, built from the same RTL.
 Every release is named by its commit hash and has the record of its release run in
-``runs/``. ``make rebuild-release RELEASE=2.0`` (or 1.0 to 1.3) rebuilds an earlier
+``runs/``. ``make rebuild-release RELEASE=3.0`` (or 1.0 to 2.0) rebuilds a
 release from git's copy of its commit and checks it against its hashes.
 
 .. list-table::
@@ -31,7 +31,7 @@ release from git's copy of its commit and checks it against its hashes.
      - ef385f73336d07ac8587f82d0c49a108ceba5936
      - ``runs/power_2_0.rst``, ``runs/release_2_0.rst``
    * - 3.0
-     - the commit of its release run (``runs/release_3_0.rst``)
+     - af2c7b15320d2591d9d755b126e9c15889653441
      - ``runs/grade_3_0.rst``, ``runs/release_3_0.rst``
 
 Release 3.0
