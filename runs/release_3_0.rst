@@ -91,8 +91,9 @@ Release 2.0 rebuilt beside it from commit ef385f7, with its three hashes:
     build/ppu/spare_netlist/ppu.v: OK
     build/ppu/final.def: OK
 
-Release 3.0's hashes, now in ``eco/release_3_0.sha256``, which ``make rebuild-release
-RELEASE=3.0`` checks:
+Release 3.0's hashes, now in ``eco/release_3_0.sha256``. ``make rebuild-release
+RELEASE=3.0`` on the main line at 8382b9a rebuilt af2c7b1 from git's copy in
+``build/releases/3.0`` in 12 minutes and matched all three:
 
 ::
 
