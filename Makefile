@@ -130,7 +130,7 @@ CI_DIR := build/ci
 CI_GROUP_1 := ci-function
 CI_GROUP_2 := ci-covers ci-lockstep ci-equiv ci-early ci-floorplan ci-floorplan-bad
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2)
-CI_CONFIG := signoff/ppu_fast.toml
+CI_CONFIG := signoff/ppu_compact.toml
 
 .PHONY: ci $(CI_STEPS) model
 
@@ -154,7 +154,7 @@ ci-function:
 ci-covers:
 	$(SELF_MAKE) sim-covers COVER_DIR=$(CI_DIR)/covers
 
-# Release 2.0 and the current RTL side by side under the bench, every port compared.
+# Release 3.0 and the current RTL side by side under the bench, every port compared.
 ci-lockstep:
 	$(SELF_MAKE) lockstep LOCKSTEP_DIR=$(CI_DIR)/lockstep
 
@@ -189,15 +189,15 @@ include flow/spare.mk
 include flow/checks.mk
 
 # SIGN-OFF (outside CI)
-# Builds release 3.0 to GDS, signs it off with the sign-off command and runs the
+# Builds release 4.0 to GDS, signs it off with the sign-off command and runs the
 # project's own checks, which sign-off does not make. With --release among
-# SIGNOFF_FLAGS it also rebuilds release 2.0 from its commit and checks its hashes.
+# SIGNOFF_FLAGS it also rebuilds release 3.0 from its commit and checks its hashes.
 # Every step runs, and any failure fails the target. SIGNOFF_FLAGS passes --record
 # after a change that moves the figures, or --release.
-SIGNOFF_OUT := build/signoff/ppu_fast
+SIGNOFF_OUT := build/signoff/ppu_compact
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),2.0)
+SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),3.0)
 
 .PHONY: signoff signoff-run own-checks
 
@@ -208,8 +208,8 @@ signoff: gds route_picture spare-netlist
 		$(SELF_MAKE) rebuild-release RELEASE=$$release > build/rebuild-$$release.log 2>&1 & \
 		rebuilds="$$rebuilds $$release:$$!"; \
 	done; \
-	$(SELF_MAKE) signoff-run > build/signoff-3.0.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-3.0.log || status=1; \
+	$(SELF_MAKE) signoff-run > build/signoff-run.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF)' build/signoff-run.log || status=1; \
 	$(SELF_MAKE) own-checks || status=1; \
 	for entry in $$rebuilds; do \
 		wait $${entry#*:} || status=1; \

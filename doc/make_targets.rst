@@ -93,7 +93,7 @@ Sign-off
 --------
 
 ``make signoff`` runs outside CI. It builds release 3.0 from the RTL and runs its
-sign-off configuration, ``signoff/ppu_fast.toml``. On the finished layout it then runs
+sign-off configuration, ``signoff/ppu_compact.toml``. On the finished layout it then runs
 the floorplan check, the IR drop, clock and outline checks, the layout record against
 release 2.0, the spare-cell report, the macro clock check on the RTL and on the final
 netlist, the lockstep comparison and unit equivalence with release 2.0, the scan shift

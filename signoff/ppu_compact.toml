@@ -1,4 +1,4 @@
-include = ["signoff/ppu_fast.limits.toml", "signoff/ppu_common.toml"]
+include = ["signoff/ppu_compact.limits.toml", "signoff/ppu_common.toml"]
 design = "design.json"
 patience = 3
 
