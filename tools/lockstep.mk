@@ -3,10 +3,10 @@ ifndef LOCKSTEP_MK
 LOCKSTEP_MK := $(lastword $(MAKEFILE_LIST))
 
 # LOCKSTEP
-# Release 2.0's RTL, taken from git, and the RTL of design.json run side by side under the locked bench, with
+# Release 3.0's RTL, taken from git, and the RTL of design.json run side by side under the locked bench, with
 # tests/lockstep/ppu_lockstep.sv as its dut. A run passes with BENCH PASS, exit 0 and no difference at any output.
 LOCKSTEP_DIR ?= build/lockstep
-LOCKSTEP_BASE ?= ef385f73336d07ac8587f82d0c49a108ceba5936
+LOCKSTEP_BASE ?= af2c7b15320d2591d9d755b126e9c15889653441
 LOCKSTEP_TESTS ?= $(BENCH_TESTS)
 LOCKSTEP_FLAGS ?=
 LOCKSTEP_WRAPPER := tests/lockstep/ppu_lockstep.sv
@@ -66,9 +66,9 @@ lockstep-bad: $(LOCKSTEP_SOURCES)
 	echo "lockstep: the planted delay of $(LOCKSTEP_PLANT_OUTPUT) fails the comparison, as it must"
 
 # RELEASE EQUIVALENCE
-# Each unit of the current RTL is synthesized alone with the flow's settings and proved against release 2.0's RTL
+# Each unit of the current RTL is synthesized alone with the flow's settings and proved against release 3.0's RTL
 # of the same unit, registers paired and clock gates read as enables. The flow's flat netlist keeps no unit
-# borders, and the whole of it left the proof undecided within ten minutes. A test_enable input that release 2.0's
+# borders, and the whole of it left the proof undecided within ten minutes. A test_enable input that release 3.0's
 # unit lacks is tied low in the copy of the netlist, so each claim holds in functional mode. ppu_coinc_seen is the
 # coincidence unit inside a wrapper that holds it to its inputs and outputs as the channels use them. EQ_RELEASE_UNITS
 # must prove equivalent. EQ_RELEASE_OPEN are run and reported without failing the target. EQ_UNIT_RTL names the
