@@ -93,3 +93,24 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
 		--expect-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		$(POWER_SIGNOFF)/report.json)
+
+# AREA ACCOUNT
+# The outline's parts, the cells by kind and zone, the rows' utilization and the
+# nets across the bands and channels, of the placed and the finished layout. The
+# layouts are no prerequisites, so that the account never starts the flow.
+AREA_STAGES := 2_3_place_detail final
+AREA_REPORTS := $(foreach stage,$(AREA_STAGES),$(REPORT_DIR)/area_$(stage).rpt)
+
+.PHONY: area_account
+
+area_account: $(AREA_REPORTS)
+
+$(REPORT_DIR)/area_%.rpt: scripts/area_account.tcl flow/settings.tcl FORCE | $(MACRO_VIEWS)
+	@test -f $(LAYOUT_DIR)/$*.def || { echo "area account: $(LAYOUT_DIR)/$*.def is missing" >&2; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	@echo "area account: $*"
+	@DEF_FILE=$(LAYOUT_DIR)/$*.def MACRO_TCL=$(MACRO_TCL) OUT_FILE=$@ \
+		$(if $(filter final,$*),CONGESTION_FILE=$(REPORT_DIR)/congestion_zones.rpt) \
+		openroad -no_init -no_splash -exit scripts/area_account.tcl > $(LOG_DIR)/area_$*.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/area_$*.log; exit 1; }
+	@grep -E '^cells .* utilization' $@
