@@ -45,7 +45,7 @@ FORCE:
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/macro_gates.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/check_supplies.tcl eco/pins_1_3.txt
+	flow/pins.tcl flow/pdn.tcl flow/check_supplies.tcl eco/layout_3_0.txt
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -57,11 +57,11 @@ $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(STAMP_DIR)/floo
 
 # PLACEMENT
 PLACE_GLOBAL_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/1_floorplan.odb flow/place_global.tcl \
-	flow/report_density.tcl
+	flow/report_density.tcl flow/reset_tree.tcl
 PLACE_SCAN_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_1_place_global.odb flow/place_scan.tcl \
-	flow/scan_stitch.tcl
+	flow/scan_stitch.tcl flow/reset_tree.tcl
 PLACE_DETAIL_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_2_place_scan.odb flow/place_detail.tcl \
-	flow/check_supplies.tcl
+	flow/check_supplies.tcl flow/eco_procs.tcl flow/spare_procs.tcl
 
 place: $(LAYOUT_DIR)/2_3_place_detail.odb
 
@@ -85,7 +85,7 @@ $(LAYOUT_DIR)/2_3_place_detail.odb $(LAYOUT_DIR)/2_3_place_detail.def $(LAYOUT_D
 	$(call run_stage,place_detail,$(LAYOUT_DIR)/2_2_place_scan.odb)
 
 # REPORTS
-REPORT_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_3_place_detail.odb flow/report.tcl
+REPORT_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_3_place_detail.odb flow/report.tcl flow/scenes.tcl
 
 report: $(REPORT_DIR)/place_timing.rpt
 

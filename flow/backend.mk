@@ -15,8 +15,24 @@ SHIFT_SDC := SHIFT_SDC_FILE=$(SDC_SHIFT)
 
 .PHONY: cts spare route_global route eco skew finish gds route_picture
 
+# SPARE CELLS
+# The spares are placed right after detailed placement, into the room that it
+# left at each cluster's place, before the tree and its repair can fill it.
+SPARE_CELLS ?= flow/spare_cells.txt
+SPARE_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/2_3_place_detail.odb $(SPARE_CELLS) flow/spare_place.tcl \
+	flow/spare_procs.tcl flow/eco_procs.tcl
+
+spare: $(LAYOUT_DIR)/2_4_spare.odb
+
+$(STAMP_DIR)/spare: $(SPARE_INPUTS) FORCE
+	$(call stamp,$(SPARE_INPUTS))
+
+$(LAYOUT_DIR)/2_4_spare.odb $(LAYOUT_DIR)/2_4_spare.def &: $(STAMP_DIR)/spare
+	$(call run_stage,spare_place,$(LAYOUT_DIR)/2_3_place_detail.odb,SPARE_CELLS=$(SPARE_CELLS))
+	@grep -E '^(spare|keep-outs|clusters|tie nets)' $(LOG_DIR)/spare_place.log
+
 # CLOCK TREE AND REPAIR
-CTS_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl
+CTS_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/2_4_spare.odb flow/cts.tcl
 
 cts: $(LAYOUT_DIR)/3_cts.odb
 
@@ -24,24 +40,10 @@ $(STAMP_DIR)/cts: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
 
 $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(STAMP_DIR)/cts
-	$(call run_stage,cts,$(LAYOUT_DIR)/2_3_place_detail.odb,$(SHIFT_SDC))
-
-# SPARE CELLS
-SPARE_CELLS ?= flow/spare_cells.txt
-SPARE_INPUTS := $(FLOW_COMMON) $(LAYOUT_DIR)/3_cts.odb $(SPARE_CELLS) flow/spare_place.tcl \
-	flow/spare_procs.tcl flow/eco_procs.tcl
-
-spare: $(LAYOUT_DIR)/3_1_spare.odb
-
-$(STAMP_DIR)/spare: $(SPARE_INPUTS) FORCE
-	$(call stamp,$(SPARE_INPUTS))
-
-$(LAYOUT_DIR)/3_1_spare.odb $(LAYOUT_DIR)/3_1_spare.def &: $(STAMP_DIR)/spare
-	$(call run_stage,spare_place,$(LAYOUT_DIR)/3_cts.odb,SPARE_CELLS=$(SPARE_CELLS))
-	@grep -E '^(spare|keep-outs|regular|with the|tie nets)' $(LOG_DIR)/spare_place.log
+	$(call run_stage,cts,$(LAYOUT_DIR)/2_4_spare.odb,$(SHIFT_SDC))
 
 # GLOBAL ROUTE
-ROUTE_GLOBAL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/3_1_spare.odb flow/route_global.tcl
+ROUTE_GLOBAL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/3_cts.odb flow/route_global.tcl
 
 route_global: $(LAYOUT_DIR)/4_global_route.odb
 
@@ -49,7 +51,7 @@ $(STAMP_DIR)/route_global: $(ROUTE_GLOBAL_INPUTS) FORCE
 	$(call stamp,$(ROUTE_GLOBAL_INPUTS))
 
 $(LAYOUT_DIR)/4_global_route.odb $(LAYOUT_DIR)/4_global_route.def &: $(STAMP_DIR)/route_global
-	$(call run_stage,route_global,$(LAYOUT_DIR)/3_1_spare.odb,$(SHIFT_SDC))
+	$(call run_stage,route_global,$(LAYOUT_DIR)/3_cts.odb,$(SHIFT_SDC))
 
 # DETAILED ROUTE
 ROUTE_DETAIL_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/4_global_route.odb flow/route_detail.tcl

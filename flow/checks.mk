@@ -103,38 +103,41 @@ clock_drift:
 		> $(DRIFT_DIR)/clock_drift.rpt
 	head -2 $(DRIFT_DIR)/clock_drift.rpt
 
-# RELEASE 2.0'S PLACE IN THE CHIP
-# The outline, the signal pins in order, the macro places and the power grid of the
-# finished layout against release 2.0's, recorded in eco/layout_2_0.txt from release
-# 2.0 rebuilt by make rebuild-release. Release 2.0 kept release 1.3's, and the
-# floorplan takes the pin boxes from eco/pins_1_3.txt, written from release 1.3 rebuilt.
-LAYOUT_RECORD := eco/layout_2_0.txt
-PIN_TABLE := eco/pins_1_3.txt
-RELEASE_2_0_DEF := $(RELEASES_DIR)/2.0/build/ppu/final.def
-RELEASE_1_3_DEF := $(RELEASES_DIR)/1.3/build/metal/layout/final.def
+# RELEASE 3.0'S PIN EDGES AND ORDER
+# Every signal pin of the finished layout must stand on release 3.0's edge and in
+# its order along that edge, as eco/layout_3_0.txt records them from release 3.0's
+# final DEF. The coordinates move with the compact outline. make layout-record
+# writes release 4.0's outline, macro places and pin coordinates to
+# eco/layout_4_0.txt.
+LAYOUT_RECORD := eco/layout_3_0.txt
+LAYOUT_RECORD_4_0 := eco/layout_4_0.txt
+RELEASE_3_0_DEF := $(RELEASES_DIR)/3.0/build/ppu/final.def
 
-.PHONY: check-release-layout check-release-layout-bad layout-record pin-table
+.PHONY: check-release-layout check-release-layout-bad layout-record layout-record-3.0
 
 check-release-layout:
 	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
-	python3 scripts/pin_record.py $(CHECK_DEF) --check $(LAYOUT_RECORD)
+	python3 scripts/pin_record.py $(CHECK_DEF) --check-order $(LAYOUT_RECORD)
 
-# A copy with one converter pin moved to the east edge must fail.
+# A copy with two neighbouring converter pins swapped must fail.
 check-release-layout-bad:
 	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
 	@mkdir -p $(BAD_DIR)
-	python3 scripts/move_pin.py $(CHECK_DEF) 'adc_data[20]' east > $(BAD_DIR)/pin_moved.def
-	if python3 scripts/pin_record.py $(BAD_DIR)/pin_moved.def --check $(LAYOUT_RECORD) > $(BAD_DIR)/layout_record.log; then \
-		echo "layout record check passed a moved pin" >&2; exit 1; fi
-	grep -q '^FAIL pins' $(BAD_DIR)/layout_record.log
-	@echo "layout record check fails on a moved pin, as it must"
+	sed -E -e 's/^( *- )adc_data\[0\] /\1swapped_pin /' -e 's/^( *- )adc_data\[1\] /\1adc_data[0] /' \
+		-e 's/^( *- )swapped_pin /\1adc_data[1] /' $(CHECK_DEF) > $(BAD_DIR)/pins_swapped.def
+	if python3 scripts/pin_record.py $(BAD_DIR)/pins_swapped.def --check-order $(LAYOUT_RECORD) > $(BAD_DIR)/layout_record.log; then \
+		echo "layout record check passed two swapped pins" >&2; exit 1; fi
+	grep -q '^FAIL pins:S order' $(BAD_DIR)/layout_record.log
+	@echo "layout record check fails on two swapped pins, as it must"
 
 layout-record:
-	@test -f $(RELEASE_2_0_DEF) || { echo "no $(RELEASE_2_0_DEF): make rebuild-release RELEASE=2.0 first" >&2; exit 1; }
-	python3 scripts/pin_record.py $(RELEASE_2_0_DEF) --write $(CHECK_DIR)/layout_record.txt
-	{ grep '^#' $(LAYOUT_RECORD); cat $(CHECK_DIR)/layout_record.txt; } > $(LAYOUT_RECORD)
+	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
+	python3 scripts/pin_record.py $(CHECK_DEF) --layout $(CHECK_DIR)/layout_record.txt
+	{ echo "# Release 4.0's outline, macro places and signal pins by edge in order along it, written by"; \
+	  echo "# scripts/pin_record.py --layout from the finished layout (make layout-record)."; \
+	  cat $(CHECK_DIR)/layout_record.txt; } > $(LAYOUT_RECORD_4_0)
 
-pin-table:
-	@test -f $(RELEASE_1_3_DEF) || { echo "no $(RELEASE_1_3_DEF): make rebuild-release RELEASE=1.3 first" >&2; exit 1; }
-	python3 scripts/pin_record.py $(RELEASE_1_3_DEF) --pin-table $(CHECK_DIR)/pin_table.txt
-	{ grep '^#' $(PIN_TABLE); cat $(CHECK_DIR)/pin_table.txt; } > $(PIN_TABLE)
+layout-record-3.0:
+	@test -f $(RELEASE_3_0_DEF) || { echo "no $(RELEASE_3_0_DEF): make rebuild-release RELEASE=3.0 first" >&2; exit 1; }
+	python3 scripts/pin_record.py $(RELEASE_3_0_DEF) --layout $(CHECK_DIR)/layout_record_3_0.txt
+	{ grep '^#' $(LAYOUT_RECORD); cat $(CHECK_DIR)/layout_record_3_0.txt; } > $(LAYOUT_RECORD)

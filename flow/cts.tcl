@@ -98,12 +98,12 @@ repair_design_scan_free
 # SCAN ENABLE TREE
 # scan_en must reach every scan flop's SCE through buffers and an even number
 # of inverters, on nets of at most 32 loads. Other gates on the tree (the test
-# enable of the clock gates) are counted only.
+# enable of the clock gates) are counted only. The spare flops are tied off.
 set SCAN_TREE_MAX_LOADS 32
 set block [ord::get_db_block]
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match $SCAN_FLOP_MATCH [[$inst getMaster] getName]]} {
+    if {[string match $SCAN_FLOP_MATCH [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -1,82 +1,136 @@
+# SIGNAL PINS
+# Every signal pin keeps release 3.0's edge and its order along that edge. Its
+# place is release 3.0's, carried over piecewise linearly: along the long edges
+# the stretch between the two macro groups maps onto the new stretch between
+# them, and along the short edges the stretch beside the macro rows maps onto the
+# new one. Each pin is then snapped to a track of its layer and kept at least
+# PIN_MIN_TRACKS tracks after the pin before it.
 set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
-
-# CONVERTER, SOUTH EDGE
-# Each channel's 14 bits sit under its own slice of the centre zone.
-set slice [expr {($centre_x1 - $centre_x0) / 8.0}]
-for {set channel 0} {$channel < 8} {incr channel} {
-    set names {}
-    for {set bit 0} {$bit < 14} {incr bit} {
-        lappend names "adc_data\[[expr {14 * $channel + $bit}]\]"
-    }
-    set x0 [expr {$centre_x0 + $channel * $slice + $PIN_SLICE_MARGIN}]
-    set x1 [expr {$centre_x0 + ($channel + 1) * $slice - $PIN_SLICE_MARGIN}]
-    set_io_pin_constraint -pin_names $names -region bottom:$x0-$x1 -group -order
-}
-set centre [expr {($centre_x0 + $centre_x1) / 2.0}]
-place_pin -pin_name clk_sample -layer $IO_PLACER_V -location [list $centre 0] -force_to_die_boundary
-place_pin -pin_name rst_sample_n -layer $IO_PLACER_V -location [list [expr {$centre - $PIN_SLICE_MARGIN / 2.0}] 0] -force_to_die_boundary
-
-# EVENT STREAM, TIME, VALIDATION AND TRIGGER, NORTH EDGE
-set north_pins {ev_data* ev_valid ev_last ev_ready ts_time* ext_valid trig_out}
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$centre_x0-$centre_x1
-
-# APB, WEST EDGE
-# Inputs enter beside the south band of the west group, outputs leave beside
-# the north band.
-set apb_inputs {pclk presetn psel penable pwrite paddr* pwdata*}
-set apb_outputs {prdata* pready pslverr}
-set_io_pin_constraint -pin_names [get_ports $apb_inputs] -region left:0-$lower_y
-set_io_pin_constraint -pin_names [get_ports $apb_outputs] -region left:$upper_top-$die_y1
-
-# TEST, EAST EDGE
-set test_inputs {scan_en test_mode scan_in*}
-set_io_pin_constraint -pin_names [get_ports $test_inputs] -region right:0-$lower_y
-set_io_pin_constraint -pin_names [get_ports scan_out*] -region right:$upper_top-$die_y1
-
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
-
-# RELEASE 1.3'S PIN PLACES
-# The block must drop into the chip top in release 1.3's place, so every signal pin
-# goes back to the box that release 1.3 gave it. Each box must lie on the edge that
-# the placer chose above, which holds the table to the constraints.
 set tech [ord::get_db_tech]
-set channel [open $PIN_TABLE]
-set moved 0
-while {[gets $channel line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lassign $line name layer_name x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "pin table names $name, which the block does not have"
+
+proc macro_span {block master_name} {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        lappend xs [list [$box xMin] [$box xMax]]
+        lappend ys [$box yMin] [$box yMax]
     }
-    set old [lindex [$bterm getBPins] 0]
-    set old_box [$old getBBox]
-    set status [$old getPlacementStatus]
-    set edges [list [expr {[$old_box xMin] == [$die xMin]}] [expr {[$old_box yMin] == [$die yMin]}] \
-        [expr {[$old_box xMax] == [$die xMax]}] [expr {[$old_box yMax] == [$die yMax]}]]
-    set new_edges [list [expr {$x1 == [$die xMin]}] [expr {$y1 == [$die yMin]}] \
-        [expr {$x2 == [$die xMax]}] [expr {$y2 == [$die yMax]}]]
-    if {$edges ne $new_edges} {
-        error "pin $name: the table puts it on another edge than the constraints"
+    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set west_inner 0
+    set east_inner [[$block getDieArea] xMax]
+    foreach span $xs {
+        lassign $span x0 x1
+        if {$x1 < $middle} {
+            set west_inner [expr {max($west_inner, $x1)}]
+        } else {
+            set east_inner [expr {min($east_inner, $x0)}]
+        }
     }
-    foreach bpin [$bterm getBPins] {
-        odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
-    $bpin setPlacementStatus $status
-    incr moved
+    list $west_inner $east_inner [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
 }
-close $channel
+
+proc map_linear {value from to} {
+    foreach a [lrange $from 0 end-1] b [lrange $from 1 end] c [lrange $to 0 end-1] d [lrange $to 1 end] {
+        if {$value <= $b} {
+            return [expr {$c + double($value - $a) * ($d - $c) / ($b - $a)}]
+        }
+    }
+    error "pins: $value lies beyond the edge $from"
+}
+
+# RELEASE 3.0'S LAYOUT
+set record [open $PIN_RECORD]
+set old_pins {}
+set old_macros {}
+while {[gets $record line] >= 0} {
+    switch -- [lindex $line 0] {
+        die { set old_die [lrange $line 1 4] }
+        macro { lappend old_macros [lrange $line 2 5] }
+        pin { lappend old_pins [lrange $line 1 end] }
+    }
+}
+close $record
+set macro_master [[ord::get_db] findMaster $STORE_MACRO]
+set old_xs {}
+set old_ys {}
+set old_middle [expr {[lindex $old_die 2] / 2}]
+set old_west 0
+set old_east [lindex $old_die 2]
+foreach macro $old_macros {
+    lassign $macro master x y orient
+    set x1 [expr {$x + [$macro_master getWidth]}]
+    if {$x1 < $old_middle} {
+        set old_west [expr {max($old_west, $x1)}]
+    } else {
+        set old_east [expr {min($old_east, $x)}]
+    }
+    lappend old_ys $y [expr {$y + [$macro_master getHeight]}]
+}
+set old_x_anchors [list 0 $old_west $old_east [lindex $old_die 2]]
+set old_y_anchors [list 0 [tcl::mathfunc::min {*}$old_ys] [tcl::mathfunc::max {*}$old_ys] [lindex $old_die 3]]
+lassign [macro_span $block $STORE_MACRO] new_west new_east new_low new_high
+set new_x_anchors [list [$die xMin] $new_west $new_east [$die xMax]]
+set new_y_anchors [list [$die yMin] $new_low $new_high [$die yMax]]
+
+# PLACES
+foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}
+set placed 0
+foreach edge {S N W E} {
+    set last {}
+    foreach pin $old_pins {
+        lassign $pin name pin_edge layer_name x1 y1 x2 y2
+        if {$pin_edge ne $edge} continue
+        set layer [$tech findLayer $layer_name]
+        set grid [$block findTrackGrid $layer]
+        set width [expr {$x2 - $x1}]
+        set depth [expr {$y2 - $y1}]
+        if {$edge in {S N}} {
+            lassign [$grid getGridPatternX 0] origin count step
+            set along [map_linear [expr {($x1 + $x2) / 2}] $old_x_anchors $new_x_anchors]
+        } else {
+            lassign [$grid getGridPatternY 0] origin count step
+            set along [map_linear [expr {($y1 + $y2) / 2}] $old_y_anchors $new_y_anchors]
+        }
+        set along [expr {$origin + round(($along - $origin) / double($step)) * $step}]
+        if {$last ne "" && $along < $last + $PIN_MIN_TRACKS * $step} {
+            set along [expr {$last + $PIN_MIN_TRACKS * $step}]
+        }
+        set last $along
+        switch $edge {
+            S { set box [list [expr {$along - $width / 2}] [$die yMin] [expr {$along + $width / 2}] [expr {[$die yMin] + $depth}]] }
+            N { set box [list [expr {$along - $width / 2}] [expr {[$die yMax] - $depth}] [expr {$along + $width / 2}] [$die yMax]] }
+            W { set box [list [$die xMin] [expr {$along - $depth / 2}] [expr {[$die xMin] + $width}] [expr {$along + $depth / 2}]] }
+            E { set box [list [expr {[$die xMax] - $width}] [expr {$along - $depth / 2}] [$die xMax] [expr {$along + $depth / 2}]] }
+        }
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < [$die xMin] || $bx1 > [$die xMax] || $by0 < [$die yMin] || $by1 > [$die yMax]} {
+            error "pins: $name falls outside the die at $box"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: release 3.0's $name is not a port of the block"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $bx0 $by0 $bx1 $by1
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
     if {![[$bterm getNet] isSpecial]} {
         incr signal_pins
+        if {[llength [$bterm getBPins]] != 1} {
+            error "pins: [$bterm getName] has no place from release 3.0's record"
+        }
     }
 }
-if {$moved != $signal_pins} {
-    error "pin table holds $moved pins of the block's $signal_pins signal pins"
-}
-puts "pins: $moved signal pins placed as in release 1.3"
+puts "pins: $placed of $signal_pins signal pins placed on release 3.0's edges in its order"

@@ -1,7 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# RESET RELEASE HOLD
+# The stitch joins the release register to its chain, so the hold of the global
+# placement ends first.
+source $flow_dir/reset_tree.tcl
+hold_reset_release [ord::get_db_block] 0
+
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
+
+# RESET RELEASE
+build_reset_tree [ord::get_db_block]
 
 # ELECTRICAL REPAIR
 # The fanout bound applies to this session only. It gives scan enable and the

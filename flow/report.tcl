@@ -24,6 +24,10 @@ report_wns -digits 3
 report_tns -digits 3
 puts $violations
 
+# RESET RELEASE
+source $flow_dir/scenes.tcl
+report_reset_release $reports/${stage}_reset_release.rpt
+
 # READ ADDRESS BROADCAST
 # Arrival and slack at each bank's read address and select pins, with the
 # bank's distance from the middle of the die.

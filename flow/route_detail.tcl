@@ -33,6 +33,7 @@ write_def $::env(RESULTS_DIR)/5_route.def
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
 set timing $reports/route_timing.rpt
 report_scenes $timing
+report_reset_release $reports/route_reset_release.rpt -scenes ss_100C_1v60
 report_clock_latency -scenes ss_100C_1v60 >> $timing
 report_clock_latency -scenes ff_n40C_1v95 >> $timing
 report_slack_summary

@@ -175,6 +175,7 @@ puts $margin_table
 
 # TIMING AFTER GLOBAL ROUTE
 report_scenes $reports/global_route_timing.rpt
+report_reset_release $reports/global_route_reset_release.rpt -scenes ss_100C_1v60
 report_slack_summary
 report_design_area
 

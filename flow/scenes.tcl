@@ -77,3 +77,22 @@ proc report_slack_summary {} {
     report_worst_slack -min -digits 3
     report_tns -min -digits 3
 }
+
+# RESET RELEASE
+# Worst setup slack from the synchronizer's last stage, with the path.
+proc report_reset_release {file args} {
+    global RESET_TREE_ROOT
+    set from [get_cells $RESET_TREE_ROOT]
+    report_checks -path_delay max -from $from {*}$args -fields {fanout} -digits 3 > $file
+    set path [lindex [find_timing_paths -path_delay max -from $from {*}$args] 0]
+    if {$path eq ""} {
+        error "reset release: no timed path from $RESET_TREE_ROOT"
+    }
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set line [format "reset release: worst setup slack %.3f ns at %s" $slack $endpoint]
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+    puts $line
+}

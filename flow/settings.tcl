@@ -8,10 +8,10 @@ set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky13
 
 # FLOORPLAN
 set PLACE_SITE unithd
-set DIE_AREA {0 0 3413.66 1145.12}
-set CORE_AREA {20.24 10.88 3393.42 1134.24}
-set MACRO_PLACE_HALO 40.0
-set MACRO_CHANNEL 80.0                  ;# between columns of one group
+set DIE_AREA {0 0 3175.38 1101.6}
+set CORE_AREA {20.24 10.88 3155.14 1090.72}
+set MACRO_PLACE_HALO 25.0
+set MACRO_CHANNEL 70.0                  ;# between columns of one group
 set MACRO_ROW_BAND 77.0                 ;# rows kept between a group's halo and the long core edge
 set MACRO_GCELL_GRID 6.9                 ;# global routing cell
 set MACRO_GCELL_OFFSET 0.8              ;# top edge above a grid line; 2.5 and 3.6 overflowed in global route
@@ -28,10 +28,8 @@ set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 set TAP_DISTANCE 14
 
 # PINS
-set IO_PLACER_H met3
-set IO_PLACER_V met2
-set PIN_SLICE_MARGIN 6.0
-set PIN_TABLE [file join [file dirname [info script]] .. eco pins_1_3.txt]
+set PIN_RECORD [file join [file dirname [info script]] .. eco layout_3_0.txt]
+set PIN_MIN_TRACKS 2                    ;# between neighbouring pins on one edge
 
 # POWER GRID
 set POWER_NET VDD
@@ -60,13 +58,21 @@ set SCAN_LOCKUP_CELL sky130_fd_sc_hd__dlxtn_1
 set SCAN_PORT_BUFFER sky130_fd_sc_hd__buf_2
 
 # PLACEMENT
-set PLACE_DENSITY 0.55
+set PLACE_DENSITY 0.62
 set PLACE_SEED 1
 set TIE_CELLS sky130_fd_sc_hd__conb_1      ;# padded, since it breaks npc.2 beside some cells
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
 set MAX_FANOUT 24
+
+# RESET RELEASE
+set RESET_TREE_ROOT {u_reset_sample.u_sync.stage2*}
+set RESET_TREE_PASS {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv|mux2)_[0-9]+$}
+set RESET_TREE_SELECT test_mode         ;# the only select that the walk passes
+set RESET_TREE_SPLIT 600                ;# nets with more loads are cut into regions
+set RESET_REGION_LOADS 400
+set RESET_REGION_BUFFER sky130_fd_sc_hd__buf_8
 
 # CLOCK TREE
 # The tree is built with met4 priced above the platform's 0.148 fF/um. Routed
@@ -88,6 +94,7 @@ set SPARE_PIN_ZONE 30.0                 ;# around every signal pin
 set SPARE_STRAP_MARGIN 1.0              ;# either side of a met4 strap
 set SPARE_EDGE 20.0                     ;# lattice points kept this far inside the centre zone
 set SPARE_SEARCH 50.0                   ;# from a cluster's place to its cells
+set SPARE_ROOM {28.0 10.88}             ;# held free at each place through detailed placement
 set SPARE_UNITS {
     bridge {^u_apb\.} 6
     registers {^u_regs\.} 2

@@ -43,40 +43,9 @@ if {![llength $pin_zones] || ![llength $straps]} {
 }
 puts "keep-outs: [llength $keepouts] blockages, [llength $pin_zones] pin zones, [llength $straps] met4 straps"
 
-# REGULAR PATTERN
-# The centre zone between the macro groups takes a diamond lattice, whose
-# points lie within SPARE_PITCH of every place (Manhattan). Each band beside
-# a group takes a line of clusters along its middle.
-set core_box [box_um $core]
-lassign $core_box core_x0 core_y0 core_x1 core_y1
-set blockages [lsort -real -index 0 $keepouts]
-set west [lindex $blockages 0]
-set east [lindex $blockages end]
-set centre_zone [list [lindex $west 2] $core_y0 [lindex $east 0] $core_y1]
-set clusters [lmap place [lattice $centre_zone $SPARE_PITCH $SPARE_EDGE] {list $place centre}]
-foreach group [list $west $east] {
-    lassign $group x0 y0 x1 y1
-    foreach place [concat [band_line [list $x0 $core_y0 $x1 $y0] $SPARE_BAND_PITCH] \
-        [band_line [list $x0 $y1 $x1 $core_y1] $SPARE_BAND_PITCH]] {
-        lappend clusters [list $place band]
-    }
-}
-puts "regular pattern: [llength $clusters] clusters"
-
-# DENSER WHERE FIXES ARE LIKELY
-# Each unit gets extra clusters at the medians of equal shares of its cells,
-# split along its longer side.
-set centres [logic_centres $block]
-foreach {label pattern count} $SPARE_UNITS {
-    set points [cell_centres $centres $pattern]
-    if {![llength $points]} {
-        error "no cell matches $pattern for $label"
-    }
-    foreach place [share_medians $points $count] {
-        lappend clusters [list $place $label]
-    }
-}
-puts "with the units: [llength $clusters] clusters"
+# CLUSTER PLACES
+set clusters [spare_cluster_places $block $keepouts]
+puts "clusters: [llength $clusters], of which [llength [lsearch -all -index 1 $clusters centre]] on the lattice"
 
 # FREE SITES
 # The search grows from each cluster's place, row by row, over sites that no
@@ -197,5 +166,5 @@ if {[llength $stray]} {
 }
 
 # SAVE
-write_db $results/3_1_spare.odb
-write_def $results/3_1_spare.def
+write_db $results/2_4_spare.odb
+write_def $results/2_4_spare.def

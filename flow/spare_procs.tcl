@@ -144,6 +144,40 @@ proc share_medians {points count} {
 # taken interval, with its padding, in bins along each row.
 set SITE_BIN 20000                      ;# dbu
 
+# CLUSTER PLACES
+# The centre zone between the macro groups takes a diamond lattice, whose
+# points lie within SPARE_PITCH of every place (Manhattan). Each band beside
+# a group takes a line of clusters along its middle. Each unit gets extra
+# clusters at the medians of equal shares of its cells, split along its longer
+# side. Each place comes with its origin.
+proc spare_cluster_places {block keepouts} {
+    global SPARE_PITCH SPARE_EDGE SPARE_BAND_PITCH SPARE_UNITS
+    lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+    set blockages [lsort -real -index 0 $keepouts]
+    set west [lindex $blockages 0]
+    set east [lindex $blockages end]
+    set centre_zone [list [lindex $west 2] $core_y0 [lindex $east 0] $core_y1]
+    set clusters [lmap place [lattice $centre_zone $SPARE_PITCH $SPARE_EDGE] {list $place centre}]
+    foreach group [list $west $east] {
+        lassign $group x0 y0 x1 y1
+        foreach place [concat [band_line [list $x0 $core_y0 $x1 $y0] $SPARE_BAND_PITCH] \
+            [band_line [list $x0 $y1 $x1 $core_y1] $SPARE_BAND_PITCH]] {
+            lappend clusters [list $place band]
+        }
+    }
+    set centres [logic_centres $block]
+    foreach {label pattern count} $SPARE_UNITS {
+        set points [cell_centres $centres $pattern]
+        if {![llength $points]} {
+            error "no cell matches $pattern for $label"
+        }
+        foreach place [share_medians $points $count] {
+            lappend clusters [list $place $label]
+        }
+    }
+    return $clusters
+}
+
 proc row_index {block} {
     set rows {}
     foreach row [$block getRows] {

@@ -248,6 +248,7 @@ set cell_kinds [list \
     ties "ties" {.} {__conb_1$} \
     flops "lockup latches" {^scan_lockup_} {__dlxtn_[0-9]+$} \
     flops "scan flops" {.} {__s[e]?df[a-z]+_[0-9]+$} \
+    "repair buffers" "reset regions" {^reset_region_[0-9]+$} $buffer_masters \
     "repair buffers" "rebuffer" {^rebuffer[0-9]+$} $buffer_masters \
     "repair buffers" "split" {^split[0-9]+$} $buffer_masters \
     "repair buffers" "load_slew" {^load_slew[0-9]+$} $buffer_masters \

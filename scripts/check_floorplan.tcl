@@ -30,11 +30,12 @@ proc is_physical {master} {
 }
 
 # TARGETS
-set target_utilization 45.0             ;# percent of the rows outside macros and halos
+set target_utilization 54.0             ;# percent of the rows outside macros and halos
 set utilization_tolerance 5.0
-set target_aspect {2.5 3.5}
-set target_halo 40.0
-set target_macro_spacing 60.0
+set target_aspect {2.7 3.3}
+set target_die_area 3500000.0           ;# um2
+set target_halo 25.0
+set target_macro_spacing 70.0
 set target_chains 8
 set target_chain_spread 0.02            ;# longest over shortest chain, less one
 set target_enable_fanout 32
@@ -92,6 +93,8 @@ verdict settings:orientation $orient_ok "groups [list {*}$MACRO_GROUP_ORIENT]"
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict outline:aspect [expr {$aspect >= [lindex $target_aspect 0] && $aspect <= [lindex $target_aspect 1]}] \
     [format "die %.1f x %.1f um, %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict outline:area [expr {$die_area <= $target_die_area}] [format "die %.0f um2 (at most %.0f)" $die_area $target_die_area]
 
 # MACROS
 set macros {}

@@ -6,8 +6,9 @@ read_lef $store_lef
 read_def $::env(DEF_FILE)
 
 # TARGETS
-set start_utilization 45.0              ;# percent of the rows outside the keep-outs, after the scan swap
-set target_aspect {2.5 3.5}
+set start_utilization 54.3              ;# percent of the rows outside the keep-outs, after the scan swap
+set target_aspect {2.7 3.3}
+set target_die_area 3500000.0           ;# um2
 
 set passed 0
 set failed 0
@@ -46,6 +47,8 @@ verdict outline:core [same_box $core $CORE_AREA] "core [box_um $core], settings 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict outline:aspect [expr {$aspect >= [lindex $target_aspect 0] && $aspect <= [lindex $target_aspect 1]}] \
     [format "die %.2f x %.2f um, %.3f:1 (limits %s to %s)" [um [$die dx]] [um [$die dy]] $aspect {*}$target_aspect]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict outline:area [expr {$die_area <= $target_die_area}] [format "die %.0f um2 (at most %.0f)" $die_area $target_die_area]
 
 # KEEP-OUTS
 # Each group of banks sits under one placement blockage, its macros plus the halo.

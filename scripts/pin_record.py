@@ -84,13 +84,102 @@ def pin_table(path):
     return table
 
 
+def edge_of(box, die):
+    """The die edge that a pin box touches, as S, N, W or E."""
+    layer, x1, y1, x2, y2 = box
+    touches = [edge for edge, hit in (("W", x1 == die[0]), ("S", y1 == die[1]), ("E", x2 == die[2]),
+                                      ("N", y2 == die[3])) if hit]
+    if len(touches) != 1:
+        sys.exit(f"FAIL pin box {box} touches {len(touches)} die edges")
+    return touches[0]
+
+
+def layout_lines(path):
+    """Outline, macro places and every signal pin with its edge, in order along each edge."""
+    die = None
+    macros = []
+    with open(path) as handle:
+        for line in handle:
+            text = " ".join(line.split())
+            if text.startswith("DIEAREA"):
+                values = [int(value) for value in re.findall(r"-?\d+", text)]
+                die = (values[0], values[1], values[2], values[3])
+            elif text.startswith("- ") and " sky130_sram_" in text:
+                fields = text.split()
+                place = re.search(r"\+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                if place:
+                    macros.append(f"macro {fields[1]} {fields[2]} {place.group(2)} {place.group(3)} {place.group(4)}")
+    if die is None or not macros:
+        sys.exit(f"FAIL {path}: die area or macros missing")
+    pins = []
+    for row in pin_table(path):
+        name, layer, x1, y1, x2, y2 = row.split()
+        box = [layer, int(x1), int(y1), int(x2), int(y2)]
+        edge = edge_of(box, die)
+        along = (box[1] + box[3]) if edge in "SN" else (box[2] + box[4])
+        pins.append((EDGES.index(edge), along, f"pin {name} {edge} {layer} {x1} {y1} {x2} {y2}"))
+    lines = ["die " + " ".join(str(value) for value in die)]
+    lines += sorted(macros)
+    lines += [entry[2] for entry in sorted(pins)]
+    return lines
+
+
+EDGES = "SNWE"
+
+
+def check_order(path, record_path):
+    """Each edge must hold the recorded pins in the recorded order; coordinates may move."""
+    found = [line.split() for line in layout_lines(path) if line.startswith("pin ")]
+    record = [line.split() for line in open(record_path) if line.startswith("pin ")]
+    if not record:
+        sys.exit(f"FAIL {record_path} holds no pins")
+    failed = 0
+    for edge in EDGES:
+        expected = [fields[1] for fields in record if fields[2] == edge]
+        actual = [fields[1] for fields in found if fields[2] == edge]
+        if not expected:
+            sys.exit(f"FAIL the record holds no pins on edge {edge}")
+        if actual == expected:
+            print(f"PASS pins:{edge} {len(actual)} pins in the recorded order")
+            continue
+        failed += 1
+        if sorted(actual) != sorted(expected):
+            print(f"FAIL pins:{edge} {len(set(expected) - set(actual))} recorded pins missing, "
+                  f"{len(set(actual) - set(expected))} others present")
+        else:
+            index = next(i for i, (a, b) in enumerate(zip(actual, expected)) if a != b)
+            print(f"FAIL pins:{edge} order differs from position {index}: {actual[index]} where "
+                  f"the record has {expected[index]}")
+    old = {fields[1]: fields for fields in record}
+    shifts = []
+    for fields in found:
+        if fields[1] in old:
+            before = old[fields[1]]
+            shifts.append(abs(int(fields[4]) - int(before[4])) + abs(int(fields[5]) - int(before[5])))
+    if shifts:
+        print(f"pins moved against the record: mean {sum(shifts) / len(shifts) / 1000:.1f} um, "
+              f"largest {max(shifts) / 1000:.1f} um, unmoved {shifts.count(0)} of {len(shifts)}")
+    print(f"{len(EDGES) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--write", help="record to write")
     parser.add_argument("--check", help="record to compare with")
     parser.add_argument("--pin-table", help="table of signal pin boxes to write, for the floorplan")
+    parser.add_argument("--layout", help="readable layout record to write: outline, macros, pins by edge")
+    parser.add_argument("--check-order", help="layout record whose pin edges and order the DEF must keep")
     args = parser.parse_args()
+    if args.layout:
+        lines = layout_lines(args.def_file)
+        with open(args.layout, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"recorded {len(lines)} lines of {args.def_file} in {args.layout}")
+        return
+    if args.check_order:
+        check_order(args.def_file, args.check_order)
     if args.pin_table:
         table = pin_table(args.def_file)
         with open(args.pin_table, "w") as handle:
