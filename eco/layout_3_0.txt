@@ -1,6 +1,8 @@
-# Release 3.0's outline, macro places and signal pins by edge in order along it, written by
+# Release 3.0's outline, keep-outs, macro places and signal pins by edge in order along it, written by
 # scripts/pin_record.py --layout from release 3.0's final DEF (make layout-record-3.0), whose sha256 is in eco/release_3_0.sha256.
 die 0 0 3413660 1145120
+keepout 20240 94600 1099840 1055100
+keepout 2313820 94600 3393420 1055100
 macro u_store.u_bank0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 20240 134600 N
 macro u_store.u_bank1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 580060 134600 N
 macro u_store.u_bank2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 20240 617600 FS

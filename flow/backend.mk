@@ -13,7 +13,7 @@ ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_skew,5_route)
 TIMED_INPUTS := $(FLOW_COMMON) $(SDC_SHIFT) $(SDC_COMMON) flow/scenes.tcl flow/keepouts.tcl flow/eco_procs.tcl
 SHIFT_SDC := SHIFT_SDC_FILE=$(SDC_SHIFT)
 
-.PHONY: cts spare route_global route eco skew finish gds route_picture
+.PHONY: cts spare route_global route eco skew finish gds route_picture congestion_picture
 
 # SPARE CELLS
 # The spares are placed right after detailed placement, into the room that it
@@ -131,3 +131,11 @@ $(LAYOUT_DIR)/route.png: $(STAMP_DIR)/route_picture
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
 	test -s $@
+
+# PICTURE OF THE CONGESTION
+# The global route's use of each gcell in grey and its tracks over the layer
+# margins in red, with the zones of the congestion report outlined.
+congestion_picture: $(LAYOUT_DIR)/congestion.png
+
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/4_global_route.odb scripts/congestion_png.py
+	python3 scripts/congestion_png.py $(REPORT_DIR)/congestion_map.txt $@ --width $(IMAGE_WIDTH)

@@ -133,7 +133,7 @@ check-release-layout-bad:
 layout-record:
 	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
 	python3 scripts/pin_record.py $(CHECK_DEF) --layout $(CHECK_DIR)/layout_record.txt
-	{ echo "# Release 4.0's outline, macro places and signal pins by edge in order along it, written by"; \
+	{ echo "# Release 4.0's outline, keep-outs, macro places and signal pins by edge in order along it, written by"; \
 	  echo "# scripts/pin_record.py --layout from the finished layout (make layout-record)."; \
 	  cat $(CHECK_DIR)/layout_record.txt; } > $(LAYOUT_RECORD_4_0)
 

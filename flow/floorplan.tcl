@@ -43,9 +43,9 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
 # Top edges sit a fixed step above a line of the routing grid, because other
 # offsets left global routing overflowed at the macro edges.
-set lower_top [expr {$core_y0 + $MACRO_ROW_BAND + $MACRO_PLACE_HALO + $macro_height}]
+set lower_top [expr {$core_y0 + $MACRO_ROW_BAND + $MACRO_BAND_HALO + $macro_height}]
 set lower_top [expr {ceil(($lower_top - $MACRO_GCELL_OFFSET) / $MACRO_GCELL_GRID) * $MACRO_GCELL_GRID + $MACRO_GCELL_OFFSET}]
-set upper_top [expr {$core_y1 - $MACRO_ROW_BAND - $MACRO_PLACE_HALO}]
+set upper_top [expr {$core_y1 - $MACRO_ROW_BAND - $MACRO_BAND_HALO}]
 set upper_top [expr {floor(($upper_top - $MACRO_GCELL_OFFSET) / $MACRO_GCELL_GRID) * $MACRO_GCELL_GRID + $MACRO_GCELL_OFFSET}]
 set lower_y [expr {$lower_top - $macro_height}]
 set upper_y [expr {$upper_top - $macro_height}]
@@ -86,8 +86,8 @@ set group_boxes {}
 foreach group {west east} columns {{west_outer west_inner} {east_inner east_outer}} {
     set x0 [expr {min([dict get $column_x [lindex $columns 0]], [dict get $column_x [lindex $columns 1]]) - $MACRO_PLACE_HALO}]
     set x1 [expr {max([dict get $column_x [lindex $columns 0]], [dict get $column_x [lindex $columns 1]]) + $macro_width + $MACRO_PLACE_HALO}]
-    set y0 [expr {$lower_y - $MACRO_PLACE_HALO}]
-    set y1 [expr {$upper_top + $MACRO_PLACE_HALO}]
+    set y0 [expr {$lower_y - $MACRO_BAND_HALO}]
+    set y1 [expr {$upper_top + $MACRO_BAND_HALO}]
     set box [list [expr {max($x0, $core_x0)}] $y0 [expr {min($x1, $core_x1)}] $y1]
     lassign $box bx0 by0 bx1 by1
     odb::dbBlockage_create $block [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \

@@ -1,34 +1,20 @@
 # SIGNAL PINS
 # Every signal pin keeps release 3.0's edge and its order along that edge. Its
 # place is release 3.0's, carried over piecewise linearly: along the long edges
-# the stretch between the two macro groups maps onto the new stretch between
-# them, and along the short edges the stretch beside the macro rows maps onto the
-# new one. Each pin is then snapped to a track of its layer and kept at least
-# PIN_MIN_TRACKS tracks after the pin before it.
+# the centre zone between the two keep-outs maps onto the new centre zone, so
+# each channel's bits stay under its slice, and along the short edges the
+# stretch beside the macro rows maps onto the new one. Each pin is then snapped
+# to a track of its layer and kept at least PIN_MIN_TRACKS tracks after the pin
+# before it.
 set die [$block getDieArea]
 set tech [ord::get_db_tech]
 
-proc macro_span {block master_name} {
-    set xs {}
-    set ys {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} continue
-        set box [$inst getBBox]
-        lappend xs [list [$box xMin] [$box xMax]]
-        lappend ys [$box yMin] [$box yMax]
+proc centre_zone_edges {boxes} {
+    set boxes [lsort -integer -index 0 $boxes]
+    if {[llength $boxes] != 2} {
+        error "pins: [llength $boxes] keep-outs, expected the two macro groups'"
     }
-    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-    set west_inner 0
-    set east_inner [[$block getDieArea] xMax]
-    foreach span $xs {
-        lassign $span x0 x1
-        if {$x1 < $middle} {
-            set west_inner [expr {max($west_inner, $x1)}]
-        } else {
-            set east_inner [expr {min($east_inner, $x0)}]
-        }
-    }
-    list $west_inner $east_inner [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
+    list [lindex $boxes 0 2] [lindex $boxes 1 0]
 }
 
 proc map_linear {value from to} {
@@ -44,35 +30,35 @@ proc map_linear {value from to} {
 set record [open $PIN_RECORD]
 set old_pins {}
 set old_macros {}
+set old_keepouts {}
 while {[gets $record line] >= 0} {
     switch -- [lindex $line 0] {
         die { set old_die [lrange $line 1 4] }
+        keepout { lappend old_keepouts [lrange $line 1 4] }
         macro { lappend old_macros [lrange $line 2 5] }
         pin { lappend old_pins [lrange $line 1 end] }
     }
 }
 close $record
 set macro_master [[ord::get_db] findMaster $STORE_MACRO]
-set old_xs {}
 set old_ys {}
-set old_middle [expr {[lindex $old_die 2] / 2}]
-set old_west 0
-set old_east [lindex $old_die 2]
 foreach macro $old_macros {
     lassign $macro master x y orient
-    set x1 [expr {$x + [$macro_master getWidth]}]
-    if {$x1 < $old_middle} {
-        set old_west [expr {max($old_west, $x1)}]
-    } else {
-        set old_east [expr {min($old_east, $x)}]
-    }
     lappend old_ys $y [expr {$y + [$macro_master getHeight]}]
 }
-set old_x_anchors [list 0 $old_west $old_east [lindex $old_die 2]]
+set old_x_anchors [concat 0 [centre_zone_edges $old_keepouts] [lindex $old_die 2]]
 set old_y_anchors [list 0 [tcl::mathfunc::min {*}$old_ys] [tcl::mathfunc::max {*}$old_ys] [lindex $old_die 3]]
-lassign [macro_span $block $STORE_MACRO] new_west new_east new_low new_high
-set new_x_anchors [list [$die xMin] $new_west $new_east [$die xMax]]
-set new_y_anchors [list [$die yMin] $new_low $new_high [$die yMax]]
+set new_keepouts [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set new_ys {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $STORE_MACRO} continue
+    lappend new_ys [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+set new_x_anchors [concat [$die xMin] [centre_zone_edges $new_keepouts] [$die xMax]]
+set new_y_anchors [list [$die yMin] [tcl::mathfunc::min {*}$new_ys] [tcl::mathfunc::max {*}$new_ys] [$die yMax]]
 
 # PLACES
 foreach bterm [$block getBTerms] {

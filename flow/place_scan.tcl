@@ -21,6 +21,10 @@ set_max_fanout $MAX_FANOUT [current_design]
 estimate_parasitics -placement
 unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 repair_design
+
+# A second pass splits what the first left: in the compact outline one scan
+# enable net kept 54 loads, which the floorplan check's bound of 32 fails.
+repair_design
 set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 
 # CONSTRAINT CHECK

@@ -51,6 +51,26 @@ proc hold_reset_release {block hold} {
     }
 }
 
+# A region that wraps round a corner of a macro group can have its centre on a
+# macro, so such a place moves to the nearest edge of the keep-out inside the core.
+proc outside_keepouts {block x y} {
+    set core [$block getCoreArea]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set best {}
+        foreach {new_x new_y} [list [$box xMin] $y [$box xMax] $y $x [$box yMin] $x [$box yMax]] {
+            if {$new_x <= [$core xMin] || $new_x >= [$core xMax] || $new_y <= [$core yMin] || $new_y >= [$core yMax]} continue
+            set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $new_x $new_y]
+            }
+        }
+        return [lrange $best 1 2]
+    }
+    list $x $y
+}
+
 proc load_place {iterm} {
     set box [[$iterm getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -106,8 +126,9 @@ proc build_reset_tree {block} {
                 incr sum_x $x
                 incr sum_y $y
             }
-            set x [expr {$sum_x / [llength $region] - [$region_master getWidth] / 2}]
-            set y [expr {$sum_y / [llength $region] - [$region_master getHeight] / 2}]
+            lassign [outside_keepouts $block [expr {$sum_x / [llength $region]}] [expr {$sum_y / [llength $region]}]] x y
+            set x [expr {$x - [$region_master getWidth] / 2}]
+            set y [expr {$y - [$region_master getHeight] / 2}]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             $buffer setDoNotTouch 1

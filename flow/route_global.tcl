@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round($MACRO_PLACE_HALO * $dbu)}]
+set band_halo [expr {round($MACRO_BAND_HALO * $dbu)}]
 set mouth_depth [expr {round(($MACRO_PLACE_HALO + 60.0) * $dbu)}]
 set groups {}
 foreach inst [$block getInsts] {
@@ -32,8 +33,8 @@ dict for {side boxes} $groups {
     lassign [list [lindex $ys 0] [lindex $ys 1] [lindex $ys 2] [lindex $ys end]] y0 y1 y2 y3
     set keep_x0 [expr {max($x0 - $halo, [$core xMin])}]
     set keep_x1 [expr {min($x3 + $halo, [$core xMax])}]
-    set keep_y0 [expr {$y0 - $halo}]
-    set keep_y1 [expr {$y3 + $halo}]
+    set keep_y0 [expr {$y0 - $band_halo}]
+    set keep_y1 [expr {$y3 + $band_halo}]
     dict set zones "$side group" [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
     dict set zones "$side south band" [list $keep_x0 [$core yMin] $keep_x1 $keep_y0]
     dict set zones "$side north band" [list $keep_x0 $keep_y1 $keep_x1 [$core yMax]]
@@ -57,9 +58,15 @@ set zone_names [concat [lsort [dict keys $zones]] all]
 set layers [lmap name {met1 met2 met3 met4} {[$block getTech] findLayer $name}]
 
 # Usage and overflow of each zone and layer on the router's grid, as a table.
-# The total overflow goes into the named variable.
-proc congestion_table {zones layers total_name} {
+# The total overflow goes into the named variable. With a map file, each gcell's
+# box, its highest use of a layer and its overflow summed over the layers are
+# written too, and the zones after them.
+proc congestion_table {zones layers total_name {map_file ""}} {
     upvar $total_name total
+    set map ""
+    if {$map_file ne ""} {
+        set map [open $map_file w]
+    }
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
     set grid_x [$grid getGridX]
@@ -83,11 +90,17 @@ proc congestion_table {zones layers total_name} {
                     lappend inside $zone
                 }
             }
+            set highest 0.0
+            set cell_over 0
             foreach layer $layers {
                 set name [$layer getName]
                 set capacity [$grid getCapacity $layer $i $j]
                 set usage [$grid getUsage $layer $i $j]
                 set over [expr {max(0, $usage - $capacity)}]
+                if {$capacity > 0} {
+                    set highest [expr {max($highest, double($usage) / $capacity)}]
+                }
+                set cell_over [expr {$cell_over + $over}]
                 foreach zone $inside {
                     set sums($zone,$name,capacity) [expr {$sums($zone,$name,capacity) + $capacity}]
                     set sums($zone,$name,usage) [expr {$sums($zone,$name,usage) + $usage}]
@@ -97,7 +110,17 @@ proc congestion_table {zones layers total_name} {
                     }
                 }
             }
+            if {$map ne ""} {
+                puts $map [format "gcell %d %d %d %d %.3f %.0f" [lindex $grid_x $i] [lindex $grid_y $j] \
+                    [lindex $grid_x $i+1] [lindex $grid_y $j+1] $highest $cell_over]
+            }
         }
+    }
+    if {$map ne ""} {
+        dict for {zone box} $zones {
+            puts $map "zone [join $box { }] $zone"
+        }
+        close $map
     }
     set lines [list [format "%-26s %-5s %9s %9s %7s %9s %6s" zone layer capacity usage used overflow gcells]]
     set total 0
@@ -166,7 +189,7 @@ set antenna_count [check_antennas -report_file $reports/antenna_global.rpt]
 puts "antenna violations after repair: $antenna_count"
 
 # CONGESTION REPORT
-set margin_table [congestion_table $zones $layers over_margin]
+set margin_table [congestion_table $zones $layers over_margin $reports/congestion_map.txt]
 set channel [open $reports/congestion_zones.rpt w]
 puts $channel "Route at full capacity\n\n$full_table\n\nRoute with layer margins\n\n$margin_table"
 close $channel

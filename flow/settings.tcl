@@ -8,11 +8,12 @@ set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky13
 
 # FLOORPLAN
 set PLACE_SITE unithd
-set DIE_AREA {0 0 3175.38 1101.6}
-set CORE_AREA {20.24 10.88 3155.14 1090.72}
-set MACRO_PLACE_HALO 25.0
+set DIE_AREA {0 0 3115.12 1123.36}
+set CORE_AREA {20.24 10.88 3094.88 1112.48}
+set MACRO_PLACE_HALO 25.0               ;# towards the centre zone
+set MACRO_BAND_HALO 40.0                ;# towards the bands, for the write ports' wires
 set MACRO_CHANNEL 70.0                  ;# between columns of one group
-set MACRO_ROW_BAND 77.0                 ;# rows kept between a group's halo and the long core edge
+set MACRO_ROW_BAND 76.8                 ;# rows kept between a group's halo and the long core edge
 set MACRO_GCELL_GRID 6.9                 ;# global routing cell
 set MACRO_GCELL_OFFSET 0.8              ;# top edge above a grid line; 2.5 and 3.6 overflowed in global route
 set MACRO_GROUP_ORIENT {
@@ -58,7 +59,7 @@ set SCAN_LOCKUP_CELL sky130_fd_sc_hd__dlxtn_1
 set SCAN_PORT_BUFFER sky130_fd_sc_hd__buf_2
 
 # PLACEMENT
-set PLACE_DENSITY 0.62
+set PLACE_DENSITY 0.65
 set PLACE_SEED 1
 set TIE_CELLS sky130_fd_sc_hd__conb_1      ;# padded, since it breaks npc.2 beside some cells
 set MIN_ROUTING_LAYER met1

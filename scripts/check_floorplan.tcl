@@ -30,11 +30,12 @@ proc is_physical {master} {
 }
 
 # TARGETS
-set target_utilization 54.0             ;# percent of the rows outside macros and halos
+set target_utilization 60.0             ;# percent of the rows outside macros and halos, placed
 set utilization_tolerance 5.0
 set target_aspect {2.7 3.3}
 set target_die_area 3500000.0           ;# um2
 set target_halo 25.0
+set target_band_halo 40.0
 set target_macro_spacing 70.0
 set target_chains 8
 set target_chain_spread 0.02            ;# longest over shortest chain, less one
@@ -77,7 +78,8 @@ set core [$block getCoreArea]
 # FLOW SETTINGS
 verdict settings:signal_layers [expr {"$MIN_ROUTING_LAYER $MAX_ROUTING_LAYER" eq "[lindex $target_signal_layers 0] [lindex $target_signal_layers end]"}] \
     "signals on $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER"
-verdict settings:halo [expr {$MACRO_PLACE_HALO == $target_halo}] "halo $MACRO_PLACE_HALO um"
+verdict settings:halo [expr {$MACRO_PLACE_HALO == $target_halo && $MACRO_BAND_HALO == $target_band_halo}] \
+    "halo $MACRO_PLACE_HALO um towards the centre, $MACRO_BAND_HALO um towards the bands"
 verdict settings:chains [expr {$SCAN_CHAINS == $target_chains}] "$SCAN_CHAINS chains"
 set orient_ok 1
 foreach group {west east} {

@@ -6,7 +6,7 @@ read_lef $store_lef
 read_def $::env(DEF_FILE)
 
 # TARGETS
-set start_utilization 54.3              ;# percent of the rows outside the keep-outs, after the scan swap
+set start_utilization 56.1              ;# percent of the rows outside the keep-outs, after the scan swap
 set target_aspect {2.7 3.3}
 set target_die_area 3500000.0           ;# um2
 

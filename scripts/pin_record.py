@@ -98,10 +98,14 @@ def layout_lines(path):
     """Outline, macro places and every signal pin with its edge, in order along each edge."""
     die = None
     macros = []
+    keepouts = []
     with open(path) as handle:
         for line in handle:
             text = " ".join(line.split())
-            if text.startswith("DIEAREA"):
+            if text.startswith("- PLACEMENT") and " RECT " in text:
+                values = [int(value) for value in re.findall(r"-?\d+", text)]
+                keepouts.append("keepout " + " ".join(str(value) for value in values[:4]))
+            elif text.startswith("DIEAREA"):
                 values = [int(value) for value in re.findall(r"-?\d+", text)]
                 die = (values[0], values[1], values[2], values[3])
             elif text.startswith("- ") and " sky130_sram_" in text:
@@ -118,7 +122,10 @@ def layout_lines(path):
         edge = edge_of(box, die)
         along = (box[1] + box[3]) if edge in "SN" else (box[2] + box[4])
         pins.append((EDGES.index(edge), along, f"pin {name} {edge} {layer} {x1} {y1} {x2} {y2}"))
+    if len(keepouts) != 2:
+        sys.exit(f"FAIL {path}: {len(keepouts)} placement blockages, expected the two macro groups'")
     lines = ["die " + " ".join(str(value) for value in die)]
+    lines += sorted(keepouts)
     lines += sorted(macros)
     lines += [entry[2] for entry in sorted(pins)]
     return lines
