@@ -36,10 +36,11 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout
 # every slew to 0.7 ns of the 1.0 ns limit in this extraction. The hold margin is
 # small, since these parasitics read close to sign-off's. Setup is not: on the first
 # 10 ns layout sign-off read the scan inputs' long port wires and the reset's paths to
-# the clock gates 0.12 ns below this extraction, so setup is repaired to that margin.
+# the clock gates 0.12 ns below this extraction, and on the second compact layout a
+# scan input's wire 0.21 ns below it, so setup is repaired to 0.25 ns.
 set ECO_SLEW 0.7
 set HOLD_MARGIN 0.05
-set SETUP_MARGIN 0.15
+set SETUP_MARGIN 0.25
 set CAP_MARGIN 20
 set ECO_ROUNDS 3
 set DIODE_CELL sky130_fd_sc_hd__diode_2
