@@ -33,11 +33,13 @@ set_output_delay {*}$apb -max 20.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # SCAN PORTS
-# A chain may hold flops of either clock, so its ports are timed against both.
+# Every chain starts with clk_sample flops, so the scan inputs are timed against that
+# clock alone. Timed against pclk as well, their hold checks took the gap between the
+# two trees' insertion delays and drew up to 1.3 ns of hold delay onto each input, which
+# the functional mode's half-period budget then paid for. A chain can end in pclk
+# flops behind its lockup latch, so the scan outputs are timed against both.
 set_input_delay {*}$sample -max 20.0 [get_ports scan_in*]
 set_input_delay {*}$sample -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$apb -max 20.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$sample -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$sample -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$apb -max 20.0 -add_delay [get_ports scan_out*]
