@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # path: a late pin makes a cell faster, an early pin makes one slower (a clock
 # delay cell in place of a clock buffer, or a smaller buffer). Only the stepped
 # cells move, and only their nets are routed again. The rounds stop when every
-# pin is inside the window. The window lies inside the project's skew target,
+# pin is inside the window, or when a round widens the spread. The window lies inside the project's skew target,
 # because the fill that the finish adds and the functional constraints that the
 # clock check reads move the arrivals a little.
 set SKEW_CLOCK clk_sample
@@ -281,35 +281,37 @@ report_skew "before" $arrivals
 
 set PADDED_CELLS [concat $TIE_CELLS sky130_fd_sc_hd__and2_0]
 set_placement_padding -masters $PADDED_CELLS -left 1 -right 1
-set resized {}
-for {set round 1} {$round <= $SKEW_ROUNDS} {incr round} {
-    lassign [choose_cells $block $arrivals] late chosen
-    puts "skew round $round: $late pins outside the window, [dict size $chosen] cells to step"
-    if {$late == 0 || [dict size $chosen] == 0} break
+
+# One round: the masters are swapped, only the swapped cells are legalized, their
+# nets are routed again and the block is extracted again. The old master of each
+# swap comes back, so that a round can be taken back. A swap that would break the
+# slew limit is kept back, unless the round takes earlier swaps back.
+proc step_cells {block chosen label {check_slew 1}} {
+    global reports SKEW_SLEW_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL
     set snapshot [layout_snapshot $block]
     set record [placement_record $block]
+    set undo {}
     global_route -start_incremental
     dict for {name master} $chosen {
         set inst [$block findInst $name]
         set old [[$inst getMaster] getName]
         $inst swapMaster [[ord::get_db] findMaster $master]
         set slew [branch_slew $inst]
-        if {$slew > $SKEW_SLEW_LIMIT} {
+        if {$check_slew && $slew > $SKEW_SLEW_LIMIT} {
             $inst swapMaster [[ord::get_db] findMaster $old]
-            dict unset chosen $name
             puts [format "  %s %s -> %s kept back, slew %.3f ns" $name $old $master $slew]
             continue
         }
         puts [format "  %s %s -> %s, slew %.3f ns" $name $old $master $slew]
-        dict set resized $name $master
+        dict set undo $name $old
     }
     with_start_cells_locked $block $record {
         detailed_placement
-    } [dict keys $chosen]
+    } [dict keys $undo]
     check_placement -verbose
     set changed [changed_nets $block $snapshot]
     destroy_wires $block $changed $reports/skew_nets.txt
-    puts "skew round $round: [llength $changed] nets routed again"
+    puts "skew $label: [llength $changed] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $reports/skew_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
         -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
@@ -323,11 +325,37 @@ for {set round 1} {$round <= $SKEW_ROUNDS} {incr round} {
     set violations [detailed_route_num_drvs]
     if {$violations > 0 || $antenna_count > 0} {
         write_db $::env(RESULTS_DIR)/5_skew_faults.odb
-        error "skew round $round leaves $violations router violations and $antenna_count antenna violations"
+        error "skew $label leaves $violations router violations and $antenna_count antenna violations"
     }
     extract_signoff_rules
-    set arrivals [sink_arrivals]
-    report_skew "round $round" $arrivals
+    return $undo
+}
+
+# A round that widens the spread is taken back and ends the repair. In the
+# compact outline's fourth layout a fourth round took the spread from 0.315 to
+# 0.378 ns.
+set resized {}
+for {set round 1} {$round <= $SKEW_ROUNDS} {incr round} {
+    lassign [choose_cells $block $arrivals] late chosen
+    puts "skew round $round: $late pins outside the window, [dict size $chosen] cells to step"
+    if {$late == 0 || [dict size $chosen] == 0} break
+    set spread_before [lindex [skew_summary $arrivals] 3]
+    set undo [step_cells $block $chosen "round $round"]
+    set round_arrivals [sink_arrivals]
+    report_skew "round $round" $round_arrivals
+    set spread [lindex [skew_summary $round_arrivals] 3]
+    if {$spread > $spread_before} {
+        puts [format "skew round %d widened the spread from %.3f to %.3f ns and is taken back" \
+            $round $spread_before $spread]
+        step_cells $block $undo "round $round taken back" 0
+        set arrivals [sink_arrivals]
+        report_skew "round $round taken back" $arrivals
+        break
+    }
+    set arrivals $round_arrivals
+    dict for {name master} $undo {
+        dict set resized $name [[[$block findInst $name] getMaster] getName]
+    }
 }
 lassign [choose_cells $block $arrivals] outside
 puts "skew repair: [dict size $resized] tree cells stepped, $outside pins left outside the window"
