@@ -18,7 +18,12 @@ macro's own control logic. The speed grade of release 3.0 (GR) was reviewed from
 requirements, the plan with its Speed grade section, the interface, the grade's limits
 and constraints and the RTL of the changes then proposed, working each retimed
 register cycle by cycle through resets, test capture and setting changes against
-release 2.0, and recomputing the budgets, the skew target and the power.
+release 2.0, and recomputing the budgets, the skew target and the power. The compact
+outline of release 4.0 (CR) was reviewed from the requirements, the plan with its
+Compact outline section, the level's limits, release 3.0's area account and the
+macro's LEF, working the outline's sums, the pins against their edges and slices, the
+track demand of each band and channel, the distances and the reset tree, the grid and
+the spare reach.
 Every finding below was shown with a concrete failing case. Each was fixed in the plan
 or, from release 1.1, in the design, except where the fix column says that the
 interface states the outcome. *Cactus-PPU plan* and *Cactus-PPU interface* describe
@@ -367,6 +372,80 @@ the design as fixed.
      - minor
      - Both statements are corrected, the budgets called rounded to 0.5 ns.
      - the closing run's sdc and constrained checks
+   * - CR-1
+     - The requirements ask for a starting utilization of 45% of the rows left by the
+       macros and halos. The plan starts at 779,316 / 1,436,505 um2 = 54.3%, and 45%
+       with its keep-outs needs a die of 3,448.9 x 1,101.6 um (3.80 mm2), over the
+       locked 3.5 mm2, while the plan said every other limit stays.
+     - serious
+     - The plan states that both cannot hold and starts at the compact outline's
+       figure (56.1% in the outline as built). ``start_utilization`` stands in the
+       pending list with its figure and reason, and the README says so.
+     - floorplan check (placed utilization 60% within 5 points); the pending list
+   * - CR-2
+     - Wires along a band also run over the halo beside it. With the halo at 25 um
+       the south corridor falls from 123.7 to 103.0 um, 151 met3 tracks at full
+       capacity against the 155 usable after the margins in release 3.0, whose south
+       band mouths already had 48 to 99 tracks over the margins.
+     - serious
+     - The halo towards the bands stays at 40 um (corridors 116.8 and 118.1 um), and
+       the saving comes from the halo towards the centre, the inner channel and the
+       centre zone. The first layout with 25 um put 2,713 tracks over the margins,
+       most beside the inner banks' write ports on the north side.
+     - run record *Release 4.0: compact outline* (runs 1 and 2, tracks over the
+       margins by zone and the congestion pictures)
+   * - CR-3
+     - Pins mapped between the macro edges put channel 7's first bit 0.73 um inside
+       channel 6's slice and the last north pin at 2,101.94 um, past the centre zone's
+       edge at 2,100.20 um.
+     - minor
+     - The long edges map release 3.0's centre zone onto the new one, so each
+       channel's bits stay in their slice and the north pins over the centre zone. The
+       plan states the frame (the die's).
+     - floorplan check (pins:channels, pins:edges); ``make check-release-layout``
+   * - CR-4
+     - The projection hid the centre zone: with release 3.0's placed cells it is at
+       62.0%, equal to the placer's 0.62 target, and the check band of 54% within 5
+       points left 0.5 points over the projected 58.5% placed.
+     - minor
+     - The plan gives the centre zone's and the bands' fill at the first global
+       placement, the placer's target rises to 0.65 and the check holds the placed
+       utilization to 60% within 5 points.
+     - density report of the first global placement (fullest 100 um bin under 70%);
+       floorplan check
+   * - CR-5
+     - With the met4 pitch refitted, the first VDD strap lies 111 um in from the west
+       core edge, so those rails are fed from one side, not within 56 um of a strap,
+       and drop about 1 mV there at the sizing density.
+     - minor
+     - The plan states the ends and their drop, far inside the block's 8 mV share.
+     - ``make check_layout`` (IR drop at ff)
+   * - CR-6
+     - A region of the reset tree that wraps round a corner of the west group has its
+       load centre at (922.9, 116.9) um, on bank 1, so its buffer would be placed on a
+       macro and legalized far from its loads.
+     - minor
+     - A region buffer whose centre falls in a keep-out moves to the nearest edge of
+       that keep-out inside the core.
+     - the reset tree's log of region places; the placement check; the reset
+       release's slack at placement in each run record
+   * - CR-7
+     - The lattice of 135 um guarantees its reach only inside its 20 um edge margin:
+       a place on the south core edge can be 145 um from the nearest point, and 170
+       um from a cluster moved by 25 um near the converter pins.
+     - minor
+     - The plan states the bound, holds the places free through detailed placement,
+       and relies on the measured reach.
+     - ``make spare-report`` (fails over 150 um)
+   * - CR-8
+     - The plan's Speed grade gave about 16,000 loads on the reset release, where the
+       block has at most 12,002 (11,788 on the one large net), and the level's limits
+       give release 3.0's die as 3,909,100 um2 against 3,413.66 x 1,145.12 = 3,909,050
+       um2.
+     - minor
+     - The plan says about 12,000 and gives 3,909,050 um2. The limits file is locked
+       and stays as it is, its figure being a rounding.
+     -
 
 The power review found sound: the enable timing of every gated group and the read
 latency (request at r, ``ev_data`` at r + 4), the gate and flop counts, the page
@@ -383,6 +462,13 @@ bypass, the port budgets against the 50% limit, the crossing from ``clk_sample``
 ``pclk``, the skew target of 3.75% of the period, the power scaling (117.64 mW,
 12.36 mW to spare), the cell count under 74,000, the macro's minimum period and
 pulse width, the throughput cycle counts and the power grid's reserve.
+
+The compact outline review found sound: the outline's sums and area, the macro places
+and the grid snap, the pin counts on their edges (49 APB inputs below the lower row and
+34 outputs above the upper one), the inner channel's and the column channel's tracks
+against release 3.0's demand, the met4 pitch and the static drop, the reset tree's
+split (12 x 369 + 20 x 368 loads), the distances to the far banks, the spare band line
+and room, and the power figures.
 
 The first review also worked these through and found them sound: the bank map and the
 slot schedule over every phase, no row read and written in one cycle after a page is

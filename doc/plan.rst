@@ -1313,7 +1313,7 @@ Release 2.0's routed block misses 10 ns by 3.16 ns over 2,822 endpoints (run rec
   the page manager, the readout and the register file: 16 to 30 cells, with at most
   0.13 ns of wire on any of them. The netlist was mapped for 13.333 ns, with chains of
   full adders and cells sized for area.
-- The reset release, one net from the synchronizer to about 16,000 clear pins and
+- The reset release, one net from the synchronizer to about 12,000 clear pins and
   clock gate enables, which repair laid out as a chain of 42 buffers.
 - The held APB address decoded into the register file's answer and counter clears
   under the one-period crossing bound.
@@ -1375,7 +1375,7 @@ it the header, so it stays as it is.
 Resets, crossings and ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The reset release reaches about 16,000 clear pins and clock gate enables (the reset
+- The reset release reaches about 12,000 clear pins and clock gate enables (the reset
   term that holds each gate open during a reset) from one register. Repair lays that
   net out as a chain of buffers along the strip: 42 in release 2.0, and 35 in the
   first layout with the RTL changes above, which left the store's and channels' gate
@@ -1513,10 +1513,16 @@ Compact outline
 Release 4.0 is release 3.0's design at 10.0 ns in an outline of at most 3.5 mm2,
 10.5% less than release 3.0's 3,909,050 um2, for a chip that gives the block less
 room. The RTL, the ports, the pin edges and the order of the pins along each edge, the
-clocks, the modes and every other limit stay as they were. The outline, the keep-outs,
+clocks, the modes and the locked limits stay as they were. The outline, the keep-outs,
 the pin coordinates, the macro places, the grid straps and the spare places are
 derived again here from the area account of release 3.0's release layout (run record
 *Release 3.0: area account*).
+
+The requirements ask for a starting utilization of 45% of the rows left by the macros
+and halos. With the keep-outs below that needs 1.73 mm2 of rows and a die of about
+3.8 mm2, so it cannot hold within 3.5 mm2. Release 4.0 starts at 56.1%, and the
+pending list carries the 45% rule with this reason. Release 3.0 keeps the 45% outline
+for the chip that keeps its place.
 
 Outline
 ~~~~~~~
@@ -1524,10 +1530,17 @@ Outline
 The account shows where the 409,050 um2 can come from. The macros are fixed at
 479.78 x 397.5 um. The keep-outs less their macros took 548,212 um2, held by the 40
 um halo and the channel settings rather than by what they carry: cells covered 2% of
-their rows and their channels used less than half of their tracks. The centre zone
-was set by the 45% starting rule alone. The south bands and their mouths carried most
-of the 305 tracks over the layer margins, so the bands keep their rows. We take about
-a third of the saving from the keep-outs and the rest from the centre zone.
+their rows and the channels used less than half of their tracks. The centre zone was
+set by the 45% rule alone. The south bands and their mouths carried most of the 305
+tracks over the layer margins.
+
+The wires along a band also run over the halo beside it, so the corridor that the
+write ports' wires use is the band and its halo together. The first compact layout
+took the halo down to 25 um on every face. Its global route put 2,713 tracks over the
+margins, most of them in the bands beside the inner banks' write ports (run record
+*Release 4.0: compact outline*, run 1). The halo towards the bands therefore stays at
+40 um, and the saving comes from the halo towards the centre, the two channels and
+the centre zone.
 
 .. list-table:: Outline of release 3.0 and release 4.0 (um)
    :header-rows: 1
@@ -1536,34 +1549,37 @@ a third of the saving from the keep-outs and the rest from the centre zone.
      - release 3.0
      - release 4.0
      - what sets it in release 4.0
-   * - halo, towards the bands and the centre
+   * - halo towards the bands
+     - 40.0
+     - 40.0
+     - The write ports' wires along the band (corridor of band and halo 116.8 um south
+       and 118.1 um north, against 123.7 and 119.1 um).
+   * - halo towards the centre
      - 40.0
      - 25.0
-     - The write pins' escape to the bands and the repair buffers beside the read
-       controls. In release 3.0 the halos held 379 repair buffers and 129 tree cells on
-       2.1% of their rows, and 25 um still holds 36 met3 and 54 met2 tracks along each
-       face.
+     - The inner column's read controls and the repair buffers beside them. The halos
+       held 379 repair buffers and 129 tree cells on 2.1% of their rows, and 25 um
+       still holds 36 met3 and 54 met2 tracks along the face.
    * - column channel, between the two columns of a group
      - 80.04
      - 70.38
-     - One VSS and one VDD met4 strap a quarter pitch (27.7 um) either side of its
-       centre, each 5 um clear of the macros, which needs 67.0 um. Release 3.0's
+     - One VSS and one VDD met4 strap a quarter pitch (26.9 um) either side of its
+       centre, each 5 um clear of the macros, which needs 65.4 um. Release 3.0's
        channels carried 65 to 117 nets on 14 to 33 of 174 met2 tracks.
    * - inner channel, between the two rows of a group
      - 85.5
-     - 78.6
+     - 71.7
      - The read data. 284 and 290 nets a group ran along it on 33 to 36 of 126 met3
-       and 42 to 45 of 251 met1 tracks, and 78.6 um gives 115 and 231. The macro top
-       edges stay 0.8 um above a line of the 6.9 um routing grid, which sets the last
-       few um.
+       and 42 to 45 of 251 met1 tracks, and 71.7 um gives 105 and 210. The macro top
+       edges stay 0.8 um above a line of the 6.9 um routing grid, so the channel moves
+       in steps of 6.9 um.
    * - band, south and north of each group
      - 83.7 and 79.1
-     - 78.0 and 78.2
-     - 77 um of rows as before, since the south bands and their mouths held 48 to 99
-       tracks over the margins each in release 3.0, plus the grid snap.
+     - 76.8 and 78.1
+     - 76.8 um of rows, and the grid snap on the north side.
    * - centre zone width
      - 1,213.98
-     - 1,025.02
+     - 964.76
      - The rest of the width at the die area.
    * - insets, west and east, south and north
      - 20.24, 10.88
@@ -1571,37 +1587,39 @@ a third of the saving from the keep-outs and the rest from the centre zone.
      - As before.
    * - core
      - 3,373.18 x 1,123.36
-     - 3,134.90 x 1,079.84
+     - 3,074.64 x 1,101.60
      -
    * - die
      - 3,413.66 x 1,145.12
-     - 3,175.38 x 1,101.60
-     - 3,497,999 um2, 2.88:1.
+     - 3,115.12 x 1,123.36
+     - 3,499,404 um2, 2.77:1.
 
-Up the die that is 10.88 + 78.02 + 25 + 397.5 + 78.6 + 397.5 + 25 + 78.22 + 10.88 um,
-and across it 20.24 + 2 x (479.78 + 70.38 + 479.78 + 25) + 1,025.02 + 20.24 um. Each
-group's keep-out is 1,054.94 x 923.6 um.
+Up the die that is 10.88 + 76.82 + 40 + 397.5 + 71.7 + 397.5 + 40 + 78.08 + 10.88 um,
+and across it 20.24 + 2 x (479.78 + 70.38 + 479.78 + 25) + 964.76 + 20.24 um. Each
+group's keep-out is 1,054.94 x 946.7 um. Coordinates here are the die's.
 
-The rows outside the keep-outs come to 1,436,505 um2, so the 779,316 um2 of cells after
-the scan swap start at 54.3%, against 45.4% in release 3.0. Release 3.0 gained 3.6
-points by placement and 4.8 more by the finish, which would put release 4.0 near 58%
-placed and 64% finished, under the 68% that routed clean on this kit on met1 to met4.
-The target density of global placement rises from 0.55 to 0.62 to stay above the
-placed utilization. The floorplan check holds the placed block to 54% within 5
-points, the aspect to 2.7 to 3.3 and the die to 3.5 mm2.
+The rows outside the keep-outs come to 1,389,600 um2, so the 779,316 um2 of cells
+after the scan swap start at 56.1%. Release 3.0 gained 3.6 points in placement, mostly
+the placer's own repair buffers, and 4.8 more by the finish, which puts release 4.0
+near 60% placed and 65% finished, under the 68% that routed clean on this kit on met1
+to met4. By zone the centre zone is the fuller: at the first global placement it holds
+62.4% and its fullest 100 um bin 67.7%, under the flow's bin limit of 70%, and the
+bands 54.9%. The target density of global placement rises from 0.55 to 0.65 to stay
+above the centre zone's fill. The floorplan check holds the placed block to 60% within
+5 points, the aspect to 2.7 to 3.3 and the die to 3.5 mm2.
 
 Pins, macros and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every signal pin stays on its release 3.0 edge and layer and in release 3.0's order
-along it. The floorplan reads release 3.0's outline, macros and pins from
-``eco/layout_3_0.txt`` and carries each pin's place over piecewise linearly: along
-the long edges the stretch between the two macro groups maps onto the new one, and
-along the short edges the stretch beside the macro rows maps onto the new one. Each
-pin is then snapped to a track of its layer and kept at least two tracks after its
-neighbour. ``make check-release-layout`` holds the finished layout to release 3.0's
-edges and order, and ``make layout-record`` writes release 4.0's coordinates to
-``eco/layout_4_0.txt`` for the chip top.
+along it. The floorplan reads release 3.0's outline, keep-outs, macros and pins from
+``eco/layout_3_0.txt`` and carries each pin's place over piecewise linearly: along the
+long edges release 3.0's centre zone maps onto the new one, so each channel's bits
+stay under its slice, and along the short edges the stretch beside the macro rows maps
+onto the new one. Each pin is then snapped to a track of its layer and kept at least
+two tracks after its neighbour. ``make check-release-layout`` holds the finished
+layout to release 3.0's edges and order, and ``make layout-record`` writes release
+4.0's coordinates to ``eco/layout_4_0.txt`` for the chip top.
 
 .. list-table:: Pins of release 4.0
    :header-rows: 1
@@ -1614,62 +1632,67 @@ edges and order, and ``make layout-record`` writes release 4.0's coordinates to
    * - south
      - 114
      - met2
-     - 0.92 um within each channel's 14 bits, the groups under their slices of 128.1
-       um
-     - 1,094.1 to 1,983.3
+     - 0.92 um within each channel's 14 bits, each group under its slice of 120.6 um
+     - 1,085.4 to 1,936.4
    * - north
      - 85
      - met2
      - 0.92 um at the closest
-     - 1,367.3 to 2,081.7
+     - 1,347.1 to 2,030.2
    * - west
      - 83
      - met3
      - 1.36 um at the closest, inputs below the lower macro row and outputs above the
        upper one
-     - 1.7 to 1,048.9
+     - 1.7 to 1,063.2
    * - east
      - 18
      - met3
      - 1.36 um at the closest, the same split
-     - 1.7 to 1,003.3
+     - 1.7 to 1,011.5
 
 The data flow is unchanged, so the macros keep release 3.0's arrangement and
 orientation: banks 0 to 3 in the west group, 4 to 7 in the east group, each group
 flush with its short core edge, R0 and MX in the west and MY and R180 in the east.
-The lower row stands at y = 113.9 um and the upper row at 590.0 um, the inner columns
-at x = 570.4 and 2,125.2 um and the outer columns on the core edges. The farthest bank
-edge is then 1,567.5 um from the middle of the die, against 1,686.6 um.
+The lower row stands at y = 127.7 um and the upper row at 596.9 um, the inner columns
+at x = 570.4 and 2,064.94 um and the outer columns on the core edges. The farthest bank
+edge is then 1,537.3 um from the middle of the die, against 1,686.6 um.
 
 The eight chains are stitched as before, by strips of equal flop count from west to
 east, each snaking from south to north, so each chain's head lies at the south end of
 its strip and the west chains' heads are the farthest from ``scan_in`` on the east
-edge, about 240 um nearer than in release 3.0.
+edge, about 300 um nearer than in release 3.0.
 
 Power grid
 ~~~~~~~~~~
 
 The grid keeps its layers and widths. The met4 pitch is fitted to the column channels
-as before: their centres lie at 535.21 and 2,640.17 um, 2,104.96 um apart, which takes
-19 pitches of 110.79 um (111.12 um in release 3.0) at an offset of 44.11 um. The met5
-straps keep their 27.2 um pitch and become 40 supply pins of each net.
+as before: their centres lie at 535.21 and 2,579.91 um, 2,044.70 um apart, which takes
+19 pitches of 107.62 um (111.12 um in release 3.0) at an offset of 57.59 um from the
+core edge. The met5 straps keep their 27.2 um pitch.
 
 The static drop follows the current density and the square of the met4 pitch. At 100
 MHz the logic draws about 45 mA a rail (release 3.0's 72.8 mA less the macros' 27.6
-mA) over 1.44 mm2 of rows, 31 mA/mm2, against 30 mA/mm2 at 75 MHz over 1.65 mm2.
-Sized at four times that density, as in Power grid above, the block's share comes to
-about 0.47 mV at 5 mW a macro, against 0.45 mV, far inside its 8 mV.
+mA) over 1.39 mm2 of rows, 33 mA/mm2, against 30 mA/mm2 at 75 MHz. Sized at four times
+that density, as in Power grid above, the block's share comes to about 0.45 mV at 5 mW
+a macro, far inside its 8 mV. The first strap of each net lies 57.6 um (VSS) and 111.4
+um (VDD) in from the west core edge, so the VDD rails at the west end are fed from one
+side over up to 111 um, which drops about 1.1 mV there at the sizing density, still far
+inside the share. At the east end both nets lie within 58 um of the edge. ``make
+check_layout`` measures the drop at ff on the finished layout.
 
 Spare clusters
 ~~~~~~~~~~~~~~
 
 The clusters keep their kinds and their pattern: a diamond lattice of 135 um over the
 centre zone, a line at 180 um along the middle of each band and the extra clusters at
-the medians of the units. The first layout at 54% left no gap wide enough for a spare
+the medians of the units. The first compact layout left no gap wide enough for a spare
 flop within 50 um of the lattice points next to the converter pins, so the places are
 now held free through detailed placement by a blockage of 28 x 10.88 um each, and the
 spares are placed right after it, before the tree and its repair can fill the holes.
-Every logic cell must still reach a full cluster within 150 um.
+The lattice alone guarantees 135 um only inside its 20 um edge margin, so near the
+long core edges a place can be up to about 170 um from a point. The spare report
+measures the reach on every finished layout and fails over 150 um.
 
 Reset release
 ~~~~~~~~~~~~~
@@ -1677,9 +1700,9 @@ Reset release
 We build a buffer tree on the release net in the flow rather than copies of the
 release register in the RTL. The RTL then stays release 3.0's, and every unit still
 pairs with release 3.0's register for register, where copies would have moved the
-reset into the units and needed another proof. The release registers of release
-3.0's trial failed because placement puts a register with thousands of loads at the
-die centre. A buffer placed by query among its own loads has no such pull.
+reset into the units and needed another proof. Release 3.0's trial copies failed
+because placement puts a register with thousands of loads at the die centre. A buffer
+placed by query among its own loads has no such pull.
 
 - Global placement keeps the buffers of its own repair, so the release nets are held
   untouched through it and left out of its timing, and the placer weights the real
@@ -1689,8 +1712,10 @@ die centre. A buffer placed by query among its own loads has no such pull.
   longer side. Synthesis leaves one such net, of 11,788 clear pins and gate enables,
   which becomes 32 regions of 368 or 369 loads.
 - A ``buf_8`` stands at the centre of each region's loads and keeps its place and size
-  through every later repair. Repair then builds only the trunk from the synchronizer
-  to the 32 region buffers and each region's local tree.
+  through every later repair. A region that wraps round the corner of a macro group
+  can have its centre on a macro, and such a buffer moves to the nearest edge of the
+  keep-out inside the core. Repair then builds only the trunk from the synchronizer to
+  the 32 region buffers and each region's local tree.
 
 The slack of the release at placement, after global route and routed is reported by
 every run (``*_reset_release.rpt``) and recorded in the run records.
@@ -1701,18 +1726,19 @@ Timing
 Release 3.0's routed block met 10 ns with +0.088 ns at sign-off, so the new outline
 must not cost more than that on any class. We expect:
 
-- The distance-bound classes gain. The die is 238 um narrower and the centre zone 189
-  um, so the crossing's decode from the bridge near the west edge to the register file,
-  the register file's counters, the scan inputs from the east edge and the far banks
-  all get shorter wires, by up to about 0.1 ns at the repeated long wires' rate of
-  about 0.4 ns/mm.
+- The distance-bound classes gain. The die is 299 um narrower and the centre zone 249
+  um, so the crossing's decode from the bridge near the west edge to the register
+  file, the register file's counters, the scan inputs from the east edge and the far
+  banks all get shorter wires, by up to about 0.1 ns at the repeated long wires' rate
+  of about 0.4 ns/mm.
 - The reset release no longer depends on where a chain falls. At placement its worst
-  path should keep more than 1 ns, against 3.0's release repaired into a chain of 42
-  buffers.
-- The centre zone gets denser, 54% against 45% at the start, so the logic-depth
-  classes in the channels and the page manager see more detours and the repair has
-  less room. These classes met 10 ns with 0.1 to 0.4 ns to spare in release 3.0, and
-  the placed timing must stay within 0.5 ns of the period before the block is routed.
+  path should keep more than 1 ns, against release 3.0's release repaired into a chain
+  of 42 buffers.
+- The centre zone gets denser, 62% at the first global placement against 52%, so the
+  logic-depth classes in the channels and the page manager see more detours and the
+  repair has less room. These classes met 10 ns with 0.1 to 0.4 ns to spare in
+  release 3.0, and the placed timing must stay within 0.5 ns of the period before the
+  block is routed.
 
 Power
 ~~~~~

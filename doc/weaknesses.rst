@@ -56,7 +56,7 @@ Power and clock gating
 Speed grade
 -----------
 
-- The sample reset is released by one register, whose net of about 16,000 clear pins
+- The sample reset is released by one register, whose net of about 12,000 clear pins
   and clock gate enables repair lays out as a chain of buffers along the strip. In
   release 3.0 it meets 10 ns, but an RTL change elsewhere moved the chain in a trial
   and left the store's gate enables 1.87 ns short. Copies of the release stage failed
