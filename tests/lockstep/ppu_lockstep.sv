@@ -1,4 +1,4 @@
-// Release 2.0 and release 3.0 side by side on the same inputs, compared at every output.
+// Release 3.0 and release 4.0 side by side on the same inputs, compared at every output.
 module ppu #(
     parameter int ENERGY_DEPTH = 16
 ) (
@@ -56,11 +56,11 @@ module ppu #(
         logic [7:0]  scan_out;
     } outputs_t;
 
-    wire outputs_t old_outputs;   // release 2.0
-    wire outputs_t new_outputs;   // release 3.0
-    wire outputs_t shown;         // release 3.0 as passed out, with the planted delay
+    wire outputs_t old_outputs;   // release 3.0
+    wire outputs_t new_outputs;   // release 4.0
+    wire outputs_t shown;         // release 4.0 as passed out, with the planted delay
 
-    // RELEASE 2.0
+    // RELEASE 3.0
     r20_ppu #(
         .ENERGY_DEPTH(ENERGY_DEPTH)
     ) u_r20 (
@@ -90,7 +90,7 @@ module ppu #(
         .scan_out    (old_outputs.scan_out)
     );
 
-    // RELEASE 3.0
+    // RELEASE 4.0
     r30_ppu #(
         .ENERGY_DEPTH(ENERGY_DEPTH)
     ) u_r30 (
@@ -121,7 +121,7 @@ module ppu #(
     );
 
     // PLANTED DIFFERENCE
-    // +lockstep_plant=NAME +lockstep_plant_ns=T delays release 3.0's NAME by one clk_sample cycle from the first
+    // +lockstep_plant=NAME +lockstep_plant_ns=T delays release 4.0's NAME by one clk_sample cycle from the first
     // edge at or after T. The delay ends after the first cycle in which it shows, so exactly one cycle of the
     // output is late and the copy itself runs on undisturbed.
     string       plant_name = "";
@@ -211,7 +211,7 @@ module ppu #(
             differences++;
             if (first_difference_ps < 0) first_difference_ps = longint'($realtime * 1000.0);
             if (differences <= REPORTED) begin
-                $error("lockstep: %s differs at %0.3f ns (%s): release 2.0 %s, release 3.0 %s", name, $realtime,
+                $error("lockstep: %s differs at %0.3f ns (%s): release 3.0 %s, release 4.0 %s", name, $realtime,
                        point, printed(old_value, width), printed(new_value, width));
             end
         end
@@ -259,10 +259,10 @@ module ppu #(
     final begin
         if (plant_name != "") begin
             if (plant_shown_ns >= 0.0) begin
-                $display("lockstep: planted one-cycle delay of release 3.0's %s shown from %0.3f ns", plant_name,
+                $display("lockstep: planted one-cycle delay of release 4.0's %s shown from %0.3f ns", plant_name,
                          plant_shown_ns);
             end else begin
-                $display("lockstep: planted delay of release 3.0's %s never showed", plant_name);
+                $display("lockstep: planted delay of release 4.0's %s never showed", plant_name);
             end
         end
         if (!sample_armed || !apb_armed) begin
