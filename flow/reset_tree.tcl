@@ -111,10 +111,12 @@ proc build_reset_tree {block} {
         }
 
         foreach region $regions {
+            # The net's name differs from the cell's, since the sign-off's netlist
+            # reader stops on a cell and a wire of one name.
             set name reset_region_$region_count
-            incr region_count
             set buffer [odb::dbInst_create $block $region_master $name]
-            set region_net [odb::dbNet_create $block $name]
+            set region_net [odb::dbNet_create $block reset_release_$region_count]
+            incr region_count
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $region_net
             set sum_x 0
