@@ -131,13 +131,15 @@ check-release-layout-bad:
 	@echo "layout record check fails on two swapped pins, as it must"
 
 layout-record:
+	@mkdir -p $(CHECK_DIR)
 	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }
 	python3 scripts/pin_record.py $(CHECK_DEF) --layout $(CHECK_DIR)/layout_record.txt
-	{ echo "# Release 4.0's outline, keep-outs, macro places and signal pins by edge in order along it, written by"; \
+	{ echo "# Release 4.0's outline, keep-outs, macro places, met4 and met5 straps (layer, net, place, width) and signal pins by edge in order along it, written by"; \
 	  echo "# scripts/pin_record.py --layout from the finished layout (make layout-record)."; \
 	  cat $(CHECK_DIR)/layout_record.txt; } > $(LAYOUT_RECORD_4_0)
 
 layout-record-3.0:
+	@mkdir -p $(CHECK_DIR)
 	@test -f $(RELEASE_3_0_DEF) || { echo "no $(RELEASE_3_0_DEF): make rebuild-release RELEASE=3.0 first" >&2; exit 1; }
 	python3 scripts/pin_record.py $(RELEASE_3_0_DEF) --layout $(CHECK_DIR)/layout_record_3_0.txt
 	{ grep '^#' $(LAYOUT_RECORD); cat $(CHECK_DIR)/layout_record_3_0.txt; } > $(LAYOUT_RECORD)

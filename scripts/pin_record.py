@@ -99,9 +99,25 @@ def layout_lines(path):
     die = None
     macros = []
     keepouts = []
+    straps = set()
+    net = None
+    section = None
     with open(path) as handle:
         for line in handle:
             text = " ".join(line.split())
+            if re.match(r"^SPECIALNETS \d+ ;$", text):
+                section = "SPECIALNETS"
+            elif text == "END SPECIALNETS":
+                section = None
+            if section == "SPECIALNETS":
+                if text.startswith("- "):
+                    net = text.split()[1]
+                stripe = re.search(r"(met4|met5) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)$", text)
+                if stripe:
+                    layer, width, x1, y1, x2, y2 = stripe.groups()
+                    along = x1 if x2 == "*" or x2 == x1 else y1
+                    straps.add((layer, int(along), net, int(width)))
+                continue
             if text.startswith("- PLACEMENT") and " RECT " in text:
                 values = [int(value) for value in re.findall(r"-?\d+", text)]
                 keepouts.append("keepout " + " ".join(str(value) for value in values[:4]))
@@ -125,8 +141,11 @@ def layout_lines(path):
     if len(keepouts) != 2:
         sys.exit(f"FAIL {path}: {len(keepouts)} placement blockages, expected the two macro groups'")
     lines = ["die " + " ".join(str(value) for value in die)]
+    if not straps:
+        sys.exit(f"FAIL {path}: no met4 or met5 straps")
     lines += sorted(keepouts)
     lines += sorted(macros)
+    lines += [f"strap {layer} {net} {along} {width}" for layer, along, net, width in sorted(straps)]
     lines += [entry[2] for entry in sorted(pins)]
     return lines
 
