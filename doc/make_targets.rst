@@ -1,9 +1,9 @@
 Cactus-PPU make targets
 =======================
 
-Every target below runs from a clean checkout. Release 3.0's layout is built in
+Every target below runs from a clean checkout. Release 4.0's layout is built in
 ``build/ppu``. A target named with ``-bad`` or ``_bad`` runs its check on a broken input
-and passes only if the check fails. The targets of releases 1.0 to 2.0 are in those
+and passes only if the check fails. The targets of releases 1.0 to 3.0 are in those
 releases' own trees, which ``make rebuild-release`` lays out from git.
 
 .. list-table::
@@ -16,9 +16,10 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make synth-depths``
      - synthesis at depths 16, 24 and 32
    * - ``make place report picture``
-     - floorplan (the macro clock gates fixed beside their pins), scan swap, global
-       placement, scan stitch, detailed placement, timing report and layout picture in
-       ``build/ppu``
+     - floorplan (the macro clock gates fixed beside their pins, the pins on release
+       3.0's edges in its order), scan swap, global placement, scan stitch, the reset
+       release's regions, detailed placement with the spare places held free, timing
+       and reset release reports and layout picture in ``build/ppu``
    * - ``make check_floorplan``
      - holds the placed design to the floorplan and scan targets
    * - ``make equiv``
@@ -26,9 +27,15 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make model``
      - the two Murphi models of the page protocol (outside CI)
    * - ``make gds``
-     - clock tree, spare cells, global and detailed routing, the ECO round and the
+     - spare cells, clock tree, global and detailed routing, the ECO round and the
        clock skew repair on the routed block, fill and GDS in ``build/ppu`` (``ECO=0``
        leaves both out; ``make skew`` runs the skew repair alone)
+   * - ``make congestion_picture``
+     - the global route's congestion map, use and tracks over the layer margins, in
+       ``build/ppu/congestion.png``
+   * - ``make area_account``
+     - the outline's parts, cells by kind and zone, utilization and the nets across
+       the bands and channels, of the placed and the finished layout
    * - ``make route_picture``
      - the picture of the routed block (``IMAGE_WIDTH=700`` for the README's)
    * - ``make spare-netlist``
@@ -50,21 +57,26 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        on the RTL and on the final netlist (``macro-clock-check-bad`` and
        ``macro-clock-check-netlist-bad`` show them failing, the netlist's with the read
        gate of bank 3 enabled by the port select alone)
+   * - ``make check-release-layout``
+     - every signal pin of the finished layout on release 3.0's edge and in its order
+       along it (``check-release-layout-bad`` swaps two pins); ``make layout-record``
+       writes release 4.0's outline, keep-outs, macros, straps and pin coordinates to
+       ``eco/layout_4_0.txt``
    * - ``make lockstep``
-     - release 2.0's RTL and the current RTL side by side under the bench at the
+     - release 3.0's RTL and the current RTL side by side under the bench at the
        design's period, every port compared in every cycle (``lockstep-bad`` plants a
        one-cycle difference)
    * - ``make equiv-release``
-     - the units whose registers still pair proved equal to release 2.0's with
-       registers paired, and the page manager and channels reported without a claim
-       (``equiv-release-bad`` claims the page manager and must fail)
+     - every unit proved equal to release 3.0's with registers paired
+       (``equiv-release-bad`` swaps in a readout with its last-word flag inverted and
+       must fail)
    * - ``make power-estimate``
      - the workload's power on a layout stage (``ESTIMATE_STAGE``, placement by
        default), by group and by unit; ``power-calibration`` compares it with a sign-off
        run, ``power-estimate-bad`` shows it failing
    * - ``make power-breakdown``
      - sign-off's power of a run by group and by unit (``POWER_SIGNOFF``)
-   * - ``make rebuild-release RELEASE=2.0``
+   * - ``make rebuild-release RELEASE=3.0``
      - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0 from its commit in ``build/releases`` and
        checks its netlist and final DEF, and those of the releases it is built on,
        against the release hashes in ``eco/`` (``check-release-bad`` shows the check
@@ -82,9 +94,9 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make sim-covers``
      - every bench run on the RTL with the page-protocol covers built
    * - ``make signoff``
-     - release 3.0 built and signed off, with the project's own checks on its layout
+     - release 4.0 built and signed off, with the project's own checks on its layout
        (``SIGNOFF_FLAGS=--record`` after a change that moves the figures, ``--release``
-       for a release, which also rebuilds release 2.0 beside the sign-off and checks its
+       for a release, which also rebuilds release 3.0 beside the sign-off and checks its
        hashes)
    * - ``make ci``
      - the CI checks (README, Test command)
@@ -92,13 +104,13 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It builds release 3.0 from the RTL and runs its
+``make signoff`` runs outside CI. It builds release 4.0 from the RTL and runs its
 sign-off configuration, ``signoff/ppu_compact.toml``. On the finished layout it then runs
-the floorplan check, the IR drop, clock and outline checks, the layout record against
-release 2.0, the spare-cell report, the macro clock check on the RTL and on the final
-netlist, the lockstep comparison and unit equivalence with release 2.0, the scan shift
-simulation and the reset simulation. With ``--release`` it rebuilds release 2.0 from
-its commit beside the sign-off, at that commit's four threads.
+the floorplan check, the IR drop, clock and outline checks, the pin edges and order
+against release 3.0's, the spare-cell report, the macro clock check on the RTL and on
+the final netlist, the lockstep comparison and unit equivalence with release 3.0, the
+scan shift simulation and the reset simulation. With ``--release`` it rebuilds release
+3.0 from its commit beside the sign-off, at that commit's four threads.
 
 In release 3.0's release run the layout took 11 minutes from synthesis to GDS at four
 threads, the sign-off 40 minutes at 8 jobs, most of it the kit's DRC, and the own

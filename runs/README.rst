@@ -321,3 +321,55 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 922,023
      - release_3_0.rst, grade_3_0.rst
+   * - release 4.0, run 1: compact outline with 25 um halos
+     - a61345e
+     - finished layout; sign-off slack and electrical checks pass
+     - -0.082 placed, +0.061 (sign-off)
+     - -0.082 placed
+     - +0.134
+     - none at full capacity, 2,713 tracks over the layer margins
+     - 0 (router)
+     - 3,497,999 um2 die
+     - compact_4_0.rst
+   * - release 4.0, run 2: halo towards the bands 40 um
+     - 78c09aa
+     - finished layout; sign-off slack fails on ``scan_in[0]``
+     - -0.007 placed, -0.046 (sign-off)
+     - -0.007 placed
+     - +0.121
+     - none at full capacity, 2,595 tracks over the layer margins
+     - 0 (router)
+     - 3,499,404 um2 die
+     - compact_4_0.rst
+   * - release 4.0, run 3: ECO setup margin 0.25 ns
+     - 588555f
+     - finished layout; sign-off slack fails on ``scan_in[0]``
+     - -0.020 (sign-off)
+     -
+     - +0.121
+     - as run 2
+     - 0 (router)
+     - 3,499,404 um2 die
+     - compact_4_0.rst
+   * - release 4.0, run 4: scan inputs timed against ``clk_sample`` alone
+     - 8878bb8
+     - finished layout; sign-off slack and electrical checks pass; skew repair left
+       0.378 ns on its own extraction
+     - +0.288 (sign-off)
+     - 0
+     - +0.115
+     - none at full capacity, 2,084 tracks over the layer margins
+     - 0 (router)
+     - 3,499,404 um2 die
+     - compact_4_0.rst
+   * - release 4.0, run 5: skew repair takes back a widening round
+     - b8aa557
+     - finished layout; whole sign-off stopped when IR and gate-level checks could
+       not read the netlist (a cell and a net both named ``reset_region_0``)
+     -
+     -
+     -
+     - as run 4
+     - 0 (router)
+     - 3,499,404 um2 die
+     - compact_4_0.rst
