@@ -408,7 +408,8 @@ proc output_net {inst} {
 }
 
 # The chain's next element on a net, seen through buffers: a scan data pin, a
-# lockup latch or a scan output port.
+# lockup latch of any drive (the tree stage's repair may resize it) or a scan
+# output port.
 proc chain_targets {net} {
     global SCAN_DATA_PIN SCAN_LOCKUP_CELL SCAN_OUT_PORT
     set targets {}
@@ -426,7 +427,7 @@ proc chain_targets {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq $SCAN_DATA_PIN} {
             lappend targets [list flop $inst]
-        } elseif {[[$inst getMaster] getName] eq $SCAN_LOCKUP_CELL && $pin eq "D"} {
+        } elseif {[string match [regsub {_[0-9]+$} $SCAN_LOCKUP_CELL _*] [[$inst getMaster] getName]] && $pin eq "D"} {
             lappend targets [list lockup $inst]
         } elseif {[is_buffer $inst]} {
             lappend targets {*}[chain_targets [output_net $inst]]
