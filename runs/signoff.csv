@@ -20,6 +20,27 @@ ppu,setup_slack_ns,0.294841
 ppu,synth_cells,58950
 ppu,timed_endpoints,86675
 ppu,wire_length_um,4.63244e+06
+ppu_compact,bench_capture_words_per_cycle,4
+ppu_compact,bench_cycles,8081
+ppu_compact,bench_drain_latency_cycles,4
+ppu_compact,bench_event_cycles_32,20
+ppu_compact,bench_free_pages_at_drop,0
+ppu_compact,bench_link_idle_cycles,0
+ppu_compact,bench_workload_steady_end_ns,44707
+ppu_compact,bench_workload_steady_start_ns,14707
+ppu_compact,cell_area_um2,926335
+ppu_compact,core_area_um2,3.38702e+06
+ppu_compact,die_area_um2,3.4994e+06
+ppu_compact,excepted_endpoints,26004
+ppu_compact,exceptions,12
+ppu_compact,hold_slack_ns,0.115135
+ppu_compact,max_delays_ns,30
+ppu_compact,period_ns,10
+ppu_compact,power_mw,115.962
+ppu_compact,setup_slack_ns,0.287665
+ppu_compact,synth_cells,63446
+ppu_compact,timed_endpoints,87104
+ppu_compact,wire_length_um,4.76993e+06
 ppu_eco,bench_capture_words_per_cycle,4
 ppu_eco,bench_cycles,7647
 ppu_eco,bench_drain_latency_cycles,4
