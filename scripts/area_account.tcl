@@ -102,9 +102,11 @@ foreach side {west east} {
 # Each group is cut along its macro edges: the column channel between the two
 # columns, the inner channel between the two rows (across the whole group), and
 # the halo ring around them. The band mouths, inner mouths and column mouths
-# are the global route's congestion zones. The halo is taken from the layout,
-# since the settings may already hold the next outline's.
-set halo [expr {[lindex [lsort -integer [lmap box [dict get $macro_boxes west] {lindex $box 1}]] 0] - [lindex $keepouts 0 1]}]
+# are the global route's congestion zones. The halos towards the bands and
+# towards the centre are taken from the layout, since the settings may already
+# hold the next outline's.
+set band_halo [expr {[lindex [lsort -integer [lmap box [dict get $macro_boxes west] {lindex $box 1}]] 0] - [lindex $keepouts 0 1]}]
+set halo [expr {[lindex $keepouts 0 2] - [lindex [lsort -integer [lmap box [dict get $macro_boxes west] {lindex $box 2}]] end]}]
 set mouth_depth [expr {$halo + round(60.0 * $dbu)}]
 set parts {}
 set wire_zones {}
@@ -117,8 +119,8 @@ foreach side {west east} keepout $keepouts {
     }
     lassign $xs x0 x1 x2 x3
     lassign $ys y0 y1 y2 y3
-    set expected [list [expr {max($x0 - $halo, [$core xMin])}] [expr {$y0 - $halo}] \
-        [expr {min($x3 + $halo, [$core xMax])}] [expr {$y3 + $halo}]]
+    set expected [list [expr {max($x0 - $halo, [$core xMin])}] [expr {$y0 - $band_halo}] \
+        [expr {min($x3 + $halo, [$core xMax])}] [expr {$y3 + $band_halo}]]
     if {$keepout ne $expected} {
         error "area account: $side keep-out $keepout is not its macros plus the halo, $expected"
     }
@@ -212,7 +214,7 @@ foreach part $part_names {
     switch -glob -- $part {
         *macros {set size "4 x [box_size [lindex $boxes 0]]"}
         *column\ channel {set size "[box_size [lindex $boxes 0]] twice"}
-        *halos {set size [format "%.2f wide" [um $halo]]}
+        *halos {set size [format "%.2f towards the bands, %.2f towards the centre" [um $band_halo] [um $halo]]}
         insets {set size $inset_text}
         default {set size [box_size [lindex $boxes 0]]}
     }
