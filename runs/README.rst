@@ -373,3 +373,15 @@ reaches the stage that measures them.
      - 0 (router)
      - 3,499,404 um2 die
      - compact_4_0.rst
+   * - release 4.0, run 6: the reset tree's nets named apart from their buffers
+     - 619d4a5
+     - whole sign-off with ``--record``: SIGNOFF PASS for ppu_compact (29 passed);
+       every own check passes once the floorplan check takes a resized lockup latch;
+       115.96 mW; clock skew 0.301 ns at ss
+     - +0.288 (sign-off)
+     - 0
+     - +0.115
+     - none at full capacity, 2,084 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 926,335; die 3,499,401 um2
+     - compact_4_0.rst
