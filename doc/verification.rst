@@ -317,3 +317,78 @@ event order per channel, ``FREE_PAGES``, ``HITS``, ``DROPS``, ``ACCEPTED`` and
 
 Neither survivor is caught, which agrees with the arguments above. Both runs take
 about 2 s in the sign-off bench's simulator and 3 to 4 s in the project's.
+
+Release 4.0 against release 3.0
+-------------------------------
+
+Release 4.0 is release 3.0's design in the compact outline and must keep its function
+at every port, cycle for cycle. Its RTL is release 3.0's, file for file: the reset
+release is a buffer tree that the flow builds (*Cactus-PPU plan*, Compact outline), not
+a change to the RTL, so no unit gains or loses a register. The lockstep comparison now
+runs release 3.0's RTL from git at af2c7b15320d2591d9d755b126e9c15889653441 beside the
+current RTL on all twelve runs of the bench at 10.0 ns, with the same rules as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - comparisons
+     - differences
+   * - workload
+     - 324,200
+     - 0
+   * - simultaneous
+     - 300,520
+     - 0
+   * - drop
+     - 243,400
+     - 0
+   * - pretrig
+     - 136,360
+     - 0
+   * - stall
+     - 271,880
+     - 0
+   * - coinc
+     - 679,400
+     - 0
+   * - link
+     - 488,200
+     - 0
+   * - pileup
+     - 1,269,320
+     - 0
+   * - rst_sample
+     - 1,334,776
+     - 0
+   * - rst_phase
+     - 8,740,776
+     - 0
+   * - rst_apb
+     - 496,456
+     - 0
+   * - regs
+     - 2,015,416
+     - 0
+   * - workload with the planted delay
+     - 5,026,920
+     - 4, the first at 20,335 ns
+
+Every unit is proved equal to release 3.0's with registers paired (``make
+equiv-release``): the page manager, the readout, the register file, the bridge, the
+store, the coincidence unit alone and as the channels use it, and the eight channels,
+15 proofs in all. ``make equiv-release-bad`` swaps in a readout with ``ev_last``
+inverted and fails on it.
+
+Sign-off's mutants and coverage ran on release 4.0's RTL in run 6's whole sign-off
+(run record *Release 4.0: compact outline*) with the verdicts of release 3.0: every
+mutant over all modules caught, 18 of 20 in control logic with 95 and 113 surviving,
+and 99.1% of the lines and 98.0% of the branches covered. The survivors are the ones
+argued above, and the extra bench of the page protocol and the coincidence decision
+runs with the sign-off bench as before.
+
+The macro clock check runs on the RTL and on release 4.0's final netlist (``make
+macro-clock-check``, ``make macro-clock-check-netlist``), whose bad twin with bank 3's
+read gate enabled by the port select alone must fail. On the workload, stall and
+rst_sample runs the 6,320, 4,032 and 5,810 port accesses are each followed by an edge
+on both, and the bad twin fails at bank 3's read port alone.
