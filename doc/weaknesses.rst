@@ -56,23 +56,48 @@ Power and clock gating
 Speed grade
 -----------
 
-- The sample reset is released by one register, whose net of about 12,000 clear pins
-  and clock gate enables repair lays out as a chain of buffers along the strip. In
-  release 3.0 it meets 10 ns, but an RTL change elsewhere moved the chain in a trial
-  and left the store's gate enables 1.87 ns short. Copies of the release stage failed
+- In release 3.0 the sample reset is released by one register, whose net of about
+  12,000 clear pins and clock gate enables repair lays out as a chain of buffers along
+  the strip. It meets 10 ns, but an RTL change elsewhere moved the chain in a trial and
+  left the store's gate enables 1.87 ns short. Copies of the release stage failed
   because placement put them at the die centre. A change to the RTL or placement of
-  release 3.0 must look at this class first (*Cactus-PPU plan*, Speed grade).
+  release 3.0 must look at this class first (*Cactus-PPU plan*, Speed grade). Release
+  4.0 cuts the release into 32 regions with a buffer at each (see Compact outline).
 - The worst setup paths at sign-off are the held APB address into the register file's
   answer under the one-period crossing bound and the scan inputs timed in the
   functional mode, both long nets that the flow's extraction reads about 0.12 ns
-  faster than sign-off's. The ECO round's setup margin of 0.15 ns covers that gap on
-  the layouts seen so far.
+  faster than sign-off's. The ECO round's setup margin of 0.15 ns covered that gap on
+  release 3.0's layouts. On release 4.0's second layout a scan input read 0.21 ns
+  apart, and the margin is now 0.25 ns.
 - The routed slack varied by 0.3 ns between layouts of similar netlists, so a figure
   from one layout says little about the next. The RTL changes for the reservation path
   were judged on one routed layout each way.
 - The port budgets of the grade are rounded to 0.5 ns, so two of them take a slightly
   different share of the period than release 2.0's (35.0% against 35.25%, 40.0%
   against 39.75%).
+
+Compact outline
+---------------
+
+- Release 4.0 starts at 56.1% of the rows outside the keep-outs, not the 45% that the
+  requirements ask, because no outline of 3.5 mm2 holds 45% with these macros. The
+  item stands in the pending list.
+- The global route of release 4.0 uses 2,084 tracks over the layer margins against
+  305 in release 3.0, most of them in the bands beside the inner banks' write ports
+  and in the centre zone. The router finished without a violation, but a later metal
+  fix there has less room, and the spare clusters in those bands are the ones whose
+  wires would have to pass.
+- The reset tree's regions are cut by load count alone. A region that wraps round a
+  macro group's corner gets its buffer at the keep-out's edge, so its loads on the far
+  side of the corner are reached round it. No run has shown such a region, and its
+  slack is in each run's reset release report.
+- The shift constraints time the scan inputs against ``clk_sample`` alone, because
+  every chain starts with ``clk_sample`` flops. A chain stitched to start with a
+  ``pclk`` flop would need the ``pclk`` input delay back.
+- The skew repair takes back a round that widens the spread, and the routing of the
+  taken-back nets can leave the spread a little wider than before that round (0.332
+  against 0.311 ns on its own extraction in run 6). The clock check on sign-off's
+  parasitics judges the result (0.301 ns).
 
 Spare cells
 -----------
