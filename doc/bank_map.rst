@@ -26,8 +26,9 @@ Floorplan
 ---------
 
 The banks stand in two groups of 2x2, flush with the west and east core edges
-of a 3,413.66 x 1,145.12 um die. The columns of a group are 80.04 um apart and
-the rows 85.5 um, and the upper row is mirrored so that the read data of both
+of release 4.0's 3,115.12 x 1,123.36 um die (release 3.0's was 3,413.66 x 1,145.12
+um, with the same arrangement). The columns of a group are 70.38 um apart and
+the rows 71.7 um, and the upper row is mirrored so that the read data of both
 rows faces the inner channel. Corners and edges are those of the floorplan,
 which ``flow/settings.tcl`` fixes. Each pin group below is named by its first
 pin. Its place is taken from the lower-left corner of the 479.78 x 397.5 um
@@ -46,14 +47,14 @@ addr1[7:4]                           south  x = 414 to 416
 ====  ================  ===========  =====  =====  =====  =====  ==========
 bank  lower left (um)   orientation  din0   csb0   dout1  csb1   addr1[7:4]
 ====  ================  ===========  =====  =====  =====  =====  ==========
-0     20.24, 134.60     R0           south  west   north  east   south
-1     580.06, 134.60    R0           south  west   north  east   south
-2     20.24, 617.60     MX           north  west   south  east   north
-3     580.06, 617.60    MX           north  west   south  east   north
-4     2,353.82, 134.60  MY           south  east   north  west   south
-5     2,913.64, 134.60  MY           south  east   north  west   south
-6     2,353.82, 617.60  R180         north  east   south  west   north
-7     2,913.64, 617.60  R180         north  east   south  west   north
+0     20.24, 127.70     R0           south  west   north  east   south
+1     570.40, 127.70    R0           south  west   north  east   south
+2     20.24, 596.90     MX           north  west   south  east   north
+3     570.40, 596.90    MX           north  west   south  east   north
+4     2,064.94, 127.70  MY           south  east   north  west   south
+5     2,615.10, 127.70  MY           south  east   north  west   south
+6     2,064.94, 596.90  R180         north  east   south  west   north
+7     2,615.10, 596.90  R180         north  east   south  west   north
 ====  ================  ===========  =====  =====  =====  =====  ==========
 
 The csb1 side faces the die centre, and in banks 0, 2, 5 and 7 the csb0 side

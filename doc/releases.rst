@@ -4,9 +4,10 @@ Cactus-PPU release notes
 Release 1.0 is the block built from the RTL to GDS. Releases 1.1 to 1.3 are each made
 on the routed database of the one before it, release 1.2 keeps release 1.1's RTL, and
 release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS,
-and release 3.0 is its 100 MHz grade, built from the same RTL.
+release 3.0 is its 100 MHz grade, built from the same RTL, and release 4.0 is release
+3.0 in a compact outline, built from the same RTL again.
 Every release is named by its commit hash and has the record of its release run in
-``runs/``. ``make rebuild-release RELEASE=3.0`` (or 1.0 to 2.0) rebuilds a
+``runs/``. ``make rebuild-release RELEASE=4.0`` (or 1.0 to 3.0) rebuilds a
 release from git's copy of its commit and checks it against its hashes.
 
 .. list-table::
@@ -33,6 +34,36 @@ release from git's copy of its commit and checks it against its hashes.
    * - 3.0
      - af2c7b15320d2591d9d755b126e9c15889653441
      - ``runs/grade_3_0.rst``, ``runs/release_3_0.rst``
+   * - 4.0
+     - 4f11f222edfe689cf3e6ee19a8bf45d053519d0c
+     - ``runs/area_3_0.rst``, ``runs/compact_4_0.rst``, ``runs/release_4_0.rst``
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0's design in a compact outline of 3,115.12 x 1,123.36 um
+(3,499,401 um2), 10.5% less than release 3.0's, for a chip that gives the block at
+most 3.5 mm2 (*Cactus-PPU plan*, Compact outline).
+
+- The RTL is release 3.0's, so the function at every port is release 3.0's in every
+  cycle. The lockstep comparison with release 3.0's RTL finds no difference on the
+  twelve bench runs, and every unit proves equal with registers paired.
+- The ports, clocks, modes and port budgets are release 3.0's, and every signal pin
+  stands on its release 3.0 edge in release 3.0's order. The pin coordinates, the
+  macro places, the keep-outs (halo 40 um towards the bands and 25 um towards the
+  centre, channels of 70.38 and 71.7 um) and the grid straps are new, and
+  ``eco/layout_4_0.txt`` records them for the chip top.
+- The sample reset release is a buffer tree of 32 regions that the flow builds, with
+  a buffer at the centre of each region's loads.
+- The shift-mode constraints time the scan inputs against ``clk_sample`` alone.
+- The spare places are held free through detailed placement and the spares placed
+  before the tree. 95 clusters hold 1,710 spares, and every logic cell lies within
+  136.9 um of a full cluster.
+- Sign-off passes at 10 ns with +0.288 ns of setup and +0.115 ns of hold, 115.96 mW
+  on the workload. The starting utilization is 56.1%, not the requirements' 45%, which
+  no outline of 3.5 mm2 can hold, and it stands in the pending list.
+- Release 3.0 stays signed off for the chip that keeps its outline, and ``make
+  rebuild-release RELEASE=3.0`` rebuilds it.
 
 Release 3.0
 -----------
