@@ -128,9 +128,9 @@ clean_layout:
 # output is printed once both have ended.
 CI_DIR := build/ci
 CI_GROUP_1 := ci-function
-CI_GROUP_2 := ci-covers ci-lockstep ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_GROUP_2 := ci-covers ci-lockstep ci-synth ci-synth-bad ci-equiv ci-early ci-floorplan ci-floorplan-bad
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2)
-CI_CONFIG := signoff/ppu_compact.toml
+CI_CONFIG := signoff/ppu_lp.toml
 
 .PHONY: ci $(CI_STEPS) model
 
@@ -157,6 +157,11 @@ ci-covers:
 # Release 3.0 and the current RTL side by side under the bench, every port compared.
 ci-lockstep:
 	$(SELF_MAKE) lockstep LOCKSTEP_DIR=$(CI_DIR)/lockstep
+
+# The RTL is release 4.0's, and synthesis must give release 4.0's netlist again.
+ci-synth: check-synth
+
+ci-synth-bad: check-synth-bad
 
 ci-equiv: place report
 	$(SELF_MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/2_3_place_detail.v EQ_SCAN=1 EQ_DIR=$(CI_DIR)/equiv
@@ -189,15 +194,15 @@ include flow/spare.mk
 include flow/checks.mk
 
 # SIGN-OFF (outside CI)
-# Builds release 4.0 to GDS, signs it off with the sign-off command and runs the
+# Builds release 5.0 to GDS, signs it off with the sign-off command and runs the
 # project's own checks, which sign-off does not make. With --release among
-# SIGNOFF_FLAGS it also rebuilds release 3.0 from its commit and checks its hashes.
+# SIGNOFF_FLAGS it also rebuilds release 4.0 from its commit and checks its hashes.
 # Every step runs, and any failure fails the target. SIGNOFF_FLAGS passes --record
 # after a change that moves the figures, or --release.
-SIGNOFF_OUT := build/signoff/ppu_compact
+SIGNOFF_OUT := build/signoff/ppu_lp
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),3.0)
+SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),4.0)
 
 .PHONY: signoff signoff-run own-checks
 
@@ -225,6 +230,7 @@ signoff-run:
 own-checks:
 	status=0; \
 	$(SELF_MAKE) check_floorplan_final || status=1; \
+	$(SELF_MAKE) check-synth || status=1; \
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(SELF_MAKE) spare-report || status=1; \
 	$(SELF_MAKE) check-release-layout || status=1; \

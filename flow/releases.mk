@@ -63,3 +63,24 @@ check-release-bad:
 		echo "release check passed a changed DEF" >&2; exit 1; fi; \
 	grep -q "$$last: FAILED" $(RELEASES_DIR)/bad.log
 	@echo "release $(RELEASE) check fails on a changed final DEF, as it must"
+
+# RELEASE 4.0'S SYNTHESIZED NETLIST
+# Release 5.0 keeps release 4.0's RTL and synthesis, so the synthesized netlist must
+# equal release 4.0's, line for line, by its hash in eco/release_4_0.sha256.
+SYNTH_HASH_RELEASE := eco/release_4_0.sha256
+
+.PHONY: check-synth check-synth-bad
+
+check-synth: $(SYNTH_NETLIST)
+	grep ' $(SYNTH_NETLIST)$$' $(SYNTH_HASH_RELEASE) | sha256sum --strict -c -
+
+# A copy of the netlist with one more line must fail the check.
+check-synth-bad: $(SYNTH_NETLIST)
+	rm -rf build/synth_bad
+	mkdir -p build/synth_bad/$(dir $(SYNTH_NETLIST))
+	cp $(SYNTH_NETLIST) build/synth_bad/$(SYNTH_NETLIST)
+	echo >> build/synth_bad/$(SYNTH_NETLIST)
+	if grep ' $(SYNTH_NETLIST)$$' $(SYNTH_HASH_RELEASE) | (cd build/synth_bad && sha256sum --strict -c -) \
+		> build/synth_bad.log 2>&1; then echo "netlist check passed a changed netlist" >&2; exit 1; fi
+	grep -q 'FAILED' build/synth_bad.log
+	@echo "netlist check fails on a changed netlist, as it must"

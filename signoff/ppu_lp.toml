@@ -1,0 +1,13 @@
+include = ["signoff/ppu_lp.limits.toml", "signoff/ppu_common.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ppu/spare_netlist/ppu.v"
+def = "build/ppu/final.def"
+gds = "build/ppu/final.gds"
+
+[[extra_bench]]
+top = "ppu_pages_tb"
+files = ["tests/ppu_pages_tb.sv"]
+plusargs = ["+test=pages", "+test=multiplicity"]
