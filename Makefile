@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_SDC ?= $(SYNTH_DIR)/$(TOP).sdc
 MACRO_TCL := $(MACRO_DIR)/macros.tcl
 MACRO_VIEWS := $(MACRO_DIR)/macros.mk $(STORE_LEF) $(STORE_LIB)
-LAYOUT_DIR := build/$(TOP)
+LAYOUT_DIR ?= build/$(TOP)
 REPORT_DIR := $(LAYOUT_DIR)/reports
 LOG_DIR := $(LAYOUT_DIR)/logs
 STAMP_DIR := $(LAYOUT_DIR)/stamps
@@ -192,6 +192,7 @@ include flow/spare.mk
 
 # OWN LAYOUT CHECKS
 include flow/checks.mk
+include flow/clock_account.mk
 
 # SIGN-OFF (outside CI)
 # Builds release 5.0 to GDS, signs it off with the sign-off command and runs the
