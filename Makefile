@@ -128,7 +128,8 @@ clean_layout:
 # output is printed once both have ended.
 CI_DIR := build/ci
 CI_GROUP_1 := ci-function
-CI_GROUP_2 := ci-covers ci-lockstep ci-synth ci-synth-bad ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_GROUP_2 := ci-covers ci-lockstep ci-synth ci-synth-bad ci-equiv ci-early ci-floorplan ci-floorplan-bad \
+	ci-layout-record ci-layout-record-bad
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2)
 CI_CONFIG := signoff/ppu_lp.toml
 
@@ -170,6 +171,13 @@ ci-early: place
 	signoff run $(CI_CONFIG) --early $(LAYOUT_DIR)/2_3_place_detail.def --out $(CI_DIR)/early -j $(TOOL_THREADS)
 
 ci-floorplan: check_floorplan
+
+# Release 4.0's outline, keep-outs, macros, straps and pin boxes, on the placed layout.
+ci-layout-record: place
+	$(SELF_MAKE) check-layout-record LAYOUT_RECORD_DEF=$(LAYOUT_DIR)/2_3_place_detail.def
+
+ci-layout-record-bad: place
+	$(SELF_MAKE) check-layout-record-bad LAYOUT_RECORD_DEF=$(LAYOUT_DIR)/2_3_place_detail.def CHECK_DIR=$(CI_DIR)
 
 ci-floorplan-bad: $(LAYOUT_DIR)/2_3_place_detail.def $(MACRO_VIEWS)
 	@mkdir -p $(CI_DIR)
@@ -235,6 +243,7 @@ own-checks:
 	$(SELF_MAKE) check_layout CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(SELF_MAKE) spare-report || status=1; \
 	$(SELF_MAKE) check-release-layout || status=1; \
+	$(SELF_MAKE) check-layout-record || status=1; \
 	$(SELF_MAKE) macro-clock-check || status=1; \
 	$(SELF_MAKE) macro-clock-check-netlist || status=1; \
 	$(SELF_MAKE) macro-clock-check-netlist-bad || status=1; \

@@ -130,6 +130,30 @@ check-release-layout-bad:
 	grep -q '^FAIL pins:S order' $(BAD_DIR)/layout_record.log
 	@echo "layout record check fails on two swapped pins, as it must"
 
+# RELEASE 4.0'S ABSTRACT
+# Release 5.0 keeps release 4.0's outline, keep-outs, macro places, straps and every
+# pin box exactly, as eco/layout_4_0.txt records them. The placed layout already
+# holds all of them, so CI checks it there, and a copy with one converter pin moved
+# by one met2 track (0.46 um) must fail.
+LAYOUT_RECORD_DEF ?= $(CHECK_DEF)
+PIN_TRACK := 460
+
+.PHONY: check-layout-record check-layout-record-bad
+
+check-layout-record:
+	@test -f $(LAYOUT_RECORD_DEF) || { echo "$(LAYOUT_RECORD_DEF) is missing" >&2; exit 1; }
+	python3 scripts/pin_record.py $(LAYOUT_RECORD_DEF) --check-layout $(LAYOUT_RECORD_4_0)
+
+check-layout-record-bad:
+	@test -f $(LAYOUT_RECORD_DEF) || { echo "$(LAYOUT_RECORD_DEF) is missing" >&2; exit 1; }
+	@mkdir -p $(BAD_DIR)
+	awk -v track=$(PIN_TRACK) '/^ *- adc_data\[0\] / { pin = 1 } pin && /PLACED \(/ { $$4 += track; pin = 0 } { print }' \
+		$(LAYOUT_RECORD_DEF) > $(BAD_DIR)/pin_track.def
+	if python3 scripts/pin_record.py $(BAD_DIR)/pin_track.def --check-layout $(LAYOUT_RECORD_4_0) \
+		> $(BAD_DIR)/layout_record_exact.log; then echo "layout record check passed a pin moved by one track" >&2; exit 1; fi
+	grep -q '^FAIL pins: 1 recorded lines not found, 1 new' $(BAD_DIR)/layout_record_exact.log
+	@echo "layout record check fails on a pin moved by one track, as it must"
+
 layout-record:
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) is missing" >&2; exit 1; }

@@ -189,6 +189,29 @@ def check_order(path, record_path):
     sys.exit(1 if failed else 0)
 
 
+def check_layout(path, record_path):
+    """Outline, keep-outs, macro places, straps and every pin box must equal the record's."""
+    found = layout_lines(path)
+    record = [line.rstrip("\n") for line in open(record_path) if line.strip() and not line.startswith("#")]
+    kinds = {"die": "outline", "keepout": "keep-outs", "macro": "macros", "strap": "straps", "pin": "pins"}
+    failed = 0
+    for kind, label in kinds.items():
+        expected = [line for line in record if line.split()[0] == kind]
+        actual = [line for line in found if line.split()[0] == kind]
+        if not expected:
+            sys.exit(f"FAIL the record holds no {label}")
+        if actual == expected:
+            print(f"PASS {label}: {len(actual)} lines as recorded")
+            continue
+        failed += 1
+        missing = [line for line in expected if line not in actual]
+        added = [line for line in actual if line not in expected]
+        print(f"FAIL {label}: {len(missing)} recorded lines not found, {len(added)} new; "
+              f"first: {(missing + added)[:2]}")
+    print(f"{len(kinds) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -197,6 +220,7 @@ def main():
     parser.add_argument("--pin-table", help="table of signal pin boxes to write, for the floorplan")
     parser.add_argument("--layout", help="readable layout record to write: outline, macros, pins by edge")
     parser.add_argument("--check-order", help="layout record whose pin edges and order the DEF must keep")
+    parser.add_argument("--check-layout", help="layout record that the DEF must equal line for line")
     args = parser.parse_args()
     if args.layout:
         lines = layout_lines(args.def_file)
@@ -206,6 +230,8 @@ def main():
         return
     if args.check_order:
         check_order(args.def_file, args.check_order)
+    if args.check_layout:
+        check_layout(args.def_file, args.check_layout)
     if args.pin_table:
         table = pin_table(args.def_file)
         with open(args.pin_table, "w") as handle:
