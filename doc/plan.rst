@@ -1749,6 +1749,158 @@ clock tree's 26 mW and the nets' share, and the denser centre adds none. We expe
 about 115 mW, against the goal of 130 mW.
 
 
+Low-power clock
+---------------
+
+Release 5.0 is release 4.0's design in release 4.0's outline, with its clock
+distribution designed again to draw at most 112 mW on the sustained workload, 4 mW
+under release 4.0's 115.96 mW. The RTL, the function at every port, the outline, the
+pin boxes, the macro places, the keep-outs, the straps and the locked limits stay as
+release 4.0 has them, and so does the skew target of 0.375 ns at ss. Placement, the
+clock trees, the gates' places, routing and the timing models change.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The run record *Release 4.0's clock trees* splits release 4.0's clock power on its
+finished layout. The tree draws 25.6 mW: 10.5 mW inside its 4,571 cells, 7.5 mW in its
+wires and 7.2 mW in the pins that it drives. The flops' own clock share, 28.9 mW, is a
+property of the flops and their count. The tree is deep for three reasons that the
+record measures.
+
+- The leaves aim at 0.139 ns at ss and hold 4.9 registers on average, so there are
+  3,286 of them and 1,250 cells above them.
+- A gate stands where its enable logic pulled it. The answer gate is 1 mm from its
+  registers, so the builder runs the clock out to it and back and pads every other
+  branch to match: the mean register path holds 3.5 delay cells and 6.1 repeaters.
+- The builder roots the tree at the middle of all sinks and reaches the bands south
+  of the macro groups through the channels, 2,505 um of tree for 1,022 um of distance
+  on the mean path. The ``pclk`` pin is on the west edge, 982 um from 32 of its
+  registers, and 26 of its 76 cells only add delay.
+
+Cells and slew
+~~~~~~~~~~~~~~
+
+From the ss Liberty (``scripts/liberty_slew.py`` for the loads, the cells'
+internal-power tables for the energy), the energy that a cell spends inside itself
+and in its own input, for each fF that it drives at a 0.14 ns edge, is 0.60 fJ for
+clkinv_4, 0.92 fJ for clkbuf_4, 1.17 fJ for clkbuf_16 and 1.49 fJ for buf_16. The
+tree therefore uses only the clock buffers and clock inverters, and no plain buffers.
+
+The flops' clock energy barely follows the slew at their clock pin: sdfrtp_1 takes
+0.0237 pJ per falling clock edge at a 0.01 ns slew and 0.0229 pJ from 0.08 to 0.22 ns.
+A slower leaf edge therefore costs the flops nothing, while each leaf drives more
+registers and the tree above it shrinks. Sign-off's clock check holds the clock pins to
+0.15 ns at typical, and the clock cells' slew at typical is 0.62 of that at ss, so
+0.24 ns at ss. The builder aims its leaves at 77% of the clock slew limit, and a limit
+of 0.26 ns puts them at 0.20 ns at ss (0.125 ns at typical), which leaves 25 ps for
+routing. This is slower than release 4.0's 0.151 ns at the slowest register, and the
+setup and hold tables of the flops absorb it in the timing runs. The skew repair after
+routing keeps its stepped cells under 0.24 ns.
+
+Trunk
+~~~~~
+
+The keep-outs split the core into five regions: the centre zone between the macro
+groups and a band south and north of each group. The tree stage finds them from the
+two placement blockages, sorts every load of each clock pin into its region, and runs a
+trunk from the pin to the median of each region's loads: up or across from the pin
+first, then along. ``clk_sample`` enters on the south edge at x = 1,557.8 um, so its
+south runs lie in the south band and its north runs go up the pin's column through the
+centre zone and then along the north band. ``pclk`` enters on the west edge at
+y = 125.5 um and has loads in both west bands and one in the centre zone.
+
+A trunk cell is clkinv_16, one every 400 um and an even number on each run. With
+400 um of wire (about 0.07 pF) and the next inverter's 0.038 pF it switches in
+0.17 ns at ss, against 0.35 ns for clkbuf_16, so the far north bands, 2,100 um from the
+pin, are reached in about 1.0 ns. The trunk cells and the nets between them are kept
+as built, and the router takes them on met3 and met4 like every clock net.
+
+Gated groups
+~~~~~~~~~~~~
+
+A gate whose registers lie in more than one region, or spread over more than 400 um,
+gets a copy for each region and each part of that span, so that no gated branch
+crosses a macro group or the die. Each copy takes the gate's clock, enable and test
+enable, so its registers see the same gated clock in shift and in capture, and
+sign-off's equivalence takes copied gates as enables. Release 4.0's 198 gates become
+293. Each gate and copy then stands at the median of its registers, where its own
+subtree is shortest, and is fixed there before the builder runs. The bank gates stay
+in the halo beside their pins, where the floorplan fixed them.
+
+A gate now stands near the end of the tree, not near its root, so the clock above it
+toggles every cycle where release 4.0's gated subtrees only toggled when enabled. What
+that costs is less than what the shorter subtrees and the lost padding save, as the
+tree-stage estimates below show.
+
+Leaves and branches
+~~~~~~~~~~~~~~~~~~~
+
+Below each region's tap the builder makes the branches and leaves with the cells above
+under the 0.20 ns leaf aim and a skew bound of 0.1 ns, which keeps a margin for
+routing. With the gates beside their registers and the regions reached directly, it
+has little to pad.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+A trial of the tree stage on release 4.0's placement gives these figures, with the
+placement's parasitics, ``make clock-account`` and ``make power-estimate`` on the
+stage's own netlist. Routed, the same trial read 3.20 ns at ss and 1.22 ns at ff for
+``clk_sample``, 0.281 ns of register skew before the repair, and 111.1 mW at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.0
+     - release 5.0, expected
+   * - ``clk_sample`` tree cells (trunk, builder), clock gates
+     - 4,495, 197
+     - about 1,530, 292
+   * - ``clk_sample`` levels to the registers
+     - 19 to 24
+     - 12 to 17
+   * - ``clk_sample`` register insertion at ss, tree stage (mean, range)
+     - 4.33, 4.26 to 4.39 ns
+     - 3.13, 3.02 to 3.25 ns
+   * - ``clk_sample`` register insertion at ff, tree stage (mean)
+     - 1.73 ns
+     - 1.28 ns
+   * - ``pclk`` register insertion at ss, tree stage (mean)
+     - 2.70 ns
+     - 1.69 ns
+   * - register skew at ss, routed before the repair
+     - 0.354 ns
+     - at most 0.30 ns
+   * - clock tree group at the tree stage (estimate)
+     - 25.2 mW
+     - about 20.3 mW
+   * - workload power at sign-off
+     - 115.96 mW
+     - about 111 mW
+
+``pclk`` stays near 1.7 ns, over the 1.5 ns that a tree from the pin alone would
+suggest: its pin is on the west edge and 32 of its registers sit in the north band, so
+the run there is 1,000 um up the west edge, four trunk cells, before its gate and
+leaves.
+
+What moves
+~~~~~~~~~~
+
+- Hold: the registers' skew, not the insertion, sets hold within a clock, and the
+  shorter tree takes 5% derates off a path 1.2 ns shorter at ss. Hold is repaired at
+  ff in both modes as before.
+- Gate enables: each gate now stands at its registers, up to 1 mm from its enable
+  logic, and its clock arrives later than before, which the enable path's setup gains.
+  The enable wire is longer, and the flow's repair buffers it.
+- Macro clock pins: each bank gate drives its pin through a leaf of its own, and the
+  builder balances the pins with the registers, as in release 4.0 (the trial puts the
+  banks at 3.06 to 3.30 ns at the tree stage, inside the registers' range). The macro
+  clock check and the timing runs cover the read and write paths.
+- Port budgets count from the mean arrival, so they keep their values, and every port's
+  arc in the timing models moves by the change in insertion, about 1.2 ns at ss.
+
 Spare cells
 -----------
 
