@@ -32,7 +32,7 @@ $(LAYOUT_DIR)/2_4_spare.odb $(LAYOUT_DIR)/2_4_spare.def &: $(STAMP_DIR)/spare
 	@grep -E '^(spare|keep-outs|clusters|tie nets)' $(LOG_DIR)/spare_place.log
 
 # CLOCK TREE AND REPAIR
-CTS_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/2_4_spare.odb flow/cts.tcl
+CTS_INPUTS := $(TIMED_INPUTS) $(LAYOUT_DIR)/2_4_spare.odb flow/cts.tcl flow/clock_tree.tcl
 
 cts: $(LAYOUT_DIR)/3_cts.odb
 

@@ -20,23 +20,6 @@ detailed_placement
 source $flow_dir/keepouts.tcl
 clear_keepouts [ord::get_db_block]
 
-# CLOCK TREE
-# Both clock pins of every bank are sinks of the register tree, each behind its
-# own clock gate. The slew limit on clock paths holds the register clock pins
-# under 150 ps at typical. Under that limit and without a list, the builder kept
-# to the buf_1 family, which added a third to the latency. The clock buffers
-# clkbuf_4 and clkbuf_8 load the tree less than buf_4 for the same drive, and
-# clkbuf_4 at the leaves took 1.6 mW off the tree of release 1.3's placement in a
-# trial, with 0.45 ns less skew.
-set CTS_MAX_SLEW 0.18                   ;# at ss
-set CTS_BUFFERS {
-    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
-    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__bufbuf_16 sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
-    sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-}
-set_max_transition $CTS_MAX_SLEW -clock_path [all_clocks]
-
 # CLOCK WIRES
 # The builder prices the wires above the leaves by the layers they will take.
 # With the table's met4, the branches that run far on met4 came up to 0.37 ns
@@ -45,25 +28,10 @@ set_max_transition $CTS_MAX_SLEW -clock_path [all_clocks]
 set_layer_rc -layer met4 -capacitance $CLOCK_MET4_CAPACITANCE
 estimate_parasitics -placement
 
-# Unbounded, the builder spends skew on data paths that would gain from a later
-# tree. With the store's chip selects on scan_en it spread the register arrivals
-# over 2.1 ns, so the skew is bounded. Port budgets count from the mean arrival.
-set CTS_MAX_SKEW 0.2
-
-# The clock gates stay where placement put them from here on. A legalization that
-# pushed one into a halo, and the move back out, shifted the whole branch behind it
-# after the tree was balanced (the register file's answer gate by 0.45 ns in a first
-# run), so every gate is fixed before the tree is built.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $CLOCK_GATE_MATCH [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-    }
-}
-# Every level above the leaves is routed with the builder's wider spacing.
-# Coupling to signal wires made a third of the routed tree's capacitance and
-# ranged from 0.03 to 0.08 fF/um between nets, which no estimate foresees.
-clock_tree_synthesis -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_4 \
-    -apply_ndr full
+# CLOCK TREE
+# Gate copies and places, the trunk and the builder's branches and leaves. Both
+# clock pins of every bank are sinks, each behind its own clock gate.
+source $flow_dir/clock_tree.tcl
 report_cts -out_file $reports/cts.rpt
 
 # MACRO CLOCK PINS

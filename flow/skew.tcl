@@ -44,9 +44,10 @@ set SLOWER {
     sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6
     sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
 }
-# A stepped cell must keep the clock slew at every pin that it drives within the
-# tree's own limit at ss.
-set SKEW_SLEW_LIMIT 0.18
+# A stepped cell must keep the clock slew at every pin that it drives within
+# 0.24 ns at ss, sign-off's 0.15 ns at typical scaled by the cells' slew ratio of
+# the two corners (0.62).
+set SKEW_SLEW_LIMIT 0.24
 
 # SIGN-OFF'S EXTRACTION
 # The cut resistances are put back before the database is written.
