@@ -446,6 +446,54 @@ the design as fixed.
      - The plan says about 12,000 and gives 3,909,050 um2. The limits file is locked
        and stays as it is, its figure being a rounding.
      -
+   * - LR-1
+     - The plan put the north bands' trunk taps about 1.0 ns after the clock pin. The
+       runs start on the pin's own net, so the builder builds three or four levels above
+       them: in the trial the first trunk cells are reached 0.75 to 1.12 ns after the
+       pin at ss and the north taps at 1.92 and 2.17 ns, and ``pclk``'s 1.0 ns before its
+       0.47 ns run sets its 1.6 ns.
+     - major
+     - The plan gives the measured times and names a fixed root cell at each pin as the
+       change that would remove those levels; release 5.0 keeps the builder's levels,
+       and *Cactus-PPU known weaknesses* lists them.
+     - ``make clock-account`` on the release layout
+   * - LR-2
+     - The plan took the typical to ss slew ratio as 0.62 and let the skew repair step a
+       cell up to 0.24 ns at ss. At the trial's register clock pins the ratio is 0.636
+       on average and 0.645 at most, so a clkbuf_8 stepped to 0.240 ns at ss reads
+       0.154 ns at typical, over sign-off's 0.15 ns.
+     - major
+     - The plan uses 0.645, and the skew repair's limit is 0.23 ns.
+     - sign-off's clocks check in the closing run
+   * - LR-3
+     - The plan said the moved gates gain setup on their enables. The gate checks' setup
+       at ss fell on 70 of 293 gates, the worst from +0.361 to +0.120 ns at bank 7's word
+       gate, whose enable runs 7.76 ns through 15 cells.
+     - minor
+     - The plan gives the measured slack; the gate checks stay positive.
+     - sign-off's slack check in the closing run
+   * - LR-4
+     - The plan said each bank pin has a leaf of its own and lies inside the registers'
+       range. Six of the 16 pins are driven by their gate directly (0.21 to 0.22 ns at
+       ss), and at the tree stage the banks end at 3.30 ns against the registers' 3.25.
+     - minor
+     - Both statements are corrected.
+     - ``make check_clocks`` (banks reported apart) and the macro clock check
+   * - LR-5
+     - A run goes up or across and then along, so ``pclk``'s run to its one load in the
+       centre zone crosses banks 0 and 1 with four inverters and about 1,530 um of wire
+       for one gate copy of one register.
+     - minor
+     - The plan states it. The run stays, its cost being under 0.1 mW.
+     - ``make clock-account``
+   * - LR-6
+     - Hold at ff was argued from a tree 1.2 ns shorter at ss with derates, where ff's
+       tree is 0.43 ns shorter and reconvergence pessimism removal already takes the
+       derates off the shared part; the gate count gave 292 on ``clk_sample``, where it
+       is 291; and the plain buffers were excluded on the 16-drive pair alone.
+     - minor
+     - The three statements are corrected.
+     -
 
 The power review found sound: the enable timing of every gated group and the read
 latency (request at r, ``ev_data`` at r + 4), the gate and flop counts, the page
@@ -469,6 +517,14 @@ and the grid snap, the pin counts on their edges (49 APB inputs below the lower 
 against release 3.0's demand, the met4 pitch and the static drop, the reset tree's
 split (12 x 369 + 20 x 368 loads), the distances to the far banks, the spare band line
 and room, and the power figures.
+
+The low-power clock review found sound: the trunk stages (0.17 to 0.19 ns each, edges
+at most 0.139 ns on ``clk_sample`` and 0.185 ns on ``pclk`` at ss, an even count on
+every run), the answer gate and its seven copies (setup +3.91 ns or more at ss, hold
++0.55 ns or more at ff) and the channels' line gates, every copy's enable and test
+enable traced to its original's drivers, hold at ff (+0.138 ns at worst), the macro
+read and write paths (+2.55 and +4.28 ns), the Liberty energies and the flops' clock
+energy against slew, and the expected figures against the trial.
 
 The first review also worked these through and found them sound: the bank map and the
 slot schedule over every phase, no row read and written in one cycle after a page is

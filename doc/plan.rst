@@ -1784,19 +1784,24 @@ Cells and slew
 From the ss Liberty (``scripts/liberty_slew.py`` for the loads, the cells'
 internal-power tables for the energy), the energy that a cell spends inside itself
 and in its own input, for each fF that it drives at a 0.14 ns edge, is 0.60 fJ for
-clkinv_4, 0.92 fJ for clkbuf_4, 1.17 fJ for clkbuf_16 and 1.49 fJ for buf_16. The
-tree therefore uses only the clock buffers and clock inverters, and no plain buffers.
+clkinv_4, 0.92 fJ for clkbuf_4, 1.17 fJ for clkbuf_16 and 1.49 fJ for buf_16. At
+drive 4 a plain buffer costs the same as a clock buffer (0.90 fJ), and the large plain
+buffers cost most, so the tree is built from the clock buffers and clock inverters
+alone. The builder still picks more buffers than inverters (947 against 379 in the
+trial), since an inverter's input loads the level above three times as much.
 
 The flops' clock energy barely follows the slew at their clock pin: sdfrtp_1 takes
 0.0237 pJ per falling clock edge at a 0.01 ns slew and 0.0229 pJ from 0.08 to 0.22 ns.
 A slower leaf edge therefore costs the flops nothing, while each leaf drives more
 registers and the tree above it shrinks. Sign-off's clock check holds the clock pins to
-0.15 ns at typical, and the clock cells' slew at typical is 0.62 of that at ss, so
-0.24 ns at ss. The builder aims its leaves at 77% of the clock slew limit, and a limit
-of 0.26 ns puts them at 0.20 ns at ss (0.125 ns at typical), which leaves 25 ps for
-routing. This is slower than release 4.0's 0.151 ns at the slowest register, and the
-setup and hold tables of the flops absorb it in the timing runs. The skew repair after
-routing keeps its stepped cells under 0.24 ns.
+0.15 ns at typical. At the register clock pins of the trial the slew at typical is
+0.636 of that at ss on average and 0.645 at most (sign-off's extraction at both
+corners), so 0.15 ns at typical is 0.23 ns at ss. The builder aims its leaves at 77% of
+the clock slew limit, and a limit of 0.26 ns puts them at 0.20 ns at ss (0.129 ns at
+typical), which leaves 21 ps for routing, which added 24 ps at ss in the trial. This
+is slower than release 4.0's 0.151 ns at the slowest register, and the setup and hold
+tables of the flops absorb it in the timing runs. The skew repair after routing keeps
+its stepped cells under 0.23 ns.
 
 Trunk
 ~~~~~
@@ -1812,9 +1817,17 @@ y = 125.5 um and has loads in both west bands and one in the centre zone.
 
 A trunk cell is clkinv_16, one every 400 um and an even number on each run. With
 400 um of wire (about 0.07 pF) and the next inverter's 0.038 pF it switches in
-0.17 ns at ss, against 0.35 ns for clkbuf_16, so the far north bands, 2,100 um from the
-pin, are reached in about 1.0 ns. The trunk cells and the nets between them are kept
-as built, and the router takes them on met3 and met4 like every clock net.
+0.17 ns at ss with a 0.13 ns edge, against 0.35 ns for clkbuf_16, and the trial's
+inner trunk stages took 0.170 to 0.189 ns. The trunk cells and the nets between them
+are kept as built, and the router takes them on met3 and met4 like every clock net.
+The runs start on the pin's own net, so the builder puts three or four levels of its
+own between the pin and the runs' first cells, and balances the runs there: in the
+trial the first trunk cells are reached 0.75 to 1.12 ns after the pin at ss and the
+north bands' taps at 1.92 and 2.17 ns. One fixed root cell at each pin, which every
+run hangs from, would take most of that time off; it is left for a later release.
+A run goes up or across first and then along, so ``pclk``'s run to its one load in the
+centre zone turns east across banks 0 and 1, and its four cells are legalized into the
+channels, up to 143 um off the line.
 
 Gated groups
 ~~~~~~~~~~~~
@@ -1824,8 +1837,9 @@ gets a copy for each region and each part of that span, so that no gated branch
 crosses a macro group or the die. Each copy takes the gate's clock, enable and test
 enable, so its registers see the same gated clock in shift and in capture, and
 sign-off's equivalence takes copied gates as enables. Release 4.0's 198 gates become
-293. Each gate and copy then stands at the median of its registers, where its own
-subtree is shortest, and is fixed there before the builder runs. The bank gates stay
+293, 291 on ``clk_sample`` and 2 on ``pclk``. Each gate and copy then stands at the
+median of its registers, where its own subtree is shortest, is moved out of a halo if
+the legalizer put it there, and is fixed before the builder runs. The bank gates stay
 in the halo beside their pins, where the floorplan fixed them.
 
 A gate now stands near the end of the tree, not near its root, so the clock above it
@@ -1857,7 +1871,7 @@ stage's own netlist. Routed, the same trial read 3.20 ns at ss and 1.22 ns at ff
      - release 5.0, expected
    * - ``clk_sample`` tree cells (trunk, builder), clock gates
      - 4,495, 197
-     - about 1,530, 292
+     - about 1,530, 291
    * - ``clk_sample`` levels to the registers
      - 19 to 24
      - 12 to 17
@@ -1880,24 +1894,31 @@ stage's own netlist. Routed, the same trial read 3.20 ns at ss and 1.22 ns at ff
      - 115.96 mW
      - about 111 mW
 
-``pclk`` stays near 1.7 ns, over the 1.5 ns that a tree from the pin alone would
-suggest: its pin is on the west edge and 32 of its registers sit in the north band, so
-the run there is 1,000 um up the west edge, four trunk cells, before its gate and
-leaves.
+``pclk`` stays near 1.6 to 1.7 ns, over the 1.5 ns expected. Its four-cell run up the
+west edge to the north band takes only 0.47 ns in the trial, and the builder's levels
+between the pin and the runs take 1.0 ns, so the root cell above would bring it under
+1.5 ns.
 
 What moves
 ~~~~~~~~~~
 
-- Hold: the registers' skew, not the insertion, sets hold within a clock, and the
-  shorter tree takes 5% derates off a path 1.2 ns shorter at ss. Hold is repaired at
-  ff in both modes as before.
+- Hold: the registers' skew, not the insertion, sets hold within a clock, and
+  reconvergence pessimism removal already takes the derates off the shared part of the
+  tree. At ff the tree is 0.43 ns shorter (1.22 against 1.65 ns). Hold is repaired at
+  ff in both modes as before, and the trial's worst hold was +0.138 ns (a ``pclk``
+  input), +0.145 ns register to register on ``clk_sample``.
 - Gate enables: each gate now stands at its registers, up to 1 mm from its enable
-  logic, and its clock arrives later than before, which the enable path's setup gains.
-  The enable wire is longer, and the flow's repair buffers it.
-- Macro clock pins: each bank gate drives its pin through a leaf of its own, and the
-  builder balances the pins with the registers, as in release 4.0 (the trial puts the
-  banks at 3.06 to 3.30 ns at the tree stage, inside the registers' range). The macro
-  clock check and the timing runs cover the read and write paths.
+  logic. Its clock still arrives ahead of its registers', by 0.75 ns at the median
+  against 1.18 ns, but the enable wire is longer. The gate checks' setup at ss fell on
+  70 of 293 gates in the trial, and the worst fell from +0.361 to +0.120 ns, at bank
+  7's word gate, whose enable from ``u_store.slot_q[1]`` runs 7.76 ns through 15
+  cells. Sign-off's slack check times every gate.
+- Macro clock pins: the builder balances the bank pins with the registers. Ten pins
+  get a leaf of their own; six are driven by their gate directly, with a slew of 0.21
+  to 0.22 ns at ss against 0.12 to 0.14 ns through a leaf, within the clock check's
+  limit. At the tree stage of the trial the banks lie at 3.06 to 3.30 ns and the
+  registers at 3.02 to 3.25 ns; routed, the read path keeps 2.55 ns of slack and the
+  write path 4.28 ns. The macro clock check and the timing runs cover both.
 - Port budgets count from the mean arrival, so they keep their values, and every port's
   arc in the timing models moves by the change in insertion, about 1.2 ns at ss.
 
