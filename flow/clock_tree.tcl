@@ -193,8 +193,11 @@ puts "trunk: [llength $trunk_cells] cells"
 
 # LEGAL PLACES
 # Gates and trunk cells are fixed once legal, so that nothing behind a balanced
-# branch moves later.
+# branch moves later. A gate whose registers lie beside a macro can be legalized
+# into the halo, which holds buffers and the bank gates alone, so it is moved out
+# first.
 detailed_placement
+clear_keepouts $block
 foreach inst [concat $gates [lmap name $trunk_cells {$block findInst $name}]] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM

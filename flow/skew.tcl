@@ -45,9 +45,9 @@ set SLOWER {
     sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
 }
 # A stepped cell must keep the clock slew at every pin that it drives within
-# 0.24 ns at ss, sign-off's 0.15 ns at typical scaled by the cells' slew ratio of
-# the two corners (0.62).
-set SKEW_SLEW_LIMIT 0.24
+# 0.23 ns at ss, sign-off's 0.15 ns at typical over the largest ratio of typical
+# to ss slew at the register clock pins (0.645).
+set SKEW_SLEW_LIMIT 0.23
 
 # SIGN-OFF'S EXTRACTION
 # The cut resistances are put back before the database is written.

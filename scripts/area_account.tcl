@@ -246,6 +246,7 @@ set cell_kinds [list \
     antenna "antenna loads" {^antload[0-9]+$} {.} \
     "clock tree" "skew repair delay cells" {^clkbuf_} {__clkdlybuf4s[0-9]+_[0-9]+$} \
     "clock tree" "tree buffers and inverters" {^(clkbuf|clkload)_} $buffer_masters \
+    "clock tree" "trunk inverters" {^(clk_sample|pclk)_(centre|west|east)} $buffer_masters \
     "clock gates" "clock gates" {.} {__sdlclkp_[0-9]+$} \
     ties "ties" {.} {__conb_1$} \
     flops "lockup latches" {^scan_lockup_} {__dlxtn_[0-9]+$} \

@@ -114,10 +114,11 @@ def main():
                 return inst
         return None
 
-    # Clock tree cells drive nets named clknet*; a gate's output goes to one of its unit.
+    # Clock tree cells drive nets named clknet*, and the trunk cells of release 5.0
+    # nets named after their clock and region; a gate's output goes to one of its unit.
     clock_cells = set()
     for net, pins in nets.items():
-        if net.startswith("clknet"):
+        if net.startswith("clknet") or re.match(r"(clk_sample|pclk)_(centre|west|east)\w*_clk$", net):
             inst = driver_of(net)
             if inst and kind_of(cell_of.get(inst, "")) == "logic":
                 clock_cells.add(inst)
