@@ -4,29 +4,103 @@ Cactus-PPU integration notes
 ``ppu`` is delivered as a hard block of 3115.12 x 1123.36 um (3,499,401 um2, within the
 specification's 3.5 mm2) with eight store macros inside. Its ports, registers and behaviour are in *Cactus-PPU
 interface*, its structure in *Cactus-PPU plan*. These notes give what the chip top needs
-to place, route, time and test it. The block handed off is release 4.0, release 3.0's
-design at the 100 MHz sample clock in a compact outline for a chip that gives the block
-less room (*Cactus-PPU plan*, Compact outline). The figures are from release 4.0's
-sign-off run of the compact outline, from ``make views`` and ``make handoff_reports`` on
-its layout and from the project's own checks, and where release 3.0 differs it is said.
-Release 3.0 stays the block of 3413.66 x 1145.12 um for a chip that keeps its place,
-and release 2.0 the 75 MHz product.
+to place, route, time and test it. The block handed off is release 5.0, the low-power
+grade of release 4.0: the same design in the same outline with its clock distribution
+designed again, drawing 111.35 mW on the sustained workload against release 4.0's
+115.96 mW (*Cactus-PPU plan*, Low-power clock). The figures of the next section are
+release 5.0's, from its sign-off run and from ``make views`` and ``make
+handoff_reports`` on its layout. The sections after it were written for release 4.0;
+what they give of the outline, the pins, the macros, the grid, the spares and the test
+holds for release 5.0 unchanged, and release 5.0's timing and power figures replace
+theirs. Release 4.0 stays signed off for a chip that wants its power and timing
+figures, release 3.0 is the block of 3413.66 x 1145.12 um for a chip that keeps its
+place, and release 2.0 the 75 MHz product.
 
-Release 4.0 takes a smaller place in the chip top than release 3.0:
+Release 5.0 for the chip top
+----------------------------
 
-- The outline, the keep-outs, the macro places, the power straps and every pin's
-  coordinates are new, and are given below. The 300 signal pins keep release 3.0's
-  edges, layers, shapes and order along each edge. ``make check-release-layout`` holds
-  the finished layout to release 3.0's record (``eco/layout_3_0.txt``) and passes on
-  all four edges.
-- The RTL is release 3.0's (commit af2c7b1), so the function at every port and register
-  is release 3.0's in every cycle, the reset outcomes included (*Cactus-PPU interface*,
-  Resets). The own checks compare the two with the lockstep benches (12 runs, 0
-  differences) and prove all 15 units equivalent.
-- The clocks, the modes, the port budgets and the drivers and loads are release 3.0's,
-  and so are the functional constraints. The shift constraints time the scan inputs
-  against ``clk_sample`` alone (see Test). What moves are the clock insertion delays, the
-  port slacks and the timing arcs of the models, given below.
+- The abstract is release 4.0's. The outline, the keep-outs, the macro places, the met4
+  and met5 straps and all 300 pin boxes equal release 4.0's record
+  (``eco/layout_4_0.txt``) line for line, which ``make check-layout-record`` checks on
+  the finished layout and CI on the placed one, and the LEF view is written from the
+  same shapes. The GDS, the netlist and the parasitics are new, since the clock tree,
+  the gates' places and the routing changed.
+- The RTL, the synthesized netlist (its hash is release 4.0's), the clocks, the modes,
+  the port budgets, the drivers and loads and both sets of constraints are release
+  4.0's. The netlist for the top has 95 more clock gates, copies of the RTL's gates
+  with the same clock, enable and test enable, and sign-off proves it equal to the RTL.
+- The clock insertion delays fell, so every port's arc in the timing models moved by
+  about the change in insertion.
+
+.. list-table:: Clock insertion delay, sign-off's parasitics (ns, ``make check_clocks``)
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - ss_100C_1v60
+     - release 4.0 at ss
+     - ff_n40C_1v95
+     - release 4.0 at ff
+   * - ``clk_sample``
+     - 15,470 registers
+     - 3.061 to 3.336 (mean 3.173)
+     - 4.296 to 4.597
+     - 1.147 to 1.297 (mean 1.216)
+     - 1.606 to 1.746
+   * - ``clk_sample``
+     - 16 macro clock pins
+     - 3.130 to 3.428
+     - 4.221 to 4.503
+     - 1.214 to 1.291
+     - 1.581 to 1.673
+   * - ``pclk``
+     - 86 registers
+     - 1.613 to 1.678
+     - 2.618 to 2.674
+     - 0.627 to 0.682
+     - 0.996 to 1.040
+
+Port budgets count from the mean arrival, as before, so their values stay; the slack of
+each port group at sign-off is:
+
+.. list-table:: Port groups, worst slack of release 5.0 (ns, ``make handoff_reports``)
+   :header-rows: 1
+
+   * - group
+     - setup, ss, func
+     - hold, ff, func
+   * - converter inputs
+     - +2.954
+     - +0.138
+   * - time, validation and ready inputs
+     - +0.779
+     - +0.172
+   * - event stream and trigger outputs
+     - +3.268
+     - +0.293
+   * - APB ports and ``pclk`` domain
+     - +19.605
+     - +0.140
+
+The timing arcs of the models moved against release 4.0 by the change in insertion
+(``scripts/compare_models.py`` on both releases' ss_100C_1v60 views; no arc was added
+or lost). The clock output arcs (``ev_*``, ``trig_out``, ``prdata``, ``pready``,
+``pslverr``, ``scan_out``) came 0.79 to 1.89 ns earlier, the input setup arcs rose by
+0.22 to 1.72 ns and the input hold arcs fell by 0.53 to 1.63 ns. The clock tree paths
+of the models fell by 1.25 to 1.48 ns on ``clk_sample`` and 1.27 to 1.54 ns on
+``pclk``. The model's minimum period of ``clk_sample`` fell by 0.33 ns and that of
+``pclk`` rose by 0.29 ns, both far inside their periods. The scan inputs' hold arcs
+fell by 0.91 to 1.50 ns, so the top holds its scan data for less time after the
+``clk_sample`` edge at the pin than release 4.0 asked.
+
+Setup of the block is +0.482 ns at ss (the reset release into channel 1's delay line)
+and +10.780 ns in the shift mode; hold is +0.138 ns at ff in both modes. Every figure
+through the store macros rests on their typical-only views.
+
+The block draws 111.35 mW at ss_100C_1v60 and 1.60 V on its one supply, 69.6 mA on
+``VDD`` and returned on ``VSS``, of which the macros' estimate is 44.0 mW. The static
+drop is 0.74 mV at ss on sign-off's grid check, and the own check at ff is given with
+the release run (run record *Release 5.0*).
 
 Views
 -----
