@@ -62,6 +62,18 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        along it (``check-release-layout-bad`` swaps two pins); ``make layout-record``
        writes release 4.0's outline, keep-outs, macros, straps and pin coordinates to
        ``eco/layout_4_0.txt``
+   * - ``make check-layout-record``
+     - the outline, keep-outs, macro places, straps and every pin box of a layout equal
+       release 4.0's record ``eco/layout_4_0.txt`` line for line
+       (``check-layout-record-bad`` moves one pin by a met2 track and must fail)
+   * - ``make check-synth``
+     - the synthesized netlist equals release 4.0's by its hash (``check-synth-bad``
+       adds a line and must fail)
+   * - ``make clock-account``, ``make clock-power``
+     - the clock trees of a layout (``LAYOUT_DIR``): sinks, cells, levels, gates, wire by
+       layer, insertion and skew at ss and ff at the tree stage, routed before and after
+       the skew repair and finished; and the clock power split, with the workload's
+       simulated activity
    * - ``make lockstep``
      - release 3.0's RTL and the current RTL side by side under the bench at the
        design's period, every port compared in every cycle (``lockstep-bad`` plants a
@@ -76,8 +88,8 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        run, ``power-estimate-bad`` shows it failing
    * - ``make power-breakdown``
      - sign-off's power of a run by group and by unit (``POWER_SIGNOFF``)
-   * - ``make rebuild-release RELEASE=3.0``
-     - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0 from its commit in ``build/releases`` and
+   * - ``make rebuild-release RELEASE=4.0``
+     - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0, 3.0, 4.0 or 5.0 from its commit in ``build/releases`` and
        checks its netlist and final DEF, and those of the releases it is built on,
        against the release hashes in ``eco/`` (``check-release-bad`` shows the check
        failing)
@@ -94,9 +106,9 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make sim-covers``
      - every bench run on the RTL with the page-protocol covers built
    * - ``make signoff``
-     - release 4.0 built and signed off, with the project's own checks on its layout
+     - release 5.0 built and signed off, with the project's own checks on its layout
        (``SIGNOFF_FLAGS=--record`` after a change that moves the figures, ``--release``
-       for a release, which also rebuilds release 3.0 beside the sign-off and checks its
+       for a release, which also rebuilds release 4.0 beside the sign-off and checks its
        hashes)
    * - ``make ci``
      - the CI checks (README, Test command)
@@ -104,13 +116,14 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It builds release 4.0 from the RTL and runs its
-sign-off configuration, ``signoff/ppu_compact.toml``. On the finished layout it then runs
-the floorplan check, the IR drop, clock and outline checks, the pin edges and order
-against release 3.0's, the spare-cell report, the macro clock check on the RTL and on
+``make signoff`` runs outside CI. It builds release 5.0 from the RTL and runs its
+sign-off configuration, ``signoff/ppu_lp.toml``. On the finished layout it then runs
+the floorplan check, the synthesized netlist's hash, the IR drop, clock and outline
+checks, the pin edges and order against release 3.0's, the layout record against
+release 4.0's, the spare-cell report, the macro clock check on the RTL and on
 the final netlist, the lockstep comparison and unit equivalence with release 3.0, the
 scan shift simulation and the reset simulation. With ``--release`` it rebuilds release
-3.0 from its commit beside the sign-off, at that commit's four threads.
+4.0 from its commit beside the sign-off, at that commit's four threads.
 
 In release 3.0's release run the layout took 11 minutes from synthesis to GDS at four
 threads, the sign-off 40 minutes at 8 jobs, most of it the kit's DRC, and the own

@@ -4,10 +4,11 @@ Cactus-PPU release notes
 Release 1.0 is the block built from the RTL to GDS. Releases 1.1 to 1.3 are each made
 on the routed database of the one before it, release 1.2 keeps release 1.1's RTL, and
 release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS,
-release 3.0 is its 100 MHz grade, built from the same RTL, and release 4.0 is release
-3.0 in a compact outline, built from the same RTL again.
+release 3.0 is its 100 MHz grade, built from the same RTL, release 4.0 is release
+3.0 in a compact outline, built from the same RTL again, and release 5.0 is release 4.0
+with its clock distribution built again.
 Every release is named by its commit hash and has the record of its release run in
-``runs/``. ``make rebuild-release RELEASE=4.0`` (or 1.0 to 3.0) rebuilds a
+``runs/``. ``make rebuild-release RELEASE=5.0`` (or 1.0 to 4.0) rebuilds a
 release from git's copy of its commit and checks it against its hashes.
 
 .. list-table::
@@ -37,6 +38,31 @@ release from git's copy of its commit and checks it against its hashes.
    * - 4.0
      - 4f11f222edfe689cf3e6ee19a8bf45d053519d0c
      - ``runs/area_3_0.rst``, ``runs/compact_4_0.rst``, ``runs/release_4_0.rst``
+   * - 5.0
+     - 7807b670b613c7217bd37aba133f72964b11cd0a
+     - ``runs/clock_4_0.rst``, ``runs/lowpower_5_0.rst``, ``runs/release_5_0.rst``
+
+Release 5.0
+-----------
+
+Release 5.0 is the low-power grade of release 4.0: the same design in the same outline,
+with its clock distribution designed again for at most 112 mW on the workload
+(*Cactus-PPU plan*, Low-power clock).
+
+- The RTL and the synthesized netlist are release 4.0's, and the netlist's hash shows
+  it. Release 4.0's abstract is kept: the outline, the keep-outs, the macro places, the
+  straps and every pin box equal ``eco/layout_4_0.txt``.
+- The tree stage copies the 42 gates whose registers lie in several regions or spread
+  over 400 um (95 copies, with the gate's clock, enable and test enable), puts every
+  gate at the median of its registers, runs a trunk of clock inverters from each clock
+  pin to the five regions, and has the builder make the branches and leaves from clock
+  buffers and inverters at a leaf aim of 0.20 ns at ss.
+- The tree has 1,490 cells against 4,571, and ``clk_sample`` reaches its registers at
+  3.17 ns at ss against 4.44 ns, with 0.274 ns of register skew.
+- Sign-off passes at 10 ns with +0.482 ns of setup and +0.138 ns of hold, 111.35 mW on
+  the workload against release 4.0's 115.96 mW. The timing models' arcs move by the
+  change in insertion.
+- Release 4.0 stays signed off, and ``make rebuild-release RELEASE=4.0`` rebuilds it.
 
 Release 4.0
 -----------

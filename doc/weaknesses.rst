@@ -1,8 +1,9 @@
 Cactus-PPU known weaknesses
 ===========================
 
-Releases 1.0 to 2.0 are signed off, release 2.0 is the 75 MHz product and release 3.0
-its 100 MHz grade, with the same design. We know of
+Releases 1.0 to 5.0 are signed off, release 2.0 is the 75 MHz product, release 3.0
+its 100 MHz grade, release 4.0 the compact outline and release 5.0 its low-power grade,
+with the same design. We know of
 the weaknesses below in the design, its layout and its views, and of the faults that
 the checks would miss. Each stays listed, and an item that names an earlier release
 holds for that release.
@@ -98,6 +99,26 @@ Compact outline
   taken-back nets can leave the spread a little wider than before that round (0.332
   against 0.311 ns on its own extraction in run 6). The clock check on sign-off's
   parasitics judges the result (0.301 ns).
+
+Low-power clock
+---------------
+
+- The clock edges at the registers are slower than release 4.0's: 0.230 ns at ss at
+  the slowest register against 0.151 ns, and 132.7 ps at typical against sign-off's
+  150 ps. A later change that loads a leaf more, such as a metal fix onto a clock net
+  or a spare flop wired into the tree, has only 17 ps left at typical.
+- The builder puts three or four levels of its own between each clock pin and the
+  trunk runs (review finding LR-1), so the trunks start 0.75 to 1.12 ns after the pin
+  and ``pclk`` ends at 1.61 to 1.68 ns, over the 1.5 ns expected.
+- The 95 gate copies load a gate's enable net with up to nine more pins across
+  regions. The gate checks' setup at ss fell to +0.120 ns at the worst gate in the
+  trial and stays positive in sign-off, but the enable paths are the block's longest
+  wires into a clock pin.
+- ``pclk``'s trunk run to its one load in the centre zone crosses banks 0 and 1 with
+  four inverters for a single register (review finding LR-5).
+- The tree stage's trials were judged on the builder's figures and the estimate; only
+  five layouts were routed, so a setting that looks worse at the tree stage and better
+  routed would have been missed.
 
 Spare cells
 -----------

@@ -385,3 +385,69 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 926,335; die 3,499,401 um2
      - compact_4_0.rst
+   * - release 4.0 release run (closing run)
+     - 4f11f22
+     - whole sign-off with the release bars from a clean clone: SIGNOFF PASS for
+       ppu_compact (30 passed); every own check passes; clk_sample skew 0.301 ns at ss;
+       115.96 mW; release 3.0 rebuilt with its three hashes
+     - +0.288 (sign-off)
+     - 0
+     - +0.115
+     - none at full capacity, 2,084 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 926,335; die 3,499,401 um2
+     - release_4_0.rst, compact_4_0.rst
+   * - release 5.0, run 1: the plan's tree with a clkbuf_16 trunk
+     - working tree on eda5667
+     - finished layout; clock pins 4.31 to 4.63 ns at ss, later than release 4.0
+     - not kept
+     -
+     -
+     - not kept
+     - 0 (router)
+     - not kept
+     - lowpower_5_0.rst
+   * - release 5.0, run 2: clkinv_16 trunk
+     - working tree on eda5667
+     - finished layout; sign-off power 111.02 mW; routed skew 0.534 ns over all clock
+       pins, over the target
+     - +0.219 (global route)
+     - 0
+     - not run
+     - none at full capacity, 1,526 tracks over the layer margins
+     - 0 (router)
+     -
+     - lowpower_5_0.rst
+   * - release 5.0, run 3: skew bound 0.1 ns
+     - working tree on eda5667
+     - finished layout; sign-off power, slack, clocks and electrical pass (111.13 mW);
+       then the whole sign-off at f13f236 passed but the own floorplan check failed on
+       six gates in the halos
+     - +0.141 (sign-off)
+     - 0
+     - +0.132
+     - none at full capacity, 1,163 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     -
+     - lowpower_5_0.rst
+   * - release 5.0, run 4: leaf aim 0.17 ns
+     - working tree on eda5667
+     - finished layout; 790 more tree cells and 0.45 ns more latency than run 3
+     - +0.670 (global route)
+     - 0
+     - not run
+     - none at full capacity, 1,297 tracks over the layer margins
+     - 0 (router)
+     -
+     - lowpower_5_0.rst
+   * - release 5.0, run 5: gates moved out of the halos, skew repair limit 0.23 ns
+     - 5aa1086
+     - whole sign-off with ``--record``: SIGNOFF PASS for ppu_lp (29 passed); every own
+       check passes; 111.35 mW; clk_sample skew 0.274 ns at ss
+     - +0.482 (sign-off)
+     - 0
+     - +0.138
+     - none at full capacity, 875 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 907,238; die 3,499,401 um2
+     - lowpower_5_0.rst
