@@ -392,8 +392,10 @@ the design as fixed.
        the saving comes from the halo towards the centre, the inner channel and the
        centre zone. The first layout with 25 um put 2,713 tracks over the margins,
        most beside the inner banks' write ports on the north side.
-     - run record *Release 4.0: compact outline* (runs 1 and 2, tracks over the
-       margins by zone and the congestion pictures)
+     - run record *Release 4.0: compact outline* (runs 1 and 2, totals and the
+       congestion pictures); the count by zone of release 4.0's 2,084 tracks over the
+       margins is in the run record *Release 5.0: low-power clock*
+       (``scripts/margin_zones.py``), beside release 5.0's
    * - CR-3
      - Pins mapped between the macro edges put channel 7's first bit 0.73 um inside
        channel 6's slice and the last north pin at 2,101.94 um, past the centre zone's
