@@ -254,7 +254,7 @@ Release 4.0 against release 5.0
      - 875
    * - static IR drop at ss (sign-off), at ff (own check)
      - 0.87 mV, 1.46 mV
-     - 0.74 mV, see the release run
+     - 0.74 mV, 1.64 mV on VDD and 1.02 mV on VSS
    * - DRC with density, LVS, antennas
      - clean
      - clean
