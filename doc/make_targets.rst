@@ -125,6 +125,11 @@ the final netlist, the lockstep comparison and unit equivalence with release 3.0
 scan shift simulation and the reset simulation. With ``--release`` it rebuilds release
 4.0 from its commit beside the sign-off, at that commit's four threads.
 
+In release 5.0's release run the layout took 6 minutes from synthesis to GDS at four
+threads, the sign-off 27.5 minutes at 8 jobs, most of it the kit's DRC (1,626 s), and
+the own checks 6 minutes, 39 minutes in all; the rebuild of release 4.0 took 13
+minutes beside the sign-off (run record *Release 5.0*).
+
 In release 3.0's release run the layout took 11 minutes from synthesis to GDS at four
 threads, the sign-off 40 minutes at 8 jobs, most of it the kit's DRC, and the own
 checks 9.5 minutes, 61 minutes in all (run record *Release 3.0*). The rebuild of
