@@ -75,7 +75,8 @@ module ch_capture #(
     // EVENT FIELDS
 
     // The CFD and energy results hold from their done pulse to the next hit, so they are
-    // read when the header is written.
+    // read when the header is written. A hit clears the seen flags even against a done
+    // pulse in its own cycle, which belongs to the measurement of a dropped hit.
     logic [47:0] stamp_q;
     logic [13:0] baseline_q;
     logic [6:0]  last_word_q;             // index of the last sample word, 4 * TRACE_LEN + 3
@@ -112,8 +113,8 @@ module ch_capture #(
                 baseline_q  <= baseline;
                 last_word_q <= {cfg_trace_len, 2'b11};
             end
-            cfd_seen_q    <= cfd_done || (cfd_seen_q && !hit);
-            energy_seen_q <= energy_done || (energy_seen_q && !hit);
+            cfd_seen_q    <= !hit && (cfd_done || cfd_seen_q);
+            energy_seen_q <= !hit && (energy_done || energy_seen_q);
             decided_q     <= dec_valid || (decided_q && !hit);
             if (dec_valid) begin
                 accepted_q     <= dec_accept;
@@ -412,8 +413,9 @@ module ch_capture #(
 
     // CHECKS
 
+    // Checked in functional use only, since test mode leaves the state meaningless.
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_enable) begin
             a_staging_overflow : assert (!(pack && !pop && fill_q == 3'd5));
             a_raw_line_overrun : assert (!(state_q == CAPTURE && !rejected && lag_q > 5'd27));
             a_hit_while_open : assert (!(hit && (state_q != IDLE || alloc_req)));

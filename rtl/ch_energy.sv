@@ -20,6 +20,31 @@ module ch_energy #(
     localparam int INDEX_WIDTH = $clog2(ENERGY_DEPTH);
     localparam int SUM_WIDTH   = 17 + INDEX_WIDTH;
 
+    // SETTINGS
+
+    // A measurement keeps the settings of its trigger, from which the channel's dead time
+    // was formed, so a change while the channel is disabled cannot stretch it. Between
+    // measurements the register file's settings apply.
+    typedef enum logic [1:0] {
+        IDLE,
+        SKIP,
+        SUM,
+        SCALE
+    } state_t;
+
+    state_t      state;
+    logic        measuring;
+    logic        polarity;
+    logic [1:0]  decim;
+    logic [5:0]  rise;
+    logic [5:0]  flat;
+    logic [15:0] decay;
+    logic [30:0] settings_q;
+
+    assign measuring = state != IDLE && !start;
+    assign {polarity, decim, rise, flat, decay} = measuring ? settings_q :
+                                                  {cfg_polarity, cfg_decim, cfg_rise, cfg_flat, cfg_decay};
+
     // DECIMATION
 
     logic        block_first;
@@ -28,7 +53,7 @@ module ch_energy #(
     logic        block_done;
 
     always_comb begin
-        case (cfg_decim)
+        case (decim)
             2'd0: begin
                 block_first = 1'b1;
                 block_last  = 1'b1;
@@ -85,7 +110,7 @@ module ch_energy #(
 
     // K + F above the depth is outside the specification. The tap stops at the last entry,
     // and the padding of the choices is never selected.
-    assign tap_blocks  = 7'(cfg_rise) + 7'(cfg_flat);
+    assign tap_blocks  = 7'(rise) + 7'(flat);
     assign tap_choices = (2**INDEX_WIDTH * 16)'(block_line);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -104,14 +129,6 @@ module ch_energy #(
 
     // Block m_t + r gives the r-th difference after start, or the one in the start cycle
     // when it is r = 0. Differences r = floor(F/2) + 1 to floor(F/2) + K sum to T[m_e].
-    typedef enum logic [1:0] {
-        IDLE,
-        SKIP,
-        SUM,
-        SCALE
-    } state_t;
-
-    state_t                       state;
     logic [5:0]                   count;
     logic [5:0]                   skip_blocks;
     logic signed [SUM_WIDTH-1:0]  trapezoid;
@@ -120,12 +137,12 @@ module ch_energy #(
     logic signed [SUM_WIDTH:0]    product_sum;
     logic [1:0]                   product_low;
 
-    assign skip_blocks       = 6'(cfg_flat[5:1]) + 6'(!difference_valid);
-    assign signed_difference = SUM_WIDTH'(difference_q) ^ {SUM_WIDTH{cfg_polarity}};
+    assign skip_blocks       = 6'(flat[5:1]) + 6'(!difference_valid);
+    assign signed_difference = SUM_WIDTH'(difference_q) ^ {SUM_WIDTH{polarity}};
 
     // Shift-add of T times DECAY, least significant bit first. Only the top two of the
     // bits shifted out are needed for the division by 2^14.
-    assign product_sum = (SUM_WIDTH + 1)'(product_high) + (cfg_decay[count[3:0]] ? (SUM_WIDTH + 1)'(trapezoid) : '0);
+    assign product_sum = (SUM_WIDTH + 1)'(product_high) + (decay[count[3:0]] ? (SUM_WIDTH + 1)'(trapezoid) : '0);
 
     // When idle, the block below only clears energy_done. The gate opens for that cycle too.
     logic trapezoid_clock;
@@ -140,6 +157,7 @@ module ch_energy #(
     always_ff @(posedge trapezoid_clock or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
+            settings_q   <= '0;
             count        <= '0;
             trapezoid    <= '0;
             product_high <= '0;
@@ -148,12 +166,13 @@ module ch_energy #(
         end else begin
             energy_done <= 1'b0;
             if (start) begin
+                settings_q   <= {cfg_polarity, cfg_decim, cfg_rise, cfg_flat, cfg_decay};
                 trapezoid    <= '0;
                 product_high <= '0;
                 product_low  <= '0;
                 if (skip_blocks == '0) begin
                     state <= SUM;
-                    count <= cfg_rise;
+                    count <= rise;
                 end else begin
                     state <= SKIP;
                     count <= skip_blocks;
@@ -165,13 +184,13 @@ module ch_energy #(
                             count <= count - 6'd1;
                             if (count == 6'd1) begin
                                 state <= SUM;
-                                count <= cfg_rise;
+                                count <= rise;
                             end
                         end
                     end
                     SUM: begin
                         if (difference_valid) begin
-                            trapezoid <= trapezoid + signed_difference + SUM_WIDTH'(cfg_polarity);
+                            trapezoid <= trapezoid + signed_difference + SUM_WIDTH'(polarity);
                             count     <= count - 6'd1;
                             if (count == 6'd1) begin
                                 state <= SCALE;

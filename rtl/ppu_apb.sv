@@ -212,6 +212,6 @@ module ppu_apb (
 
     assign unused_byte_offset = ^paddr[1:0];
 
-    response_in_access_phase : assert property (@(posedge pclk) pready |-> psel && penable);
+    response_in_access_phase : assert property (@(posedge pclk) disable iff (test_mode) pready |-> psel && penable);
 
 endmodule

@@ -322,7 +322,9 @@ module ppu_channel #(
 
             // The event must be closed, its header written or its pages returned, by the
             // end of its dead time.
-            assert (busy || capture_idle);
+            if (!test_enable) begin
+                assert (busy || capture_idle);
+            end
 
             if (starting_q) begin
                 dead_count <= longest_span + 9'd39;

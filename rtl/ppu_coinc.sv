@@ -122,7 +122,9 @@ module ppu_coinc (
             min_mult_q <= '0;
             val_en_q   <= '0;
         end else begin
-            assert ((hit_captured & pending) == '0);
+            if (!test_enable) begin
+                assert ((hit_captured & pending) == '0);
+            end
             for (int p = 0; p < 8; p++) begin
                 if (hit_captured[p]) begin
                     pending[p]    <= 1'b1;

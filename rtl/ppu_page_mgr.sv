@@ -445,8 +445,9 @@ module ppu_page_mgr (
         end
     end
 
+    // Checked in functional use only, since test mode leaves the state meaningless.
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_enable) begin
             a_page_freed_twice : assert (!(put && put_page_free));
             a_link_into_free_page : assert (!(link_write && link_target_free));
             a_free_list_overflow : assert (!(put && list_count_q == 8'd128));

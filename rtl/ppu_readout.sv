@@ -38,6 +38,9 @@ module ppu_readout (
     logic [6:0] last_before_q;             // index of the word before the last one
     logic       ended_q;                   // last request was an event's last word
     logic       holding_q;                 // page_q not yet freed
+    logic       link_held_q;               // link_hold_q holds the next page
+    logic [6:0] link_hold_q;
+    logic       link_wanted;
     logic [2:0] used_q;                    // words requested and not yet sent
     logic       depart;
     logic       room;
@@ -58,7 +61,9 @@ module ppu_readout (
     assign next_word = new_page ? 4'd0 : word_q + 4'd1;
 
     always_comb begin
-        if (ended_q) begin
+        if (link_held_q) begin
+            next_page = link_hold_q;
+        end else if (ended_q) begin
             next_page = start_page;
         end else if (word_q == 4'd15) begin
             next_page = link_page;
@@ -67,7 +72,24 @@ module ppu_readout (
         end
     end
 
-    assign link_needed = ended_q ? events_pending : word_q == 4'd15;
+    // A request that waits for room keeps the page that it looked up, so the walker can
+    // use the lookup for the rest of the stall. The hold is loaded whether the request
+    // issues or not, because issue comes late through ev_ready.
+    assign link_wanted = ended_q ? events_pending : word_q == 4'd15;
+    assign link_needed = link_wanted && !link_held_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_held_q <= 1'b0;
+            link_hold_q <= '0;
+        end else begin
+            link_held_q <= link_wanted && !issue;
+            if (link_needed) begin
+                link_hold_q <= ended_q ? start_page : link_page;
+            end
+        end
+    end
+
     assign link_from   = page_q;
     assign read_start = ended_q && (events_pending || completing) && room;
     assign read_close = issue && next_last && !events_pending && !completing;
@@ -241,8 +263,9 @@ module ppu_readout (
 
     // CHECKS
 
+    // Checked in functional use only, since test mode leaves the state meaningless.
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_enable) begin
             a_skid_overflow : assert (!(select_valid_q && buffer_count_q == 3'd4));
             a_used_range : assert (used_q <= 3'd5);
             a_last_on_new_page : assert (!(issue && next_last && new_page));
