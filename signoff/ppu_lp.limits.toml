@@ -3,7 +3,8 @@ kit = "sky130hd"
 cells = 74000
 
 [limits]
-ir_drop_pct = 3
+# The block's share of the 3% per rail, since the chip grid's drop adds to it.
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "met4"
