@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 
 # LIMITS AND ESTIMATES
 set corner $::env(CORNER)
-set limit_pct [expr {[info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 3.0}]
+set limit_pct [expr {[info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 0.5}]   ;# the block's share of the 3% per rail
 set macro_power 0.005                   ;# W per bank, estimate
 set data_activity 0.1                   ;# transitions per cycle of the fastest clock, estimate
 set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
