@@ -211,7 +211,9 @@ of K blocks before it. The decay correction multiplies once per event::
 
     E = floor(T[m_e] * DECAY / 2^14)
 
-so ``DECAY = 0x4000`` is a gain of one. E is reported as a 32-bit signed value.
+so ``DECAY = 0x4000`` is a gain of one. E is reported as a 32-bit signed value. Every
+sample in an event's window is taken with the ``POLARITY`` that the event uses, also
+samples that arrived before a change of it.
 
 Dead time and pileup
 ~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +262,10 @@ Event stream
 
 An accepted event is sent as four header words and ``N/2`` sample words, with
 ``ev_last`` on the last. Events leave in the order in which they complete. Two events
-that complete in the same cycle leave in channel order, lowest first.
+that complete in the same cycle leave in channel order, lowest first. An event
+completes within the last 40 samples of its dead time, at a cycle that depends on the
+write slots, so two events of different channels leave in either order when each
+could complete before the other.
 
 .. list-table:: Header
    :header-rows: 1
@@ -363,7 +368,8 @@ to a counter returns the count that it clears.
      - ``CTRL``
      - RW
      - 0
-     - [7:0] ``CH_ENABLE``, one bit a channel
+     - [7:0] ``CH_ENABLE``, one bit a channel. Clearing a channel's bit stops its
+       triggers, and an event already triggered completes as usual.
    * - 0x008
      - ``TRACE``
      - RW
@@ -378,7 +384,10 @@ to a counter returns the count that it clears.
      - ``STATUS``
      - RO
      -
-     - [7:0] ``FREE_PAGES`` (pages neither reserved nor held); [15:8] ``EVENTS_WAITING``; [16] ``READOUT_BUSY``
+     - [7:0] ``FREE_PAGES`` (pages neither reserved nor held); [15:8] ``EVENTS_WAITING``
+       (completed events whose first word the readout has not yet requested); [16]
+       ``READOUT_BUSY`` (set while the readout has not yet requested the last word of the
+       event that it reads, or a requested word has not yet left the port)
    * - 0x014
      - ``ACCEPTED``
      - counter
@@ -417,7 +426,7 @@ to a counter returns the count that it clears.
      - ``ENERGY``
      - RW
      - 0x0004_0800
-     - [1:0] ``DECIM`` (0: 1, 1: 2, 2 and 3: 4); [13:8] ``RISE`` (0 taken as 1); [21:16] ``FLAT``
+     - [1:0] ``DECIM`` (0: 1, 1: 2, 2 and 3: 4, and 3 reads as 2); [13:8] ``RISE`` (0 taken as 1); [21:16] ``FLAT``
    * - 0x10
      - ``DECAY``
      - RW
@@ -440,12 +449,16 @@ to a counter returns the count that it clears.
      - triggers dropped for lack of pages
 
 After reset every channel holds one page, so ``FREE_PAGES`` reads 120 once the
-allocation has settled. Filter, CFD and energy settings should change only while the
-channel is disabled. A change of ``FAST_LEN``, ``FAST_GAP`` or ``POLARITY`` restarts the
-fast filter, so the channel does not trigger for the next 31 samples. After a change of
-``DECIM``, ``RISE`` or ``FLAT`` the energy is exact for triggers at least
-``(K + F + 1) * D`` samples later. Trace, pre-trigger and coincidence settings are taken
-at each trigger.
+allocation has settled. ``THRESH``, ``FILTER``, ``CFD``, ``ENERGY`` and ``DECAY`` must
+change only while the channel is disabled. A change of ``FAST_LEN``, ``FAST_GAP`` or
+``POLARITY`` restarts the fast filter, so the channel does not trigger for the next 31
+samples. An event in processing keeps the ``ENERGY`` and ``DECAY`` settings and the
+``POLARITY`` of its trigger, so a change while its channel is disabled applies from the
+next trigger. Its CFD time is formed from the fast filter and the ``CFD`` settings of
+the 15 samples after its trigger. After a change of ``DECIM``, ``RISE`` or ``FLAT`` the
+energy is exact for triggers at least ``(K + F + 1) * D`` samples later, counted from
+the change or from the end of the dead time of an event in processing, whichever is
+later. Trace, pre-trigger and coincidence settings are taken at each trigger.
 
 APB access
 ~~~~~~~~~~
@@ -453,8 +466,10 @@ APB access
 An access is an APB setup phase followed by an access phase that lasts until
 ``pready``. The register file runs on ``clk_sample``. The bridge passes the address,
 data and direction to it by a four-phase request and acknowledge, each through a
-two-flop synchronizer, so an access takes five ``pclk`` cycles, setup included, or six
-when the acknowledge just misses a ``pclk`` edge. The bridge takes no new access until the acknowledge of the last one has fallen,
+two-flop synchronizer. At 10.0 ns an access takes five ``pclk`` cycles, setup included,
+and six back to back. At 13.333 ns each edge of the acknowledge can just miss a ``pclk``
+edge and add a cycle, so an access takes up to six alone, seven after one idle cycle
+and eight back to back. The bridge takes no new access until the acknowledge of the last one has fallen,
 and holds ``pready`` low until then.
 
 Where requests meet

@@ -71,9 +71,11 @@ Each reset asserts asynchronously and is released through its own ``reset_sync``
   request for four edges after the release, so the acknowledge of a cut access is
   seen to fall before another request is raised.
 
-An ordinary access takes five ``pclk`` cycles, setup included, and accesses back to
-back take six, because each request waits for the acknowledge of the one before to
-fall. On the sample side the request is taken three edges after it is first seen.
+At 10.0 ns an access takes five ``pclk`` cycles, setup included, and six back to
+back, because each request waits for the acknowledge of the one before to fall. At
+13.333 ns each edge of the acknowledge can just miss a ``pclk`` edge and add a cycle,
+so an access takes up to six alone, seven after one idle cycle and eight back to
+back. On the sample side the request is taken three edges after it is first seen.
 
 Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
 In ``test_mode`` both reset synchronizers and the bridge's copy are bypassed, so the
@@ -188,7 +190,7 @@ Units
      - request taken three edges after it is first seen
    * - ``ppu_apb``
      - APB bridge on ``pclk``, own copy of the sample reset
-     - five ``pclk`` cycles per access
+     - five ``pclk`` cycles per access at 10.0 ns, up to six at 13.333 ns
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - kit clock gate, two-flop synchronizer with a reset value, reset synchronizer
        with test bypass
@@ -268,13 +270,16 @@ that finds the channel free, not on the granted capture, which keeps the grant o
 their control paths. A dropped hit starts them too, and the next hit restarts them. A
 captured hit is not restarted, because the channel is busy. Both hold their result
 from its done pulse until the next hit, and ``ch_capture`` reads it from there when
-it writes the header.
+it writes the header. A hit clears the capture's seen flags even when a done pulse
+of a dropped hit's measurement falls in the hit cycle.
 
 The dead-time count is loaded one cycle after the hit with the settings taken in the
 hit cycle, which are the ones that ``ch_capture`` takes. A trigger at sample s is
 inside the dead time when n_t < s <= n_t + ``BUSY``. An assertion in
 ``ppu_channel`` checks that ``ch_capture`` is idle whenever the dead time has ended,
-and one in ``ppu_coinc`` that no channel has two hits pending.
+and one in ``ppu_coinc`` that no channel has two hits pending. Every assertion is
+checked in functional use only, since in test mode the store is deselected and every
+clock gate is open.
 
 Signal processing
 -----------------
@@ -309,7 +314,9 @@ Here we describe how they are built.
   at the tap K + F - 1 is registered, and the K differences of the event's window are
   added in a per-event accumulator, which gives the trapezoid at block m_e. No
   running sum is kept, so a change of K, F or polarity needs no refill. The line's
-  length is where the limit on K + F comes from.
+  length is where the limit on K + F comes from. A measurement keeps D, K, F,
+  ``DECAY`` and the polarity of its trigger, from which the dead time is formed, so a
+  change while the channel is disabled cannot stretch it.
 - Decay correction. The trapezoid is multiplied by ``DECAY`` once per event, in 16
   shift-add steps, least significant bit first.
 - Pileup. ``PILEUP`` is set by every trigger inside the dead time. ``PILEUP_BEFORE``
@@ -394,7 +401,9 @@ the next-page table in the same cycle, and the row select closes in that cycle i
 the central request register. The broadcast of that register to the banks has a
 cycle of its own. At the end of an event the next request takes the next event's
 first page in the same way. A page link or an event boundary therefore costs no
-cycle. The event length is taken from header word 0 in bank 0's capture register,
+cycle. A request that waits for room in the skid buffer keeps the page that it looked
+up in a hold register and leaves the lookup to the walker until it issues, so a stall
+on ``ev_ready`` never holds the lookup. The event length is taken from header word 0 in bank 0's capture register,
 two cycles after its request and before word 7 can be requested.
 
 Skid buffer and back-pressure
@@ -485,6 +494,8 @@ Special cases:
 - Returned chains are spliced into one list, so a return is accepted within a few
   cycles however many pages wait. A walker moves one page a cycle from that list to
   the free list whenever the readout is neither freeing a page nor using the lookup.
+  A stalled readout does neither, so a rejected event's pages are back within its
+  dead time whatever the readout does.
 - No link is ever written into a page that is freed or being freed. This is asserted
   in the page manager, with double frees, list overflow and underflow, and a
   reservation above the free count.
