@@ -72,10 +72,10 @@ lockstep-bad: $(LOCKSTEP_SOURCES)
 # unit lacks is tied low in the copy of the netlist, so each claim holds in functional mode. ppu_coinc_seen is the
 # coincidence unit inside a wrapper that holds it to its inputs and outputs as the channels use them. EQ_RELEASE_UNITS
 # must prove equivalent. EQ_RELEASE_OPEN are run and reported without failing the target. EQ_UNIT_RTL names the
-# current sources, so that the bad twin can swap one file.
+# current sources, so that the bad twin can swap one file. The readout and the channels keep a looked-up page
+# and a measurement's settings that release 3.0's lack, so they are left to the lockstep comparison and the benches.
 EQ_RELEASE_DIR ?= build/equiv_release
-EQ_RELEASE_UNITS ?= ppu_page_mgr ppu_readout ppu_regs ppu_apb ppu_store ppu_coinc ppu_coinc_seen \
-	$(addprefix ppu_channel.,0 1 2 3 4 5 6 7)
+EQ_RELEASE_UNITS ?= ppu_page_mgr ppu_regs ppu_apb ppu_store ppu_coinc ppu_coinc_seen
 EQ_RELEASE_OPEN ?=
 EQ_UNIT_RTL ?= $(RTL_FILES)
 EQ_RELEASE_BUDGET ?= 300
@@ -157,19 +157,19 @@ equiv-release: $(LOCKSTEP_SOURCES)
 	done; \
 	[ $$failed -eq 0 ] || { echo "equiv-release: $$failed claimed units not proven" >&2; exit 1; }
 
-# A copy of the readout whose last-word flag leaves inverted must fail when the readout is claimed.
-EQ_BAD_READOUT := $(EQ_RELEASE_DIR)/bad/ppu_readout.sv
+# A copy of the page manager whose walker ends on the wrong page must fail when the page manager is claimed.
+EQ_BAD_PAGE_MGR := $(EQ_RELEASE_DIR)/bad/ppu_page_mgr.sv
 
 equiv-release-bad: $(LOCKSTEP_SOURCES)
-	@mkdir -p $(dir $(EQ_BAD_READOUT))
-	sed -e 's/{ev_last, ev_data} <= {select_last_q, select_data_q};/{ev_last, ev_data} <= {~select_last_q, select_data_q};/' \
-		rtl/ppu_readout.sv > $(EQ_BAD_READOUT)
-	! cmp -s rtl/ppu_readout.sv $(EQ_BAD_READOUT)
-	if $(LOCKSTEP_MAKE) equiv-release EQ_RELEASE_UNITS=ppu_readout EQ_RELEASE_OPEN= \
-		EQ_UNIT_RTL="$(subst rtl/ppu_readout.sv,$(EQ_BAD_READOUT),$(RTL_FILES))" \
+	@mkdir -p $(dir $(EQ_BAD_PAGE_MGR))
+	sed -e 's/walk_done   = walk_put \&\& walk_page_q == walk_last_q;/walk_done   = walk_put \&\& walk_page_q != walk_last_q;/' \
+		rtl/ppu_page_mgr.sv > $(EQ_BAD_PAGE_MGR)
+	! cmp -s rtl/ppu_page_mgr.sv $(EQ_BAD_PAGE_MGR)
+	if $(LOCKSTEP_MAKE) equiv-release EQ_RELEASE_UNITS=ppu_page_mgr EQ_RELEASE_OPEN= \
+		EQ_UNIT_RTL="$(subst rtl/ppu_page_mgr.sv,$(EQ_BAD_PAGE_MGR),$(RTL_FILES))" \
 		EQ_RELEASE_DIR=$(EQ_RELEASE_DIR)/bad LOCKSTEP_DIR=$(LOCKSTEP_DIR); then \
-		echo "equiv-release passed a readout with its last-word flag inverted" >&2; exit 1; fi
-	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_RELEASE_DIR)/bad/ppu_readout/run.log
-	@echo "equiv-release fails on a readout with its last-word flag inverted, as it must"
+		echo "equiv-release passed a page manager whose walker ends on the wrong page" >&2; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_RELEASE_DIR)/bad/ppu_page_mgr/run.log
+	@echo "equiv-release fails on a page manager whose walker ends on the wrong page, as it must"
 
 endif
