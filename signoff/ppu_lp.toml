@@ -11,3 +11,8 @@ gds = "build/ppu/final.gds"
 top = "ppu_pages_tb"
 files = ["tests/ppu_pages_tb.sv"]
 plusargs = ["+test=pages", "+test=multiplicity"]
+
+[[extra_bench]]
+top = "ppu_readout_tb"
+files = ["tests/ppu_readout_tb.sv"]
+plusargs = ["+test=stall_return", "+test=scan_shift"]
