@@ -16,3 +16,8 @@ plusargs = ["+test=pages", "+test=multiplicity"]
 top = "ppu_readout_tb"
 files = ["tests/ppu_readout_tb.sv"]
 plusargs = ["+test=stall_return", "+test=scan_shift"]
+
+[[extra_bench]]
+top = "ppu_channel_tb"
+files = ["tests/ppu_channel_tb.sv"]
+plusargs = ["+test=dropped_hit", "+test=settings_change"]
