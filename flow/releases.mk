@@ -67,10 +67,10 @@ check-release-bad:
 	grep -q "$$last: FAILED" $(RELEASES_DIR)/bad.log
 	@echo "release $(RELEASE) check fails on a changed final DEF, as it must"
 
-# RELEASE 4.0'S SYNTHESIZED NETLIST
-# Release 5.0 keeps release 4.0's RTL and synthesis, so the synthesized netlist must
-# equal release 4.0's, line for line, by its hash in eco/release_4_0.sha256.
-SYNTH_HASH_RELEASE := eco/release_4_0.sha256
+# RELEASE 5.1'S SYNTHESIZED NETLIST
+# The synthesized netlist must equal release 5.1's, line for line, by its hash in
+# eco/release_5_1.sha256.
+SYNTH_HASH_RELEASE := eco/release_5_1.sha256
 
 .PHONY: check-synth check-synth-bad
 
