@@ -5,8 +5,9 @@ Release 1.0 is the block built from the RTL to GDS. Releases 1.1 to 1.3 are each
 on the routed database of the one before it, release 1.2 keeps release 1.1's RTL, and
 release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS,
 release 3.0 is its 100 MHz grade, built from the same RTL, release 4.0 is release
-3.0 in a compact outline, built from the same RTL again, and release 5.0 is release 4.0
-with its clock distribution built again.
+3.0 in a compact outline, built from the same RTL again, release 5.0 is release 4.0
+with its clock distribution built again, and release 5.1 is release 5.0 built again
+from an RTL with four faults mended.
 Every release is named by its commit hash and has the record of its release run in
 ``runs/``. ``make rebuild-release RELEASE=5.0`` (or 1.0 to 4.0) rebuilds a
 release from git's copy of its commit and checks it against its hashes.
@@ -41,6 +42,34 @@ release from git's copy of its commit and checks it against its hashes.
    * - 5.0
      - 7807b670b613c7217bd37aba133f72964b11cd0a
      - ``runs/clock_4_0.rst``, ``runs/lowpower_5_0.rst``, ``runs/release_5_0.rst``
+
+Release 5.1
+-----------
+
+Release 5.1 is release 5.0 laid out again from an RTL in which four faults are mended.
+Releases 1.0 to 5.0 share the four faults, which the runs of the readout and channel
+benches show on their RTL.
+
+- A rejected event's pages reach the free list within its dead time while the event
+  stream is stalled. Before, a stall just before a page link or after an event's last
+  word, with another event linked behind it, kept the lookup of the next-page table
+  from the page manager's walker, so a rejected event kept its pages until the stream
+  moved again. The readout now keeps the page that it looked up while it waits.
+- A hit clears the capture's record of a finished CFD and energy measurement even
+  when the measurement of the channel's last dropped hit ends in the hit cycle.
+  Before, such a hit could be written with energy 0 and without ``PILEUP``.
+- An event keeps the ``ENERGY`` and ``DECAY`` settings and the ``POLARITY`` of its
+  trigger. Before, an ``ENERGY`` write to a disabled channel during an event could
+  stretch the energy measurement past the dead time, so the event left late, the next
+  trigger was lost and a page stayed held.
+- The RTL's assertions are checked in functional use only, so a simulation of scan
+  patterns on the RTL runs through. This changes no netlist.
+- Static IR drop is signed off against the block's share of 0.5% a rail, both by
+  sign-off and by the own check at ff.
+- The outline, the abstract, the clocks, the constraints and the flow are release
+  5.0's. The netlist for sign-off has 64,667 cells against 63,446, and sign-off passes
+  at 10 ns with +0.210 ns of setup (a crossing into the register file, bounded at one
+  period) and +0.125 ns of hold, 111.31 mW on the workload.
 
 Release 5.0
 -----------

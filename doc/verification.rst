@@ -374,11 +374,10 @@ current RTL on all twelve runs of the bench at 10.0 ns, with the same rules as a
      - 5,026,920
      - 4, the first at 20,335 ns
 
-Every unit is proved equal to release 3.0's with registers paired (``make
-equiv-release``): the page manager, the readout, the register file, the bridge, the
-store, the coincidence unit alone and as the channels use it, and the eight channels,
-15 proofs in all. ``make equiv-release-bad`` swaps in a readout with ``ev_last``
-inverted and fails on it.
+For release 4.0 every unit was proved equal to release 3.0's with registers paired:
+the page manager, the readout, the register file, the bridge, the store, the
+coincidence unit alone and as the channels use it, and the eight channels, 15 proofs
+in all.
 
 Sign-off's mutants and coverage ran on release 4.0's RTL in run 6's whole sign-off
 (run record *Release 4.0: compact outline*) with the verdicts of release 3.0: every
@@ -392,3 +391,67 @@ macro-clock-check``, ``make macro-clock-check-netlist``), whose bad twin with ba
 read gate enabled by the port select alone must fail. On the workload, stall and
 rst_sample runs the 6,320, 4,032 and 5,810 port accesses are each followed by an edge
 on both, and the bad twin fails at bank 3's read port alone.
+
+Release 5.1 against release 5.0
+-------------------------------
+
+Release 5.1 mends four faults of the RTL that releases 1.0 to 5.0 share, and each has a
+test in an extra bench of the same top, written from *Cactus-PPU interface* with its
+own model of every header and sample word, the counters and ``STATUS``. Sign-off runs
+both benches for mutants and coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - on release 5.0's RTL
+     - on release 5.1's RTL
+   * - a rejected event keeps its pages while the stream is stalled before a page
+       link or after an event's last word
+     - ``tests/ppu_readout_tb.sv``, ``+test=stall_return``: four events wait, the
+       link block stops after 8 to 13 or 32 to 38 words, and a rejected hit must give
+       its pages back within its 106-sample dead time
+     - ``FREE_PAGES`` one low after the dead time, after 11 and after 35 words
+     - pass, 52 events
+   * - assertions fire in scan shift
+     - ``tests/ppu_readout_tb.sv``, ``+test=scan_shift``: 50 us of random
+       ``scan_in`` at 50 ns with events waiting, then both resets and eleven hits
+     - ``a_event_length`` fails
+     - pass, 10 events
+   * - a hit takes the done pulse of its channel's last dropped hit
+     - ``tests/ppu_channel_tb.sv``, ``+test=dropped_hit``: the second hit lands 8
+       samples before to 8 after the dropped hit's final energy, with pileups after
+       it, 94 cases with D of 1, 2 and 4
+     - energy 0 and no ``PILEUP`` when the hit cycle is the final cycle, 8 errors
+     - pass, 332 events
+   * - an ``ENERGY`` write during an event stretches it past its dead time
+     - ``tests/ppu_channel_tb.sv``, ``+test=settings_change``: K changed inside the
+       gap five times and D while the rise is summed three times, with the channel
+       disabled, then a second and a third trigger
+     - ``a_hit_while_open`` fails, one page lost a sequence
+     - pass
+
+The runs fail in the same way on release 1.0's and release 1.3's RTL. Release 5.1's
+RTL passes the twelve locked runs, both runs of the page bench, and the lockstep
+comparison with release 3.0's RTL on all twelve runs with 0 differences, so no run of
+the locked bench reaches a mended case. The page manager, the register file, the
+bridge, the store and the coincidence unit alone and as the channels use it are
+proved equal to release 3.0's with registers paired (``make equiv-release``, 6
+proofs). The readout and the channels now hold a looked-up page and a measurement's
+settings that release 3.0's lack, and are left to the lockstep and the benches. ``make
+equiv-release-bad`` plants a walker that ends on the wrong page in the page manager
+and fails on it.
+
+In ``test_mode`` the gated registers of the RTL take every edge and the store is
+deselected, so the state that the assertions check has no meaning there, and the
+assertions are checked in functional use only.
+
+Sign-off's mutants and coverage on release 5.1's RTL, with the three extra benches,
+keep release 3.0's draw and verdicts: 30 of 30 mutants over all modules caught (2 more
+proved equivalent, 1 set aside) and 18 of 20 in control logic (3 more proved
+equivalent, mutant 93 set aside), with 95 and 113 surviving as argued above. The runs
+cover 99.1% of the lines (1,000 of 1,009) and 98.5% of the branches (407 of 413), and
+the locked bench alone, which binds at a release, 99.1% and 97.6% (run record
+*Release 5.1*, the recording run).
+

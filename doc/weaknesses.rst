@@ -1,9 +1,9 @@
 Cactus-PPU known weaknesses
 ===========================
 
-Releases 1.0 to 5.0 are signed off, release 2.0 is the 75 MHz product, release 3.0
-its 100 MHz grade, release 4.0 the compact outline and release 5.0 its low-power grade,
-with the same design. We know of
+Releases 1.0 to 5.1 are signed off, release 2.0 is the 75 MHz product, release 3.0
+its 100 MHz grade, release 4.0 the compact outline, release 5.0 its low-power grade and
+release 5.1 release 5.0 with four RTL faults mended. We know of
 the weaknesses below in the design, its layout and its views, and of the faults that
 the checks would miss. Each stays listed, and an item that names an earlier release
 holds for that release.
@@ -240,6 +240,37 @@ Store and coverage
   cycle) and 95 (a free-list entry written three places ahead of the tail, which is
   live only with 125 or more pages on the list, where at most 120 can be) survive
   with no test at the ports that can see them.
+
+Faults of releases 1.0 to 5.0 and their benches
+-----------------------------------------------
+
+- Releases 1.0 to 5.0 keep the four faults that release 5.1 mends: a rejected event's
+  pages held while the stream is stalled before a page link, a hit that takes the done
+  pulse of its channel's last dropped hit, an ``ENERGY`` write during an event that
+  stretches it past its dead time, and assertions that fire in scan shift. A chip that
+  takes one of them inherits the faults, and ``make rebuild-release`` rebuilds them as
+  they were signed off.
+- ``+test=scan_shift`` catches the fault only because the shift starts while the
+  readout fetches a header: the RTL has no scan chains, so a shift runs the logic with
+  the store deselected, and the run starts it at word 33 of an event with samples that
+  make a header word invalid. Started at word 38 on release 5.0's RTL, a different
+  assertion fired. ``scan_out`` is not checked there, and ``ext_valid`` is held low in
+  the readout bench, which sees no pileup or drop and uses the reset filter settings.
+- ``+test=stall_return`` reads ``STATUS`` every 24 samples, so a page that comes back a
+  few cycles after the end of the dead time would pass. The free count after a stall is
+  held to 108 to 111, since when the readout frees a page is not specified.
+- In ``+test=dropped_hit`` only a hit in the cycle in which the dropped hit's energy
+  is final, with a decimation of 4, gives a wrong event on release 5.0's RTL. The other
+  offsets from 8 before to 8 after that cycle, and decimations of 1 and 2, give the
+  right event there too, so they guard the mend but did not fail before it.
+- ``+test=settings_change`` places its register writes from write times that it
+  measures at the ports, and assumes ``pclk`` at four sample periods and an event that
+  reaches an idle stream within 16 cycles of closing. Verilator stops at the first
+  assertion, so there a failing design shows the assertion and not the bench's own
+  checks.
+- The worst setup path of release 5.1 is a crossing from the bridge's held address
+  into a register file counter, bounded at one period, with +0.210 ns at ss; release
+  5.0's worst was the reset release with +0.482 ns.
 
 Layout and views
 ----------------
