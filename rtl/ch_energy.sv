@@ -8,6 +8,7 @@ module ch_energy #(
     input  logic [13:0] sample,          // raw sample n, after edge n
     input  logic [1:0]  sample_phase,    // n mod 4
     input  logic        start,           // trigger at n_t, in the cycle after edge n_t + 2
+    input  logic        captured,        // the start's hit is captured
     input  logic        cfg_polarity,
     input  logic [1:0]  cfg_decim,
     input  logic [5:0]  cfg_rise,
@@ -22,9 +23,11 @@ module ch_energy #(
 
     // SETTINGS
 
-    // A measurement keeps the settings of its trigger, from which the channel's dead time
-    // was formed, so a change while the channel is disabled cannot stretch it. Between
-    // measurements the register file's settings apply.
+    // A captured hit's measurement keeps the settings of its trigger, from which the
+    // channel's dead time was formed, so a change while the channel is disabled cannot
+    // stretch it. A dropped hit's measurement, whose result is never read, and the time
+    // between measurements follow the register file, so a change reaches the line's
+    // blocks and tap at once.
     typedef enum logic [1:0] {
         IDLE,
         SKIP,
@@ -33,7 +36,8 @@ module ch_energy #(
     } state_t;
 
     state_t      state;
-    logic        measuring;
+    logic        kept_q;         // the measurement keeps settings_q
+    logic        keeping;
     logic        polarity;
     logic [1:0]  decim;
     logic [5:0]  rise;
@@ -41,8 +45,8 @@ module ch_energy #(
     logic [15:0] decay;
     logic [30:0] settings_q;
 
-    assign measuring = state != IDLE && !start;
-    assign {polarity, decim, rise, flat, decay} = measuring ? settings_q :
+    assign keeping = kept_q && state != IDLE && !start;
+    assign {polarity, decim, rise, flat, decay} = keeping ? settings_q :
                                                   {cfg_polarity, cfg_decim, cfg_rise, cfg_flat, cfg_decay};
 
     // DECIMATION
@@ -157,6 +161,7 @@ module ch_energy #(
     always_ff @(posedge trapezoid_clock or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
+            kept_q       <= 1'b0;
             settings_q   <= '0;
             count        <= '0;
             trapezoid    <= '0;
@@ -166,6 +171,7 @@ module ch_energy #(
         end else begin
             energy_done <= 1'b0;
             if (start) begin
+                kept_q       <= captured;
                 settings_q   <= {cfg_polarity, cfg_decim, cfg_rise, cfg_flat, cfg_decay};
                 trapezoid    <= '0;
                 product_high <= '0;

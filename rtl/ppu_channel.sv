@@ -419,6 +419,7 @@ module ppu_channel #(
         .sample      (raw_line[0]),
         .sample_phase(sample_phase),
         .start       (hit),
+        .captured    (started),
         .cfg_polarity(cfg_polarity),
         .cfg_decim   (cfg_decim),
         .cfg_rise    (cfg_rise),
