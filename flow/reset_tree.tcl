@@ -10,9 +10,32 @@
 # release nets are held untouched through it and cut only after it.
 # RELEASE NETS
 # From the synchronizer's last stage through inverters, buffers and the test
-# mode select, as far as the first cell that is none of these.
+# mode select, as far as the first cell that is none of these. Synthesis may drive
+# the select from the test mode port through an inverter or a buffer.
+proc reset_select_nets {block} {
+    global RESET_TREE_PASS RESET_TREE_SELECT
+    set port_net [$block findNet $RESET_TREE_SELECT]
+    if {$port_net eq "NULL"} {
+        error "reset tree: no net $RESET_TREE_SELECT"
+    }
+    set selects [list $RESET_TREE_SELECT]
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp $RESET_TREE_PASS $master] || [string match *mux2* $master]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend selects [[$output getNet] getName]
+            }
+        }
+    }
+    return $selects
+}
+
 proc reset_release_nets {block} {
-    global RESET_TREE_ROOT RESET_TREE_PASS RESET_TREE_SELECT
+    global RESET_TREE_ROOT RESET_TREE_PASS
+    set selects [reset_select_nets $block]
     set roots {}
     foreach inst [$block getInsts] {
         if {[string match $RESET_TREE_ROOT [$inst getName]]} {
@@ -34,7 +57,7 @@ proc reset_release_nets {block} {
             set inst [$iterm getInst]
             if {![regexp $RESET_TREE_PASS [[$inst getMaster] getName]]} continue
             set select [$inst findITerm S]
-            if {$select ne "NULL" && ([$select getNet] eq "NULL" || [[$select getNet] getName] ne $RESET_TREE_SELECT)} continue
+            if {$select ne "NULL" && ([$select getNet] eq "NULL" || [lsearch -exact $selects [[$select getNet] getName]] < 0)} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     lappend pending [$output getNet]
