@@ -68,9 +68,22 @@ proc reset_release_nets {block} {
     return $release_nets
 }
 
+# Placement may size a held net's buffer into another buffer family, so the release
+# also lifts every mark that the walk no longer reaches. Nothing else is held yet.
 proc hold_reset_release {block hold} {
     foreach net [reset_release_nets $block] {
         $net setDoNotTouch $hold
+    }
+    if {$hold} return
+    set lifted {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend lifted [$net getName]
+        }
+    }
+    if {[llength $lifted]} {
+        puts "reset tree: [llength $lifted] held nets beyond the walk released, such as [lindex $lifted 0]"
     }
 }
 

@@ -69,7 +69,7 @@ set MAX_FANOUT 24
 
 # RESET RELEASE
 set RESET_TREE_ROOT {u_reset_sample.u_sync.stage2*}
-set RESET_TREE_PASS {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv|mux2)_[0-9]+$}
+set RESET_TREE_PASS {^sky130_fd_sc_hd__(buf|bufbuf|inv|clkbuf|clkinv|clkinvlp|mux2)_[0-9]+$}
 set RESET_TREE_SELECT test_mode         ;# the select that the walk passes, or its inverted or buffered copy
 set RESET_TREE_SPLIT 600                ;# nets with more loads are cut into regions
 set RESET_REGION_LOADS 400
