@@ -20,4 +20,4 @@ plusargs = ["+test=stall_return", "+test=scan_shift"]
 [[extra_bench]]
 top = "ppu_channel_tb"
 files = ["tests/ppu_channel_tb.sv"]
-plusargs = ["+test=dropped_hit", "+test=settings_change"]
+plusargs = ["+test=dropped_hit", "+test=settings_change", "+test=dropped_settings"]

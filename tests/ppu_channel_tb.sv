@@ -1077,14 +1077,7 @@ module ppu_channel_tb;
         cases_run++;
     endtask
 
-    task automatic run_dropped_hit();
-        bit [31:0] energies [$];
-        bit [31:0] decays [$];
-        int code;
-        int k;
-        int flat;
-        int d;
-
+    task automatic configure_fill_channels();
         for (int i = 0; i < 7; i++) begin
             int c;
             c = fill_order[i];
@@ -1093,6 +1086,17 @@ module ppu_channel_tb;
             write_register(12'(12'h10C + 32 * c), {10'h0, 6'(c % 4), 2'b00, 6'(2 + c % 5), 6'h0, 2'(c % 2)});
             write_register(12'(12'h110 + 32 * c), 32'(16'h4000 - 16'h0230 * c));
         end
+    endtask
+
+    task automatic run_dropped_hit();
+        bit [31:0] energies [$];
+        bit [31:0] decays [$];
+        int code;
+        int k;
+        int flat;
+        int d;
+
+        configure_fill_channels();
         write_register(12'(12'h10C + 32 * TEST_CHANNEL), 32'h0000_1002);
         write_register(12'h00C, 32'h0000_0100);
         set_trace(FILL_TRACE);
@@ -1324,6 +1328,198 @@ module ppu_channel_tb;
         check_idle();
     endtask
 
+    // ENERGY CHANGE AFTER A DROPPED HIT
+    localparam int DROP_CHANNEL = 0;
+    int landed [4];                          // ENERGY writes in the gap, the sum, the closing, after it
+
+    // Offsets from a trigger to the last sample of its measurement's gap and sum, and to the edge
+    // at which its energy is final.
+    function automatic void measurement_span(bit [31:0] energy, int n_t, output int gap_end, output int sum_end,
+                                             output int final_at);
+        int d;
+        int m_e;
+        d = decim_of(energy);
+        m_e = n_t / d + rise_of(energy) + flat_of(energy) / 2;
+        gap_end = (m_e - rise_of(energy) + 1) * d - 1 - n_t;
+        sum_end = (m_e + 1) * d - 1 - n_t;
+        final_at = sum_end + 19;
+    endfunction
+
+    // The channel triggers at t0 while the store lacks pages, so the hit is dropped and only its
+    // energy measurement runs. A burst disables the channel, writes the second setting, in force
+    // from place samples after t0, and enables the channel again. Pages come back, and the channel
+    // triggers again at the end of the settling time of the new setting, or after the enable.
+    task automatic change_after_drop(bit [31:0] first, bit [31:0] second, bit [31:0] decay, int place, int extra,
+                                     int start_free);
+        bit [11:0] addresses [3];
+        bit [31:0] values [3];
+        int settling;
+        int t2_offset;
+        int edge_sample;
+        int pclk_samples;
+        int setup;
+        int periods;
+        int started;
+        int t0;
+        int t2;
+        int in_force;
+        int enable_from;
+        int ready_at;
+        int gap_end;
+        int sum_end;
+        int final_at;
+        int hits_before;
+        int drops_before;
+        int pileups_before;
+        expected_event e;
+
+        // first setting, with the channel disabled
+        settle();
+        set_enable(8'hFF & ~(8'h1 << DROP_CHANNEL));
+        write_register(12'(12'h10C + 32 * DROP_CHANNEL), first);
+        if (reg_decay[DROP_CHANNEL] != decay) write_register(12'(12'h110 + 32 * DROP_CHANNEL), decay);
+        set_enable(8'hFF);
+
+        // The write reaches the register file at edge in_force + 2, where the trigger of sample
+        // in_force takes its settings, so the settling time is counted from that edge.
+        settling = (rise_of(second) + flat_of(second) + 1) * decim_of(second);
+        t2_offset = place + 2 + settling;
+        if (t2_offset <= place + landing[2] - landing[1]) t2_offset = place + landing[2] - landing[1] + 1;
+        t2_offset += extra;
+        prepare(start_free, t2_offset - PAGE_MARGIN - 6);
+        set_trace(TEST_TRACE);
+        hits_before = hits[DROP_CHANNEL];
+        drops_before = drops[DROP_CHANNEL];
+        pileups_before = pileups[DROP_CHANNEL];
+
+        // Setup phases fall on the pclk grid, so the burst waits for the first edge that leaves
+        // room to place the pulse at t0.
+        addresses = '{12'h004, 12'(12'h10C + 32 * DROP_CHANNEL), 12'h004};
+        values = '{reg_ctrl & ~(32'h1 << DROP_CHANNEL), second, reg_ctrl};
+        manual_enable = 1'b1;
+        @(posedge pclk);
+        edge_sample = sample;
+        @(posedge pclk);
+        pclk_samples = sample - edge_sample;
+        setup = sample + pclk_samples;
+        periods = 0;
+        while (setup + landing[1] - place < sample + 3
+                || setup + landing[1] - place < last_pulse[DROP_CHANNEL] + PULSE_LENGTH + 24) begin
+            setup += pclk_samples;
+            periods++;
+        end
+        t0 = setup + landing[1] - place;
+        t2 = t0 + t2_offset;
+        in_force = setup + landing[1];
+        enable_from = setup + landing[2];
+        if (t0 >= setup + landing[0]) fail($sformatf("scenario: trigger at sample %0d after the disable", t0));
+        if (busy_until[DROP_CHANNEL] >= t0) fail($sformatf("scenario: dead time still running at sample %0d", t0));
+
+        add_pulse(DROP_CHANNEL, t0, pick(1800, 3000));
+        schedule_enable(DROP_CHANNEL, 1'b0, setup + landing[0]);
+        schedule_enable(DROP_CHANNEL, 1'b1, enable_from);
+        started = bursts_started;
+        fork
+            begin
+                repeat (periods) @(posedge pclk);
+                write_burst(3, addresses, values);
+            end
+        join_none
+        wait (bursts_started != started);
+        if (setup_sample[0] != setup) fail($sformatf("scenario: burst set up at sample %0d, not %0d", setup_sample[0], setup));
+
+        measurement_span(first, t0, gap_end, sum_end, final_at);
+        if (place <= gap_end) landed[0]++;
+        else if (place <= sum_end) landed[1]++;
+        else if (place <= final_at) landed[2]++;
+        else landed[3]++;
+
+        ready_at = t2 + 1 - PAGE_MARGIN - words_to_free(2 - start_free) - 2;
+        if (ready_at < t0 + 3) fail($sformatf("scenario: no time to free pages before sample %0d", t2));
+
+        // dropped hit, then pages back
+        wait_sample(t0);
+        if (drops[DROP_CHANNEL] != drops_before + 1) begin
+            fail($sformatf("scenario: ch%0d trigger at sample %0d was not dropped", DROP_CHANNEL, t0));
+        end
+        wait_sample(ready_at - 1);
+        release_goal = 2;
+        ready_level = 1'b1;
+
+        // second trigger
+        wait_sample(t2 - 3);
+        if (reg_energy[DROP_CHANNEL] != second) fail("scenario: ENERGY write not ended before the second trigger");
+        add_pulse(DROP_CHANNEL, t2, pick(1800, 2600));
+        wait_sample(t2);
+        e = current[DROP_CHANNEL];
+        wait (burst_done == 1'b1);
+        manual_enable = 1'b0;
+        if (e == null || e.trigger != t2) begin
+            fail($sformatf("scenario: ch%0d trigger at sample %0d was not captured", DROP_CHANNEL, t2));
+        end else begin
+            wait_sample(t2 + e.busy + 2);
+        end
+        if (drops[DROP_CHANNEL] != drops_before + 1 || hits[DROP_CHANNEL] != hits_before + 1
+                || pileups[DROP_CHANNEL] != pileups_before) begin
+            fail($sformatf("scenario: ch%0d case at sample %0d gave %0d drops, %0d hits, %0d pileups", DROP_CHANNEL, t0,
+                           drops[DROP_CHANNEL] - drops_before, hits[DROP_CHANNEL] - hits_before,
+                           pileups[DROP_CHANNEL] - pileups_before));
+        end
+        if (release_goal >= 0) fail("scenario: the pages never came back");
+        check_channel_counters(DROP_CHANNEL);
+        settle();
+        check_status();
+        cases_run++;
+    endtask
+
+    task automatic run_dropped_settings();
+        bit [31:0] firsts [5] = '{32'h0000_1002, 32'h000E_0202, 32'h0008_0801, 32'h0006_0A01, 32'h000A_0602};
+        bit [31:0] seconds [5] = '{32'h0000_0800, 32'h0003_0C01, 32'h0002_0602, 32'h000B_0500, 32'h0004_0C02};
+        bit [31:0] decays [5] = '{32'h0000_4000, 32'h0000_3C80, 32'h0000_4400, 32'h0000_3A00, 32'h0000_4100};
+        int places [$];
+        int earliest;
+        int d;
+        int sum_start;
+        int gap_end;
+        int sum_end;
+        int final_at;
+
+        // Calibration leaves counts behind, so the sample side is reset after it.
+        calibrate();
+        reset_sample_side();
+
+        fill_order = '{1, 2, 3, 4, 5, 6, 7};
+        configure_fill_channels();
+        write_register(12'(12'h100 + 32 * DROP_CHANNEL), 32'h0000_00DC);
+        set_trace(FILL_TRACE);
+        set_enable(8'hFF);
+        wait_cycles(80);
+
+        // The disable must land after t0 and the ENERGY write lands one access later, so the
+        // earliest place is one sample more than the spacing of the two.
+        earliest = landing[1] - landing[0] + 1;
+        foreach (firsts[p]) begin
+            d = decim_of(firsts[p]);
+            measurement_span(firsts[p], 0, gap_end, sum_end, final_at);
+            places = '{earliest};
+            if (gap_end >= earliest + 2) places.push_back((earliest + gap_end) / 2);
+            sum_start = (gap_end + 1 > earliest) ? gap_end + 1 : earliest;
+            if (sum_end >= sum_start + 4) places.push_back((sum_start + sum_end) / 2);
+            if (sum_end - d + 1 > places[$] + 1) places.push_back(sum_end - d + 1);
+            places.push_back(final_at - d - 1);
+            foreach (places[i]) begin
+                change_after_drop(firsts[p], seconds[p], decays[p], places[i], 0, i % 2);
+                change_after_drop(firsts[p], seconds[p], decays[p], places[i], 1 + i % 3, (i + 1) % 2);
+            end
+        end
+        $display("ENERGY writes in a dropped hit's measurement: %0d in the gap, %0d in the sum, %0d in the closing, %0d after it",
+                 landed[0], landed[1], landed[2], landed[3]);
+
+        drain();
+        settle();
+        check_idle();
+    endtask
+
     // MAIN
     initial begin
         string test_name;
@@ -1346,6 +1542,7 @@ module ppu_channel_tb;
         case (test_name)
             "dropped_hit": run_dropped_hit();
             "settings_change": run_settings_change();
+            "dropped_settings": run_dropped_settings();
             default: fail($sformatf("no run named %s", test_name));
         endcase
 
