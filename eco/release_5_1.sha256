@@ -1,3 +1,3 @@
-# Release 5.1: its synthesized netlist, taken with sha256sum from the build folder of the first layout run of
-# release 5.1's RTL (Release 5.1 run record).
-ad80b328f22c7df63ca50a3b8c44d6ede52fa268035ee112a414f34213d67ee1  build/synth/ppu.v
+# Release 5.1: its synthesized netlist, taken with sha256sum from the build folder of run 2 of release 5.1's run
+# record, the layout of the RTL of commit dd2e357.
+a14c2da8f7bbef0e3413b424ce768f9b0422c4e16bc09859984c31daf25e72b5  build/synth/ppu.v
