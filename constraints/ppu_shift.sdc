@@ -52,3 +52,10 @@ set resets [get_ports {rst_sample_n presetn}]
 set_max_delay -ignore_clock_latency 20.0 -from $resets
 # No removal check applies while the resets stand still.
 set_false_path -hold -from $resets
+
+# CLOCK CROSSING
+# While shifting every flop takes its scan input, and the chains pass from clk_sample
+# flops to pclk flops only, so no path from pclk to clk_sample carries data. Its hold
+# check would put the gap between the two trees' insertion delays into the bridge's
+# held address and data, which the functional mode bounds at one sample period.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_sample]
