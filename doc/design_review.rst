@@ -23,7 +23,13 @@ outline of release 4.0 (CR) was reviewed from the requirements, the plan with it
 Compact outline section, the level's limits, release 3.0's area account and the
 macro's LEF, working the outline's sums, the pins against their edges and slices, the
 track demand of each band and channel, the distances and the reset tree, the grid and
-the spare reach.
+the spare reach. The low-power clock of release 5.0 (LR) was reviewed from the
+requirements, the plan with its Low-power clock section and the tree-stage trial. The
+mends of release 5.1 (RR) were reviewed from the requirements, the plan and the
+interface alone, working the readout's hold of a looked-up page through stalls of
+every length at a page link and an event boundary, the energy unit's kept settings
+through dropped hits and setting changes at every point of a measurement, and the
+capture's seen flags against done pulses at every offset round a hit.
 Every finding below was shown with a concrete failing case. Each was fixed in the plan
 or, from release 1.1, in the design, except where the fix column says that the
 interface states the outcome. *Cactus-PPU plan* and *Cactus-PPU interface* describe
@@ -496,6 +502,34 @@ the design as fixed.
      - minor
      - The three statements are corrected.
      -
+   * - RR-1
+     - Every measurement kept its trigger's settings, a dropped hit's too. Channel 0 at
+       D = 4, K = 16, F = 0 drops a hit at sample 1000; the channel is disabled, ENERGY
+       becomes D = 1, K = 8, F = 0 at cycle 1034 and the channel is enabled again; the
+       hit at 1062 is captured, and the interface gives it an exact energy, but the
+       blocks before it were still summed over 4 samples for the dropped measurement.
+     - serious
+     - Only a captured hit's measurement keeps its settings; a dropped hit's and the
+       time between measurements follow the registers. The interface says that K, F
+       and D of the exactness rule are the new settings.
+     - ``tests/ppu_channel_tb.sv``, ``+test=dropped_settings``
+   * - RR-2
+     - The plan said a rejected event's pages are back within its dead time whatever
+       the readout does. Eight channels with 248-sample traces and a window of 255 are
+       rejected together, and the walker, one page a cycle, puts the last of their 64
+       pages back 29 cycles after their dead time.
+     - minor
+     - The plan gives the walker's rate and says that a returned page counts as free
+       once the walker has put it back; a single rejected event's pages are back
+       within its dead time during a stall.
+     - ``tests/ppu_readout_tb.sv``, ``+test=stall_return``
+   * - RR-3
+     - The plan said assertions are off in test mode because the store is deselected
+       there, but a capture cycle (``scan_en`` low) can write a bank.
+     - minor
+     - The reason is corrected: in test mode the registers hold scanned-in state until
+       the next reset, and every clock gate is open.
+     - ``tests/ppu_readout_tb.sv``, ``+test=scan_shift``
 
 The power review found sound: the enable timing of every gated group and the read
 latency (request at r, ``ev_data`` at r + 4), the gate and flop counts, the page
@@ -527,6 +561,14 @@ every run), the answer gate and its seven copies (setup +3.91 ns or more at ss, 
 enable traced to its original's drivers, hold at ff (+0.138 ns at worst), the macro
 read and write paths (+2.55 and +4.28 ns), the Liberty energies and the flops' clock
 energy against slew, and the expected figures against the trial.
+
+The review of release 5.1's mends found sound: the readout's hold through stalls of
+0, 1, 2 and more cycles at word 15 and at an event's last word with another linked
+behind, a stall that ends in the cycle the hold is loaded (the stream stays gapless and
+the drain at 4 cycles), completions and direct starts during a stall, the lookup
+shared with the walker, which yields in the cycle a page is freed; the seen flags
+against done pulses before, in and after the hit cycle; and the assertions, each of
+which judges state that starts from a reset.
 
 The first review also worked these through and found them sound: the bank map and the
 slot schedule over every phase, no row read and written in one cycle after a page is

@@ -456,9 +456,9 @@ samples. An event in processing keeps the ``ENERGY`` and ``DECAY`` settings and 
 ``POLARITY`` of its trigger, so a change while its channel is disabled applies from the
 next trigger. Its CFD time is formed from the fast filter and the ``CFD`` settings of
 the 15 samples after its trigger. After a change of ``DECIM``, ``RISE`` or ``FLAT`` the
-energy is exact for triggers at least ``(K + F + 1) * D`` samples later, counted from
-the change or from the end of the dead time of an event in processing, whichever is
-later. Trace, pre-trigger and coincidence settings are taken at each trigger.
+energy is exact for triggers at least ``(K + F + 1) * D`` samples later, with K, F and
+D the new settings, counted from the change or from the end of the dead time of an
+event in processing, whichever is later. Trace, pre-trigger and coincidence settings are taken at each trigger.
 
 APB access
 ~~~~~~~~~~

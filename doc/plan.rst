@@ -85,7 +85,10 @@ Every flop is replaced by its scan twin in the floorplan step, and the flops are
 stitched into eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) after the first
 global placement, as described under the floorplan. No chain ends on the first flop
 of a synchronizer. In shift mode both clocks are timed together, in phase, so
-chain segments that cross between the domains keep setup and hold.
+chain segments that cross between the domains keep setup and hold. The chains pass
+from ``clk_sample`` flops to ``pclk`` flops only, so the shift constraints drop the
+hold check from ``pclk`` to ``clk_sample``, whose paths carry no data while every flop
+takes its scan input.
 
 Clock gates are the kit's sdlclkp cell behind the ``clock_gate`` wrapper, with
 ``test_mode | scan_en`` on the test enable. Release 1.3 had 35 in the register file and
@@ -278,8 +281,8 @@ hit cycle, which are the ones that ``ch_capture`` takes. A trigger at sample s i
 inside the dead time when n_t < s <= n_t + ``BUSY``. An assertion in
 ``ppu_channel`` checks that ``ch_capture`` is idle whenever the dead time has ended,
 and one in ``ppu_coinc`` that no channel has two hits pending. Every assertion is
-checked in functional use only, since in test mode the store is deselected and every
-clock gate is open.
+checked in functional use only, since in test mode the registers hold scanned-in state
+until the next reset and every clock gate is open.
 
 Signal processing
 -----------------
@@ -314,9 +317,12 @@ Here we describe how they are built.
   at the tap K + F - 1 is registered, and the K differences of the event's window are
   added in a per-event accumulator, which gives the trapezoid at block m_e. No
   running sum is kept, so a change of K, F or polarity needs no refill. The line's
-  length is where the limit on K + F comes from. A measurement keeps D, K, F,
-  ``DECAY`` and the polarity of its trigger, from which the dead time is formed, so a
-  change while the channel is disabled cannot stretch it.
+  length is where the limit on K + F comes from. A captured hit's measurement keeps
+  D, K, F, ``DECAY`` and the polarity of its trigger, from which the dead time is
+  formed, so a change while the channel is disabled cannot stretch it. A dropped
+  hit's measurement, whose result is never read, and the time between measurements
+  follow the registers, so the line's blocks and tap take a new setting at once, or at
+  the end of a captured event's measurement.
 - Decay correction. The trapezoid is multiplied by ``DECAY`` once per event, in 16
   shift-add steps, least significant bit first.
 - Pileup. ``PILEUP`` is set by every trigger inside the dead time. ``PILEUP_BEFORE``
@@ -494,8 +500,11 @@ Special cases:
 - Returned chains are spliced into one list, so a return is accepted within a few
   cycles however many pages wait. A walker moves one page a cycle from that list to
   the free list whenever the readout is neither freeing a page nor using the lookup.
-  A stalled readout does neither, so a rejected event's pages are back within its
-  dead time whatever the readout does.
+  A stalled readout does neither, and a streaming readout leaves it at least six
+  cycles in eight. A returned page counts in ``FREE_PAGES`` and for reservations once
+  the walker has put it back, so a single rejected event's pages are back within its
+  dead time, while the pages of several events rejected together follow at a page a
+  cycle.
 - No link is ever written into a page that is freed or being freed. This is asserted
   in the page manager, with double frees, list overflow and underflow, and a
   reservation above the free count.
