@@ -31,7 +31,7 @@ def pin_net(text, span, pin):
 
 
 def driver(text, net):
-    match = re.search(r"\.(?:X|GCLK)\(\s*" + re.escape(net.strip()) + r"\s*\)", text)
+    match = re.search(r"\.(?:X|Y|GCLK)\(\s*" + re.escape(net.strip()) + r"\s*\)", text)
     if not match:
         sys.exit(f"netlist fault: no driver of {net.strip()}")
     start = text.rfind(";", 0, match.start()) + 1
@@ -43,9 +43,9 @@ def gate_select(text, macro_name, port):
     macro = find_instance(text, macro_name)
     net = pin_net(text, macro, f"clk{port}").group(1)
 
-    # back through the clock tree
+    # back through the clock tree, whose inverters come in pairs
     cell, name, span = driver(text, net)
-    while re.fullmatch(r"sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf\w+)_\d+", cell):
+    while re.fullmatch(r"sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf\w+|clkinv|clkinvlp|inv)_\d+", cell):
         net = pin_net(text, span, "A").group(1)
         cell, name, span = driver(text, net)
     if not re.fullmatch(r"sky130_fd_sc_hd__s?dlclkp_\d+", cell):
