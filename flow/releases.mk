@@ -15,6 +15,7 @@ RELEASE_COMMIT_2.0 := ef385f73336d07ac8587f82d0c49a108ceba5936
 RELEASE_COMMIT_3.0 := af2c7b15320d2591d9d755b126e9c15889653441
 RELEASE_COMMIT_4.0 := 4f11f222edfe689cf3e6ee19a8bf45d053519d0c
 RELEASE_COMMIT_5.0 := 7807b670b613c7217bd37aba133f72964b11cd0a
+RELEASE_COMMIT_5.1 := 3be7f07ca2ae7a0c81e910b07a504578330b50ec
 
 RELEASE_TARGETS_1.0 := gds
 RELEASE_TARGETS_1.1 := $(RELEASE_TARGETS_1.0) eco-layout
@@ -24,6 +25,7 @@ RELEASE_TARGETS_2.0 := gds spare-netlist
 RELEASE_TARGETS_3.0 := gds spare-netlist
 RELEASE_TARGETS_4.0 := gds spare-netlist
 RELEASE_TARGETS_5.0 := gds spare-netlist
+RELEASE_TARGETS_5.1 := gds spare-netlist
 
 RELEASE_HASHES_1.0 := eco/release_1_0.sha256
 RELEASE_HASHES_1.1 := $(RELEASE_HASHES_1.0) eco/release_1_1.sha256
@@ -33,6 +35,7 @@ RELEASE_HASHES_2.0 := eco/release_2_0.sha256
 RELEASE_HASHES_3.0 := eco/release_3_0.sha256
 RELEASE_HASHES_4.0 := eco/release_4_0.sha256
 RELEASE_HASHES_5.0 := eco/release_5_0.sha256
+RELEASE_HASHES_5.1 := eco/release_5_1.sha256
 
 .PHONY: rebuild-release check-release check-release-bad
 
