@@ -451,3 +451,46 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 907,238; die 3,499,401 um2
      - lowpower_5_0.rst
+   * - release 5.1, run 1: the first mended RTL
+     - 8cc27be
+     - whole sign-off: every check but record; with ``--record`` SIGNOFF PASS for ppu_lp
+       (29 passed), every own check passes; not released (review finding RR-1)
+     - +0.210 (sign-off)
+     - 0
+     - +0.125
+     - none at full capacity, 974 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 913,511; die 3,499,401 um2
+     - release_5_1.rst
+   * - release 5.1, run 2: RR-1 mended
+     - dd2e357, then b838306 and 3e7be1b
+     - two attempts stopped in the reset tree walk; the third finished, and sign-off
+       missed setup by 6.5 ps on a crossing behind shift-mode hold buffers
+     - -0.006 (sign-off)
+     - 0
+     - not run
+     - none at full capacity, 816 tracks over the layer margins
+     - 0 (router)
+     -
+     - release_5_1.rst
+   * - release 5.1, run 3: no shift-mode hold from pclk to clk_sample
+     - 2d75d65
+     - whole sign-off with ``--record``: SIGNOFF PASS for ppu_lp (29 passed); every own
+       check passes; 111.35 mW; the release layout
+     - +0.288 (sign-off)
+     - 0
+     - +0.135
+     - none at full capacity, 641 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 916,930; die 3,499,401 um2
+     - release_5_1.rst
+   * - release 5.1 release run, clean clone, ``--release``
+     - 3be7f07
+     - SIGNOFF PASS (release bars), 30 passed; release 5.0 rebuilt, 3 hashes OK
+     - +0.288 (sign-off)
+     - 0
+     - +0.135
+     - as run 3
+     - 0 (KLayout deck, density on)
+     - 916,930; die 3,499,401 um2
+     - release_5_1.rst
