@@ -4,33 +4,36 @@ Cactus-PPU integration notes
 ``ppu`` is delivered as a hard block of 3115.12 x 1123.36 um (3,499,401 um2, within the
 specification's 3.5 mm2) with eight store macros inside. Its ports, registers and behaviour are in *Cactus-PPU
 interface*, its structure in *Cactus-PPU plan*. These notes give what the chip top needs
-to place, route, time and test it. The block handed off is release 5.0, the low-power
-grade of release 4.0: the same design in the same outline with its clock distribution
-designed again, drawing 111.35 mW on the sustained workload against release 4.0's
-115.96 mW (*Cactus-PPU plan*, Low-power clock). The figures of the next section are
-release 5.0's, from its sign-off run and from ``make views`` and ``make
-handoff_reports`` on its layout. The sections after it were written for release 4.0;
-what they give of the outline, the pins, the macros, the grid, the spares and the test
-holds for release 5.0 unchanged, and release 5.0's timing and power figures replace
-theirs. Release 4.0 stays signed off for a chip that wants its power and timing
-figures, release 3.0 is the block of 3413.66 x 1145.12 um for a chip that keeps its
-place, and release 2.0 the 75 MHz product.
+to place, route, time and test it. The block handed off is release 5.1: the low-power
+grade of release 4.0's outline with four faults of the RTL mended (*Cactus-PPU release
+notes*, Release 5.1), drawing 111.35 mW on the sustained workload. The figures of the
+next section are release 5.1's, from its sign-off run and from ``make views`` and
+``make handoff_reports`` on its layout. The sections after it were written for release
+4.0; what they give of the outline, the pins, the macros, the grid, the spares and the
+test holds for release 5.1 unchanged, and release 5.1's timing and power figures
+replace theirs. Releases 1.0 to 5.0 have the four faults.
 
-Release 5.0 for the chip top
+Release 5.1 for the chip top
 ----------------------------
 
 - The abstract is release 4.0's. The outline, the keep-outs, the macro places, the met4
   and met5 straps and all 300 pin boxes equal release 4.0's record
   (``eco/layout_4_0.txt``) line for line, which ``make check-layout-record`` checks on
   the finished layout and CI on the placed one, and the LEF view is written from the
-  same shapes. The GDS, the netlist and the parasitics are new, since the clock tree,
-  the gates' places and the routing changed.
-- The RTL, the synthesized netlist (its hash is release 4.0's), the clocks, the modes,
-  the port budgets, the drivers and loads and both sets of constraints are release
-  4.0's. The netlist for the top has 95 more clock gates, copies of the RTL's gates
-  with the same clock, enable and test enable, and sign-off proves it equal to the RTL.
-- The clock insertion delays fell, so every port's arc in the timing models moved by
-  about the change in insertion.
+  same shapes. The GDS, the netlist and the parasitics are new.
+- The clocks, the modes, the port budgets, the drivers and loads and both sets of
+  constraints are release 4.0's. The RTL differs from release 5.0's only in the four
+  mended cases, which a chip sees as a rejected event's pages back within its dead
+  time during a stall, correct headers after a dropped hit, an event that keeps the
+  energy settings of its trigger, and RTL assertions that stay quiet in scan shift.
+  The netlist for the top has 107 copies of the RTL's clock gates (release 5.0: 95),
+  each with its gate's clock, enable and test enable, and sign-off proves it equal to
+  the RTL.
+- Static IR drop inside the block is held to its 0.5% of the 3% a rail by sign-off
+  and by the own check at ff, so the chip grid keeps 2.5% (see Power).
+- ``clk_sample`` reaches the registers about 0.41 ns later than in release 5.0 and
+  ``pclk`` about 0.19 ns earlier, so every port's arc in the timing models moves by
+  about that much.
 
 .. list-table:: Clock insertion delay, sign-off's parasitics (ns, ``make check_clocks``)
    :header-rows: 1
@@ -38,77 +41,87 @@ Release 5.0 for the chip top
    * - clock
      - sinks
      - ss_100C_1v60
-     - release 4.0 at ss
+     - release 5.0 at ss
      - ff_n40C_1v95
-     - release 4.0 at ff
+     - release 5.0 at ff
    * - ``clk_sample``
-     - 15,470 registers
-     - 3.061 to 3.336 (mean 3.173)
-     - 4.296 to 4.597
-     - 1.147 to 1.297 (mean 1.216)
-     - 1.606 to 1.746
+     - 15,734 registers
+     - 3.408 to 3.710 (mean 3.581)
+     - 3.061 to 3.336
+     - 1.286 to 1.417 (mean 1.377)
+     - 1.147 to 1.297
    * - ``clk_sample``
      - 16 macro clock pins
+     - 3.524 to 3.690
      - 3.130 to 3.428
-     - 4.221 to 4.503
+     - 1.339 to 1.415
      - 1.214 to 1.291
-     - 1.581 to 1.673
    * - ``pclk``
      - 86 registers
+     - 1.427 to 1.525
      - 1.613 to 1.678
-     - 2.618 to 2.674
+     - 0.552 to 0.584
      - 0.627 to 0.682
-     - 0.996 to 1.040
 
 Port budgets count from the mean arrival, as before, so their values stay; the slack of
 each port group at sign-off is:
 
-.. list-table:: Port groups, worst slack of release 5.0 (ns, ``make handoff_reports``)
+.. list-table:: Port groups, worst slack of release 5.1 (ns, ``make handoff_reports``)
    :header-rows: 1
 
    * - group
      - setup, ss, func
      - hold, ff, func
+     - release 5.0
    * - converter inputs
-     - +2.954
-     - +0.138
-   * - time, validation and ready inputs
-     - +0.779
+     - +2.942
      - +0.172
+     - +2.954, +0.138
+   * - time, validation and ready inputs
+     - +0.390
+     - +0.175
+     - +0.779, +0.172
    * - event stream and trigger outputs
-     - +3.268
-     - +0.293
+     - +2.912
+     - +0.382
+     - +3.268, +0.293
    * - APB ports and ``pclk`` domain
-     - +19.605
-     - +0.140
+     - +19.663
+     - +0.135
+     - +19.605, +0.140
 
-The timing arcs of the models moved against release 4.0 by the change in insertion
-(``scripts/compare_models.py`` on both releases' ss_100C_1v60 views; no arc was added
-or lost). The clock output arcs (``ev_*``, ``trig_out``, ``prdata``, ``pready``,
-``pslverr``, ``scan_out``) came 0.79 to 1.89 ns earlier, the input setup arcs rose by
-0.22 to 1.72 ns and the input hold arcs fell by 0.53 to 1.63 ns. The clock tree paths
-of the models fell by 1.25 to 1.48 ns on ``clk_sample`` and 1.27 to 1.54 ns on
-``pclk``. The model's minimum period of ``clk_sample`` fell by 0.33 ns and that of
-``pclk`` rose by 0.29 ns, both far inside their periods. The scan inputs' hold arcs
-fell by 0.91 to 1.50 ns, so the top holds its scan data for less time after the
-``clk_sample`` edge at the pin than release 4.0 asked.
+The worst input is ``ev_ready`` into the readout's output register.
 
-Setup of the block is +0.482 ns at ss (the reset release into channel 1's delay line)
-and +10.780 ns in the shift mode; hold is +0.138 ns at ff in both modes. Every figure
-through the store macros rests on their typical-only views.
+The timing arcs of the models moved against release 5.0's (``scripts/compare_models.py``
+on both releases' ss_100C_1v60 views, release 5.0's written in its rebuilt tree; no arc
+was added or lost). On ``clk_sample`` the output arcs (``ev_*``, ``trig_out``,
+``scan_out[7:1]``) came 0.03 to 1.23 ns later, the input setup arcs moved by -1.05 to
++0.82 ns and the hold arcs by -0.58 to +1.05 ns, the clock tree paths rose by 0.30 and
+0.38 ns and the minimum period by 0.35 ns. The recovery arc of ``rst_sample_n`` against
+``clk_sample`` rose by 1.86 ns, from -2.27 to -0.37 ns at the smallest slew, and takes
+that much more of the top's reset bound of one period. On ``pclk`` the
+output arcs came 0.02 to 0.78 ns earlier, the input arcs moved by -1.18 to +1.03 ns,
+and the clock tree paths fell by 0.15 and 0.16 ns. Every model passes the views'
+checks (``make views``, models PASS).
+
+Setup of the block is +0.288 ns at ss (channel 1's dead-time count through the hit into
+its energy unit's tap index) and +8.489 ns in the shift mode; hold is +0.135 ns at ff in
+both modes. The page-link lookup into the read request has +0.517 ns at ss with the
+readout's hold register in it. Every figure through the store
+macros rests on their typical-only views.
 
 The block draws 111.35 mW at ss_100C_1v60 and 1.60 V on its one supply, 69.6 mA on
-``VDD`` and returned on ``VSS``, of which the macros' estimate is 44.0 mW. The static
-drop is 0.74 mV at ss on sign-off's grid check, and the own check at ff is given with
-the release run (run record *Release 5.0*).
+``VDD`` and returned on ``VSS``, of which the macros' estimate is 44.1 mW. The static
+drop inside the block is 0.87 mV (0.05%) at ss on sign-off's grid check and 2.22 mV on
+``VDD`` (0.11%) and 1.30 mV on ``VSS`` at ff on the own check, both held to 0.5%.
 
 Views
 -----
 
-``make gds`` builds release 4.0, and ``make views`` writes its hand-off views into
+``make gds`` builds release 5.1, and ``make views`` writes its hand-off views into
 ``build/ppu/views/``. The files and their names are release 3.0's. The views of an
 earlier release are made in that release's tree, laid out by ``make rebuild-release``.
-Release 4.0 is a new layout, so every mask is issued again.
+Release 5.1 is a new layout, so every mask is issued again.
 
 .. list-table::
    :header-rows: 1
@@ -840,8 +853,8 @@ inputs against ``clk_sample`` alone, as the block now does.
 Test
 ----
 
-- Eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,942 (chains 0 to 4) and
-  1,943 flops (15,539 in all), as in release 3.0 (``make scan-sim`` on the final
+- Eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,975 (chains 0 to 4) and
+  1,976 flops, 15,803 in all against release 5.0's 15,539 (``make scan-sim`` on the final
   netlist). Chain 0 holds the 86 ``pclk`` flops at its end, behind a lockup latch.
 - The 190 spare flops are on no chain. Their scan pins are tied low, and they stay
   cleared in every mode, so pattern generation can take them as constant 0.

@@ -1,7 +1,7 @@
 Cactus-PPU make targets
 =======================
 
-Every target below runs from a clean checkout. Release 4.0's layout is built in
+Every target below runs from a clean checkout. Release 5.1's layout is built in
 ``build/ppu``. A target named with ``-bad`` or ``_bad`` runs its check on a broken input
 and passes only if the check fails. The targets of releases 1.0 to 3.0 are in those
 releases' own trees, which ``make rebuild-release`` lays out from git.
@@ -47,8 +47,9 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make check_floorplan_final``
      - the floorplan check on the finished layout, spare flops kept off the chains
    * - ``make check_layout``
-     - IR drop at ff, the clock trees at ss and ff with every gated group's insertion and
-       skew, and the outline (``check_layout_bad`` shows each failing)
+     - IR drop at ff against the block's 0.5% a rail, the clock trees at ss and ff with
+       every gated group's insertion and skew, and the outline (``check_layout_bad``
+       shows each failing)
    * - ``make scan-sim``, ``make reset-sim``
      - scan shift through every chain of the final netlist with the store idle, and the
        four-state reset run (``scan-sim-bad`` and ``reset-sim-bad`` show them failing)
@@ -67,7 +68,7 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        release 4.0's record ``eco/layout_4_0.txt`` line for line
        (``check-layout-record-bad`` moves one pin by a met2 track and must fail)
    * - ``make check-synth``
-     - the synthesized netlist equals release 4.0's by its hash (``check-synth-bad``
+     - the synthesized netlist equals release 5.1's by its hash (``check-synth-bad``
        adds a line and must fail)
    * - ``make clock-account``, ``make clock-power``
      - the clock trees of a layout (``LAYOUT_DIR``): sinks, cells, levels, gates, wire by
@@ -79,17 +80,18 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        design's period, every port compared in every cycle (``lockstep-bad`` plants a
        one-cycle difference)
    * - ``make equiv-release``
-     - every unit proved equal to release 3.0's with registers paired
-       (``equiv-release-bad`` swaps in a readout with its last-word flag inverted and
-       must fail)
+     - the units that release 5.1 keeps as release 3.0's (page manager, register file,
+       bridge, store, coincidence unit alone and as the channels use it) proved equal
+       to release 3.0's with registers paired (``equiv-release-bad`` swaps in a page
+       manager whose walker ends on the wrong page and must fail)
    * - ``make power-estimate``
      - the workload's power on a layout stage (``ESTIMATE_STAGE``, placement by
        default), by group and by unit; ``power-calibration`` compares it with a sign-off
        run, ``power-estimate-bad`` shows it failing
    * - ``make power-breakdown``
      - sign-off's power of a run by group and by unit (``POWER_SIGNOFF``)
-   * - ``make rebuild-release RELEASE=4.0``
-     - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0, 3.0, 4.0 or 5.0 from its commit in ``build/releases`` and
+   * - ``make rebuild-release RELEASE=5.0``
+     - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0, 3.0, 4.0, 5.0 or 5.1 from its commit in ``build/releases`` and
        checks its netlist and final DEF, and those of the releases it is built on,
        against the release hashes in ``eco/`` (``check-release-bad`` shows the check
        failing)
@@ -106,9 +108,9 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
    * - ``make sim-covers``
      - every bench run on the RTL with the page-protocol covers built
    * - ``make signoff``
-     - release 5.0 built and signed off, with the project's own checks on its layout
+     - release 5.1 built and signed off, with the project's own checks on its layout
        (``SIGNOFF_FLAGS=--record`` after a change that moves the figures, ``--release``
-       for a release, which also rebuilds release 4.0 beside the sign-off and checks its
+       for a release, which also rebuilds release 5.0 beside the sign-off and checks its
        hashes)
    * - ``make ci``
      - the CI checks (README, Test command)
@@ -116,19 +118,20 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It builds release 5.0 from the RTL and runs its
+``make signoff`` runs outside CI. It builds release 5.1 from the RTL and runs its
 sign-off configuration, ``signoff/ppu_lp.toml``. On the finished layout it then runs
 the floorplan check, the synthesized netlist's hash, the IR drop, clock and outline
 checks, the pin edges and order against release 3.0's, the layout record against
 release 4.0's, the spare-cell report, the macro clock check on the RTL and on
 the final netlist, the lockstep comparison and unit equivalence with release 3.0, the
 scan shift simulation and the reset simulation. With ``--release`` it rebuilds release
-4.0 from its commit beside the sign-off, at that commit's four threads.
+5.0 from its commit beside the sign-off, at that commit's four threads.
 
-In release 5.0's release run the layout took 6 minutes from synthesis to GDS at four
-threads, the sign-off 27.5 minutes at 8 jobs, most of it the kit's DRC (1,626 s), and
-the own checks 6 minutes, 39 minutes in all; the rebuild of release 4.0 took 13
-minutes beside the sign-off (run record *Release 5.0*).
+In release 5.1's release run the layout took 9 minutes from synthesis to GDS at four
+threads, the sign-off 41 minutes at 8 jobs, most of it the kit's DRC (2,430 s), and the
+own checks 10 minutes, 60 minutes in all; the rebuild of release 5.0 ran beside the
+sign-off and matched its hashes (run record *Release 5.1*). The continuous integration
+ran beside the layout in the same hour.
 
 In release 3.0's release run the layout took 11 minutes from synthesis to GDS at four
 threads, the sign-off 40 minutes at 8 jobs, most of it the kit's DRC, and the own

@@ -59,17 +59,21 @@ benches show on their RTL.
   when the measurement of the channel's last dropped hit ends in the hit cycle.
   Before, such a hit could be written with energy 0 and without ``PILEUP``.
 - An event keeps the ``ENERGY`` and ``DECAY`` settings and the ``POLARITY`` of its
-  trigger. Before, an ``ENERGY`` write to a disabled channel during an event could
+  trigger, while a dropped hit's measurement follows the registers. Before, an ``ENERGY`` write to a disabled channel during an event could
   stretch the energy measurement past the dead time, so the event left late, the next
   trigger was lost and a page stayed held.
 - The RTL's assertions are checked in functional use only, so a simulation of scan
   patterns on the RTL runs through. This changes no netlist.
 - Static IR drop is signed off against the block's share of 0.5% a rail, both by
   sign-off and by the own check at ff.
-- The outline, the abstract, the clocks, the constraints and the flow are release
-  5.0's. The netlist for sign-off has 64,667 cells against 63,446, and sign-off passes
-  at 10 ns with +0.210 ns of setup (a crossing into the register file, bounded at one
-  period) and +0.125 ns of hold, 111.31 mW on the workload.
+- The outline, the abstract, the clocks and the functional constraints are release
+  5.0's. The shift constraints no longer check hold from ``pclk`` to ``clk_sample``,
+  whose paths carry no data while shifting, and the flow's walk of the reset release
+  passes the cells that synthesis and placement now give it.
+- The netlist for sign-off has 64,641 cells against 63,446, and sign-off passes at
+  10 ns with +0.288 ns of setup and +0.135 ns of hold, 111.35 mW on the workload.
+  ``pclk`` reaches its registers at 1.43 to 1.53 ns at ss and ``clk_sample`` at 3.41
+  to 3.71 ns, so the timing models' arcs move by the change in insertion.
 
 Release 5.0
 -----------

@@ -431,8 +431,17 @@ both benches for mutants and coverage.
        disabled, then a second and a third trigger
      - ``a_hit_while_open`` fails, one page lost a sequence
      - pass
+   * - a dropped hit's measurement keeps its settings after an ``ENERGY`` write
+       (review finding RR-1, in the first mended RTL)
+     - ``tests/ppu_channel_tb.sv``, ``+test=dropped_settings``: 32 cases over five
+       setting pairs, the write early, in the gap, in the sum and near the end of the
+       dropped hit's measurement, a captured trigger at the limit of exactness or up
+       to 3 samples after it
+     - passes on release 5.0's RTL, which keeps no settings; on the first mended RTL
+       (8cc27be) 15 wrong energies
+     - pass
 
-The runs fail in the same way on release 1.0's and release 1.3's RTL. Release 5.1's
+The first four runs fail in the same way on release 1.0's and release 1.3's RTL. Release 5.1's
 RTL passes the twelve locked runs, both runs of the page bench, and the lockstep
 comparison with release 3.0's RTL on all twelve runs with 0 differences, so no run of
 the locked bench reaches a mended case. The page manager, the register file, the
@@ -443,15 +452,16 @@ settings that release 3.0's lack, and are left to the lockstep and the benches. 
 equiv-release-bad`` plants a walker that ends on the wrong page in the page manager
 and fails on it.
 
-In ``test_mode`` the gated registers of the RTL take every edge and the store is
-deselected, so the state that the assertions check has no meaning there, and the
-assertions are checked in functional use only.
+In ``test_mode`` every clock gate of the RTL is open, so the gated registers take every
+edge, and the registers of the netlist hold scanned-in state until the next reset. The
+state that the assertions check has no meaning there, and they are checked in
+functional use only.
 
 Sign-off's mutants and coverage on release 5.1's RTL, with the three extra benches,
 keep release 3.0's draw and verdicts: 30 of 30 mutants over all modules caught (2 more
 proved equivalent, 1 set aside) and 18 of 20 in control logic (3 more proved
 equivalent, mutant 93 set aside), with 95 and 113 surviving as argued above. The runs
-cover 99.1% of the lines (1,000 of 1,009) and 98.5% of the branches (407 of 413), and
+cover 99.1% of the lines (1,002 of 1,011) and 98.5% of the branches (407 of 413), and
 the locked bench alone, which binds at a release, 99.1% and 97.6% (run record
-*Release 5.1*, the recording run).
+*Release 5.1*, run 3's recording sign-off).
 

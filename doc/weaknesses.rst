@@ -268,9 +268,20 @@ Faults of releases 1.0 to 5.0 and their benches
   reaches an idle stream within 16 cycles of closing. Verilator stops at the first
   assertion, so there a failing design shows the assertion and not the bench's own
   checks.
-- The worst setup path of release 5.1 is a crossing from the bridge's held address
-  into a register file counter, bounded at one period, with +0.210 ns at ss; release
-  5.0's worst was the reset release with +0.482 ns.
+- ``+test=dropped_settings`` keeps channel 0's events in the store until the end of the
+  run, so a wrong energy shows near its end and not in its case. It does not sweep the
+  dropped trigger's phase against the decimation, changes no ``DECAY`` inside a
+  burst, and assumes that an ``ENERGY`` write takes effect at the same point of a
+  burst as a ``CTRL`` write, which is the one it times. Its cases without a change of
+  D, and its late write places, pass on the RTL that it was written against too.
+- The worst setup path of release 5.1 (+0.288 ns at ss) runs from a channel's
+  dead-time count through the hit into the energy unit's choice between kept and
+  current settings and on to the filter's tap index; release 5.0's worst was the reset
+  release with +0.482 ns.
+- The shift constraints drop the hold check from ``pclk`` to ``clk_sample`` on the
+  argument that no chain passes from a ``pclk`` flop to a ``clk_sample`` flop. The
+  scan stitch orders chain 0 so, and the scan shift simulation passes, but no check
+  holds the chain order to that rule by itself.
 
 Layout and views
 ----------------
