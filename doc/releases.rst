@@ -9,7 +9,7 @@ release 3.0 is its 100 MHz grade, built from the same RTL, release 4.0 is releas
 with its clock distribution built again, and release 5.1 is release 5.0 built again
 from an RTL with four faults mended.
 Every release is named by its commit hash and has the record of its release run in
-``runs/``. ``make rebuild-release RELEASE=5.0`` (or 1.0 to 4.0) rebuilds a
+``runs/``. ``make rebuild-release RELEASE=5.1`` (or 1.0 to 5.0) rebuilds a
 release from git's copy of its commit and checks it against its hashes.
 
 .. list-table::
@@ -42,6 +42,9 @@ release from git's copy of its commit and checks it against its hashes.
    * - 5.0
      - 7807b670b613c7217bd37aba133f72964b11cd0a
      - ``runs/clock_4_0.rst``, ``runs/lowpower_5_0.rst``, ``runs/release_5_0.rst``
+   * - 5.1
+     - 3be7f07ca2ae7a0c81e910b07a504578330b50ec
+     - ``runs/release_5_1.rst``
 
 Release 5.1
 -----------
