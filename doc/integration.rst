@@ -879,7 +879,10 @@ Test
   macros draw only their idle current through a load and keep their content. In a
   capture cycle the banks are selected by the scan-loaded controls, and their read
   data reaches the capture registers, so pattern generation must model the macros or
-  mask those registers.
+  mask those registers. A capture cycle whose scan-loaded controls select one row of
+  a bank on both ports deselects that bank's read port, so the write goes ahead and
+  the bank's read data keeps the last word read. In functional mode (``test_mode``
+  low) that compare has no effect and is not timed.
 
 Spare cells
 -----------

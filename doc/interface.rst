@@ -137,9 +137,14 @@ register, except ``scan_out`` in shift mode.
 
 While ``scan_en`` is high, both ports of every store bank are deselected, so a shift
 neither writes nor reads the store and every word keeps its content. A capture cycle
-(``scan_en`` low) can write one word into each bank. The page manager, the readout
-and the channels are scan flops, so after a test the block must be reset before
-functional use, and the store's old words are then unreferenced until written again.
+(``scan_en`` low, ``test_mode`` high) can write one word into each bank and read one
+word from each bank, at the rows that the scan-loaded state selects. When that state
+selects one row of a bank on both ports, the bank's read port is deselected for that
+edge and the write goes ahead, so no edge in any mode reads and writes one row of a
+macro. The bank's read data then keeps the last word that the bank read. The page
+manager, the readout and the channels are scan flops, so after a test the block must
+be reset before functional use, and the store's old words are then unreferenced until
+written again.
 
 Sample numbering
 ----------------

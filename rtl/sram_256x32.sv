@@ -42,23 +42,37 @@ module sram_256x32 (
         .gclk       (read_clock)
     );
 
+    // PORT SELECTS
+
+    // Both ports are deselected while scan_en is high, so a scan load neither
+    // writes the store nor reads it from the random values in the chains. In a
+    // capture cycle the selects and rows come from scan-loaded state, which can
+    // meet on one row, and the macro then returns undefined read data. The read
+    // port is deselected in that case. In functional use the slot schedule keeps
+    // the two ports off one row, and test_enable is low there.
+    logic same_row;
+    logic write_select;
+    logic read_select;
+
+    assign same_row     = wr_row == rd_row;
+    assign write_select = wr_en && !scan_en;
+    assign read_select  = rd_en && !scan_en && !(test_enable && wr_en && same_row);
+
     // MACRO
 
     logic [31:0] unused_dout0;
 
     // Port 0 only writes, so its read data is left open. Port 1 only reads.
-    // Both ports are deselected while scan_en is high, so a scan load neither
-    // writes the store nor reads it from the random values in the chains.
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (write_clock),
-        .csb0   (~wr_en || scan_en),
+        .csb0   (!write_select),
         .web0   (1'b0),
         .wmask0 (4'hf),
         .addr0  (wr_row),
         .din0   (wr_data),
         .dout0  (unused_dout0),
         .clk1   (read_clock),
-        .csb1   (~rd_en || scan_en),
+        .csb1   (!read_select),
         .addr1  (rd_row),
         .dout1  (rd_data)
     );
