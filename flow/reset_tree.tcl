@@ -11,22 +11,29 @@
 # RELEASE NETS
 # From the synchronizer's last stage through inverters, buffers and the test
 # mode select, as far as the first cell that is none of these. Synthesis may drive
-# the select from the test mode port through an inverter or a buffer.
+# the select from the test mode port through a chain of inverters and buffers.
 proc reset_select_nets {block} {
     global RESET_TREE_PASS RESET_TREE_SELECT
     set port_net [$block findNet $RESET_TREE_SELECT]
     if {$port_net eq "NULL"} {
         error "reset tree: no net $RESET_TREE_SELECT"
     }
-    set selects [list $RESET_TREE_SELECT]
-    foreach iterm [$port_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp $RESET_TREE_PASS $master] || [string match *mux2* $master]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend selects [[$output getNet] getName]
+    set selects {}
+    set pending [list $port_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[lsearch -exact $selects [$net getName]] >= 0} continue
+        lappend selects [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp $RESET_TREE_PASS $master] || [string match *mux2* $master]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
             }
         }
     }
