@@ -159,7 +159,7 @@ ci-covers:
 ci-lockstep:
 	$(SELF_MAKE) lockstep LOCKSTEP_DIR=$(CI_DIR)/lockstep
 
-# Synthesis must give release 5.1's netlist again.
+# Synthesis must give release 5.2's netlist again.
 ci-synth: check-synth
 
 ci-synth-bad: check-synth-bad
@@ -203,15 +203,15 @@ include flow/checks.mk
 include flow/clock_account.mk
 
 # SIGN-OFF (outside CI)
-# Builds release 5.1 to GDS, signs it off with the sign-off command and runs the
+# Builds release 5.2 to GDS, signs it off with the sign-off command and runs the
 # project's own checks, which sign-off does not make. With --release among
-# SIGNOFF_FLAGS it also rebuilds release 5.0 from its commit and checks its hashes.
+# SIGNOFF_FLAGS it also rebuilds release 5.1 from its commit and checks its hashes.
 # Every step runs, and any failure fails the target. SIGNOFF_FLAGS passes --record
 # after a change that moves the figures, or --release.
 SIGNOFF_OUT := build/signoff/ppu_lp
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),5.0)
+SIGNOFF_REBUILD ?= $(if $(findstring --release,$(SIGNOFF_FLAGS)),5.1)
 
 .PHONY: signoff signoff-run own-checks
 

@@ -131,7 +131,7 @@ check-release-layout-bad:
 	@echo "layout record check fails on two swapped pins, as it must"
 
 # RELEASE 4.0'S ABSTRACT
-# Release 5.1 keeps release 4.0's outline, keep-outs, macro places, straps and every
+# Release 5.2 keeps release 4.0's outline, keep-outs, macro places, straps and every
 # pin box exactly, as eco/layout_4_0.txt records them. The placed layout already
 # holds all of them, so CI checks it there, and a copy with one converter pin moved
 # by one met2 track (0.46 um) must fail.

@@ -70,10 +70,10 @@ check-release-bad:
 	grep -q "$$last: FAILED" $(RELEASES_DIR)/bad.log
 	@echo "release $(RELEASE) check fails on a changed final DEF, as it must"
 
-# RELEASE 5.1'S SYNTHESIZED NETLIST
-# The synthesized netlist must equal release 5.1's, line for line, by its hash in
-# eco/release_5_1.sha256.
-SYNTH_HASH_RELEASE := eco/release_5_1.sha256
+# RELEASE 5.2'S SYNTHESIZED NETLIST
+# The synthesized netlist must equal release 5.2's, line for line, by its hash in
+# eco/release_5_2.sha256.
+SYNTH_HASH_RELEASE := eco/release_5_2.sha256
 
 .PHONY: check-synth check-synth-bad
 

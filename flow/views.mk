@@ -1,5 +1,5 @@
 # RELEASE
-# The views and the hand-off reports serve release 5.1's layout and its sign-off run.
+# The views and the hand-off reports serve release 5.2's layout and its sign-off run.
 # Those of earlier releases are made in a release's own rebuilt tree.
 RELEASE_LAYOUT := $(LAYOUT_DIR)
 RELEASE_SIGNOFF := $(SIGNOFF_OUT)
