@@ -29,7 +29,11 @@ mends of release 5.1 (RR) were reviewed from the requirements, the plan and the
 interface alone, working the readout's hold of a looked-up page through stalls of
 every length at a page link and an event boundary, the energy unit's kept settings
 through dropped hits and setting changes at every point of a measurement, and the
-capture's seen flags against done pulses at every offset round a hit.
+capture's seen flags against done pulses at every offset round a hit. The store
+bank's capture guard of release 5.2 (TR) was reviewed from the plan, the interface,
+the bank map, the kit's model and Liberty of the macro and the change, working
+capture edges, the edges where ``scan_en`` rises and falls, resets in test mode and
+the way out of test mode on all eight banks, and timing the guard as a capture cycle.
 Every finding below was shown with a concrete failing case. Each was fixed in the plan
 or, from release 1.1, in the design, except where the fix column says that the
 interface states the outcome. *Cactus-PPU plan* and *Cactus-PPU interface* describe
@@ -530,6 +534,43 @@ the design as fixed.
      - The reason is corrected: in test mode the registers hold scanned-in state until
        the next reset, and every clock gate is open.
      - ``tests/ppu_readout_tb.sv``, ``+test=scan_shift``
+   * - TR-1
+     - The guard acts while ``test_enable`` is high. A tester that lowers ``scan_en``
+       and ``test_mode`` with ``clk_sample`` running and the reset not yet asserted
+       gives a functional edge on scan-loaded state; with bank 3's write valid and
+       read request set and both rows at 42, that edge reads and writes row 42.
+     - minor
+     - The interface gives the order in which a test ends (resets asserted while
+       ``test_mode`` is high) and says the guard acts in test mode only. The guard
+       stays out of the functional mode, where it would time a compare on ``csb1`` and
+       change the store against earlier releases in states that the slot schedule
+       never reaches. Listed in the known weaknesses.
+     - ``tests/ppu_readout_tb.sv``, ``+test=capture_collision`` (ends a test in that
+       order)
+   * - TR-2
+     - The first text said a bank's read data keeps the last word read when the guard
+       acts. The kit's model of the macro drives ``dout1`` unknown after every rising
+       edge of ``clk1``, selected or not, and a capture register at a capture edge
+       takes the data of an earlier access in any case.
+     - minor
+     - The sentence is dropped. The integration notes say that the read capture
+       registers take an earlier access's data at a capture edge and must be masked.
+     -
+   * - TR-3
+     - The guard is timed in neither mode, since case analysis holds ``test_enable`` low
+       in the functional constraints and ``scan_en`` high in the shift constraints.
+     - minor
+     - None in the constraints: capture cycles run on the shift clock, and neither
+       signed-off mode holds a capture edge. The integration notes say so, and the
+       known weaknesses list it.
+     -
+   * - TR-4
+     - The integration notes gave the guard's rule a second time, and the plan still
+       said ``csb0`` and ``csb1`` keep their release 1.3 logic.
+     - minor
+     - The rule stands in the interface alone, and the plan describes the ``csb1``
+       term.
+     -
 
 The power review found sound: the enable timing of every gated group and the read
 latency (request at r, ``ev_data`` at r + 4), the gate and flop counts, the page
@@ -569,6 +610,13 @@ the drain at 4 cycles), completions and direct starts during a stall, the lookup
 shared with the walker, which yields in the cycle a page is freed; the seen flags
 against done pulses before, in and after the hit cycle; and the assertions, each of
 which judges state that starts from a reset.
+
+The review of release 5.2's capture guard found sound: the guard on every capture
+edge and on consecutive capture edges of all eight banks (an 8-bit compare per bank
+against the shared read row), both selects high at every edge with ``scan_en`` high,
+a reset applied in test mode, which clears the write valid and the read request, the
+macro clock gates open on every test-mode edge, the write port never reading, and the
+functional behaviour unchanged with ``test_mode`` and ``scan_en`` low.
 
 The first review also worked these through and found them sound: the bank map and the
 slot schedule over every phase, no row read and written in one cycle after a page is

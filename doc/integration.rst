@@ -877,12 +877,13 @@ Test
   +0.15 and +0.84 ns in release 3.0 (release 4.0's sign-off run).
 - While ``scan_en`` is high both ports of every store bank are deselected, so the
   macros draw only their idle current through a load and keep their content. In a
-  capture cycle the banks are selected by the scan-loaded controls, and their read
-  data reaches the capture registers, so pattern generation must model the macros or
-  mask those registers. A capture cycle whose scan-loaded controls select one row of
-  a bank on both ports deselects that bank's read port, so the write goes ahead and
-  the bank's read data keeps the last word read. In functional mode (``test_mode``
-  low) that compare has no effect and is not timed.
+  capture cycle the banks are selected by the scan-loaded controls, with the read
+  port's guard and the order in which a test ends that *Cactus-PPU interface* (Ports)
+  gives. The macro drives its read data after the falling edge, so a bank's read
+  capture register takes, at a capture edge, the data of an earlier access, which the
+  pattern does not set. Pattern generation must mask those registers. The guard is
+  held off by case analysis in the functional constraints and by ``scan_en`` in the
+  shift constraints, so neither mode times it. Capture cycles run on the shift clock.
 
 Spare cells
 -----------

@@ -139,12 +139,17 @@ While ``scan_en`` is high, both ports of every store bank are deselected, so a s
 neither writes nor reads the store and every word keeps its content. A capture cycle
 (``scan_en`` low, ``test_mode`` high) can write one word into each bank and read one
 word from each bank, at the rows that the scan-loaded state selects. When that state
-selects one row of a bank on both ports, the bank's read port is deselected for that
-edge and the write goes ahead, so no edge in any mode reads and writes one row of a
-macro. The bank's read data then keeps the last word that the bank read. The page
-manager, the readout and the channels are scan flops, so after a test the block must
-be reset before functional use, and the store's old words are then unreferenced until
-written again.
+selects one row of a bank on both ports, the bank's read port is deselected at that
+edge and the write goes ahead, so no shift or capture edge reads and writes one row
+of a macro.
+
+The page manager, the readout and the channels are scan flops, so after a test the
+block must be reset before functional use, in this order: ``rst_sample_n`` and
+``presetn`` are asserted while ``test_mode`` is high, ``scan_en`` and ``test_mode``
+fall while they are held, and the resets are then released. The guard of the read
+port acts in test mode only, so a ``clk_sample`` edge after ``test_mode`` falls and
+before the reset would run the store from scan-loaded state. After the reset the
+store's old words are unreferenced until written again.
 
 Sample numbering
 ----------------

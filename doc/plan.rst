@@ -1173,8 +1173,9 @@ Why each is safe
 
 - Macro ports. A deselected port ignores its clock edge: the write port writes only
   with ``csb0`` low, and the read port drives ``dout1`` after the falling edge only
-  when ``csb1`` was low at the rising edge. ``csb0`` and ``csb1`` keep their release
-  1.3 logic, ``scan_en`` included.
+  when ``csb1`` was low at the rising edge. ``csb0`` keeps its release 1.3 logic,
+  ``scan_en`` included, and ``csb1`` adds the test-mode guard of Scan, test and
+  resets below.
 - Every access is followed by one deselected edge. The macro registers the chip
   select at the rising edge and holds the word line of the accessed row on while the
   clock is low and the registered select is set. A port whose clock stopped low after
@@ -1253,6 +1254,12 @@ Scan, test and resets
   scan shift check runs on the final netlist.
 - The macro gates are also open in shift, and ``csb0`` and ``csb1`` are held high by
   ``scan_en`` as before, so the store is deselected in every shift cycle (HR-1).
+- In a capture cycle the bank's write valid, write row, read request and read row
+  are scan-loaded and can name one row on both ports. ``csb1`` is therefore also held
+  high while ``test_enable`` is high, the write port is selected and its row equals
+  the read row, and the write goes ahead. An 8-bit compare per bank does it. In the
+  functional mode ``test_enable`` is low and the slot schedule keeps the ports apart,
+  so the term never acts there (*Cactus-PPU interface*, Ports).
 - Every gate of flops with a reset, and every macro gate, is held open while the
   sample reset is asserted, as the existing gates are, so the gated flops also take
   their reset at a clock edge in a simulation that starts with the reset low, and the
