@@ -33,6 +33,9 @@ module ppu_readout_tb;
     localparam real APB_HALF_NS = 20.0;
     localparam real SHIFT_HALF_NS = 25.0;
     localparam int SHIFT_CYCLES = 1000;
+    localparam int CAPTURE_SHIFTS = 300;
+    localparam int CAPTURE_GAP = 24;
+    localparam bit [7:0] SCRATCH_ROW = 40;
     localparam int OPEN = 1 << 30;
 
     // DESIGN
@@ -618,7 +621,7 @@ module ppu_readout_tb;
     // SCAN SHIFT
     // Both clocks stop low, the chains shift random data on one 20 MHz clock, and both resets are
     // asserted before the scan controls fall, so the block never runs on shifted state.
-    task automatic scan_shift(int shifts);
+    task automatic enter_test();
         clocks_held = 1'b1;
         #(2.0 * APB_HALF_NS + period_ns + 10.0);
         checks_on = 1'b0;
@@ -626,11 +629,17 @@ module ppu_readout_tb;
         test_mode = 1'b1;
         #100;
         shift_clocks = 1'b1;
-        for (int i = 0; i < shifts; i++) begin
+    endtask
+
+    task automatic shift(int count);
+        for (int i = 0; i < count; i++) begin
             #(SHIFT_HALF_NS / 2.0) scan_in = 8'(next_random());
             #(SHIFT_HALF_NS / 2.0) shift_clock = 1'b1;
             #(SHIFT_HALF_NS) shift_clock = 1'b0;
         end
+    endtask
+
+    task automatic leave_test();
         #100;
 
         // reset before functional use
@@ -646,6 +655,193 @@ module ppu_readout_tb;
         ready_toggle = 1'b0;
         clocks_held = 1'b0;
         release_resets();
+    endtask
+
+    task automatic scan_shift(int shifts);
+        enter_test();
+        shift(shifts);
+        leave_test();
+    endtask
+
+    // STORE PROBES
+    // The banks are separate instances, so their paths are spelled out bank by bank.
+    logic        bank_wr_en [CHANNELS];
+    logic [7:0]  bank_wr_row [CHANNELS];
+    logic [31:0] bank_wr_data [CHANNELS];
+    logic        bank_rd_en [CHANNELS];
+    logic [7:0]  bank_rd_row [CHANNELS];
+    logic [31:0] bank_dout [CHANNELS];
+
+`define STORE_PROBE(n) \
+    assign bank_wr_en[n] = dut.u_store.u_bank``n``.wr_en; \
+    assign bank_wr_row[n] = dut.u_store.u_bank``n``.wr_row; \
+    assign bank_wr_data[n] = dut.u_store.u_bank``n``.wr_data; \
+    assign bank_rd_en[n] = dut.u_store.u_bank``n``.rd_en; \
+    assign bank_rd_row[n] = dut.u_store.u_bank``n``.rd_row; \
+    assign bank_dout[n] = dut.u_store.u_bank``n``.u_macro.dout1;
+
+    `STORE_PROBE(0)
+    `STORE_PROBE(1)
+    `STORE_PROBE(2)
+    `STORE_PROBE(3)
+    `STORE_PROBE(4)
+    `STORE_PROBE(5)
+    `STORE_PROBE(6)
+    `STORE_PROBE(7)
+`undef STORE_PROBE
+
+    function automatic logic [31:0] stored_word(int bank, bit [7:0] row);
+        case (bank)
+            0: return dut.u_store.u_bank0.u_macro.mem[row];
+            1: return dut.u_store.u_bank1.u_macro.mem[row];
+            2: return dut.u_store.u_bank2.u_macro.mem[row];
+            3: return dut.u_store.u_bank3.u_macro.mem[row];
+            4: return dut.u_store.u_bank4.u_macro.mem[row];
+            5: return dut.u_store.u_bank5.u_macro.mem[row];
+            6: return dut.u_store.u_bank6.u_macro.mem[row];
+            default: return dut.u_store.u_bank7.u_macro.mem[row];
+        endcase
+    endfunction
+
+    // CAPTURE CYCLES
+    // The state of a capture cycle is written into the store's write registers and the readout's
+    // read request while scan_en is high, as a scan load would leave it, and every flop takes its
+    // next value at the capture edge.
+    bit [7:0]  capture_writes;               // banks whose write port is selected
+    bit [7:0]  capture_reads;                // banks whose read port is selected
+    bit [7:0]  capture_read_row;             // one read row for every bank
+    bit [7:0]  capture_rows [CHANNELS];      // write row of each bank
+    bit [31:0] capture_words [CHANNELS];
+    int        capture_count = 0;
+    int        full_collisions = 0;          // capture edges with every bank on one row at both ports
+
+    // The registers stay forced through the capture edge and are released just after it. A plain
+    // write from the bench would be a second writer of an always_ff variable, and a force released
+    // before the edge is undone at once in Verilator.
+`define LOAD_BANK(n) \
+        force dut.u_store.g_bank[n].bank_row_q = capture_rows[n]; \
+        force dut.u_store.g_bank[n].bank_data_q = capture_words[n];
+`define FREE_BANK(n) \
+        release dut.u_store.g_bank[n].bank_row_q; \
+        release dut.u_store.g_bank[n].bank_data_q;
+
+    task automatic load_capture_state();
+        force dut.u_store.bank_valid_q = capture_writes;
+        force dut.u_readout.request_bank_q = capture_reads;
+        force dut.u_readout.page_q = capture_read_row[7:1];
+        force dut.u_readout.word_q = {capture_read_row[0], 3'b000};
+        `LOAD_BANK(0)
+        `LOAD_BANK(1)
+        `LOAD_BANK(2)
+        `LOAD_BANK(3)
+        `LOAD_BANK(4)
+        `LOAD_BANK(5)
+        `LOAD_BANK(6)
+        `LOAD_BANK(7)
+    endtask
+
+    task automatic release_capture_state();
+        release dut.u_store.bank_valid_q;
+        release dut.u_readout.request_bank_q;
+        release dut.u_readout.page_q;
+        release dut.u_readout.word_q;
+        `FREE_BANK(0)
+        `FREE_BANK(1)
+        `FREE_BANK(2)
+        `FREE_BANK(3)
+        `FREE_BANK(4)
+        `FREE_BANK(5)
+        `FREE_BANK(6)
+        `FREE_BANK(7)
+    endtask
+`undef LOAD_BANK
+`undef FREE_BANK
+
+    // One capture edge between shift edges. A bank whose state selects one row on both ports must
+    // write that row with its read port deselected. The store model changes dout1 only on a
+    // selected read, so its unchanged read data shows the deselect. Any other selected read
+    // returns the row's word.
+    task automatic capture();
+        logic [31:0] read_before [CHANNELS];
+        logic [31:0] row_before [CHANNELS];
+        bit          collision [CHANNELS];
+        int          collisions;
+        string       bank;
+
+        #(SHIFT_HALF_NS / 4.0);
+        load_capture_state();
+        #(SHIFT_HALF_NS / 4.0);
+        scan_en = 1'b0;
+        #(SHIFT_HALF_NS / 2.0);
+
+        // state at the bank inputs
+        if (dut.u_store.scan_en !== 1'b0 || dut.u_store.test_enable !== 1'b1) begin
+            fail("store not in a capture cycle before the capture edge");
+        end
+        collisions = 0;
+        for (int b = 0; b < CHANNELS; b++) begin
+            bank = $sformatf("capture %0d, bank %0d", capture_count, b);
+            collision[b] = capture_writes[b] && capture_reads[b] && capture_rows[b] == capture_read_row;
+            if (collision[b]) collisions++;
+            if (bank_wr_en[b] !== capture_writes[b] || bank_rd_en[b] !== capture_reads[b]) begin
+                fail($sformatf("%s: wr_en %b and rd_en %b, expected %b and %b", bank, bank_wr_en[b], bank_rd_en[b],
+                               capture_writes[b], capture_reads[b]));
+            end
+            if (capture_writes[b] && (bank_wr_row[b] !== capture_rows[b] || bank_wr_data[b] !== capture_words[b])) begin
+                fail($sformatf("%s: writes %h at row %0d, expected %h at row %0d", bank, bank_wr_data[b],
+                               bank_wr_row[b], capture_words[b], capture_rows[b]));
+            end
+            if (capture_reads[b] && bank_rd_row[b] !== capture_read_row) begin
+                fail($sformatf("%s: reads row %0d, expected %0d", bank, bank_rd_row[b], capture_read_row));
+            end
+            read_before[b] = bank_dout[b];
+            row_before[b] = stored_word(b, capture_read_row);
+
+            // A read that went ahead must change the read data, or the checks below see nothing.
+            if (capture_reads[b] && (read_before[b] === row_before[b]
+                                     || (capture_writes[b] && read_before[b] === capture_words[b]))) begin
+                fail($sformatf("%s: read data %h already equals the word of row %0d", bank, read_before[b],
+                               capture_read_row));
+            end
+        end
+        if (collisions == CHANNELS) full_collisions++;
+
+        shift_clock = 1'b1;
+        #1 release_capture_state();
+        #(SHIFT_HALF_NS - 1.0) shift_clock = 1'b0;
+        #(SHIFT_HALF_NS / 4.0);
+
+        // store after the edge
+        for (int b = 0; b < CHANNELS; b++) begin
+            bank = $sformatf("capture %0d, bank %0d", capture_count, b);
+            if (capture_writes[b] && stored_word(b, capture_rows[b]) !== capture_words[b]) begin
+                fail($sformatf("%s: row %0d holds %h, expected the written %h", bank, capture_rows[b],
+                               stored_word(b, capture_rows[b]), capture_words[b]));
+            end
+            if (capture_reads[b] && !collision[b]) begin
+                if (bank_dout[b] !== row_before[b]) begin
+                    fail($sformatf("%s: read data %h, expected %h from row %0d", bank, bank_dout[b], row_before[b],
+                                   capture_read_row));
+                end
+            end else if (bank_dout[b] !== read_before[b]) begin
+                fail($sformatf("%s: read data changed from %h to %h, expected it kept", bank, read_before[b],
+                               bank_dout[b]));
+            end
+        end
+        capture_count++;
+        scan_en = 1'b1;
+        #(SHIFT_HALF_NS / 4.0);
+    endtask
+
+    // one write row for every bank, each with a word of its own
+    task automatic set_capture(bit [7:0] writes, bit [7:0] row, bit [7:0] reads, bit [7:0] read_row);
+        capture_writes = writes;
+        capture_reads = reads;
+        capture_read_row = read_row;
+        for (int b = 0; b < CHANNELS; b++) begin
+            capture_rows[b] = row;
+            capture_words[b] = {8'hD5, 8'(capture_count), 8'(b), row};
+        end
     endtask
 
     // RUNS
@@ -725,9 +921,10 @@ module ppu_readout_tb;
         expect_idle();
     endtask
 
-    // Events wait while the link block takes every other word, the chains shift for 50 us, and
-    // after the reset ordinary events are captured and sent.
-    task automatic run_scan_shift();
+    // Six accepted events wait while the link block takes every other word. The shift starts in
+    // the last page of an event, so the readout fetches the next header while the store is
+    // deselected.
+    task automatic hold_events();
         int start;
 
         configure();
@@ -743,14 +940,13 @@ module ppu_readout_tb;
         ready_toggle = 1'b1;
         wait_cycles(60);
         if (expected.size() < 4) fail("the store ran empty before the shift");
-
-        // The shift starts in the last page of an event, so the readout fetches the next
-        // header while the store is deselected.
         wait (words.size() == 33);
+    endtask
 
-        scan_shift(SHIFT_CYCLES);
+    // After the test the block is reset, and ordinary events are captured and sent.
+    task automatic run_after_test();
+        int start;
 
-        // after the reset
         if (ev_valid !== 1'b0) fail("ev_valid high after the reset");
         check_reset_values();
         expect_idle();
@@ -780,6 +976,66 @@ module ppu_readout_tb;
         expect_idle();
     endtask
 
+    // The chains shift for 50 us with events waiting.
+    task automatic run_scan_shift();
+        hold_events();
+        scan_shift(SHIFT_CYCLES);
+        run_after_test();
+    endtask
+
+    // Capture edges run on scan-loaded store state with events waiting. Every bank first reads a
+    // known word. Then every bank reads and writes one row at each of eight edges. At two more
+    // edges half of the banks do so while each bank of the other half writes the read row with
+    // one bit flipped, a different bit in every bank, so each of the eight row bits alone must
+    // let the read go ahead. All banks share one read row, so one edge cannot give each bank a
+    // row of its own.
+    task automatic run_capture_collision();
+        bit [7:0] rows [] = '{152, 3, 61, 97, 118, 190, 224, 255};
+
+        hold_events();
+        enter_test();
+        shift(CAPTURE_SHIFTS);
+
+        // known read data
+        set_capture(8'hFF, SCRATCH_ROW, 8'h00, SCRATCH_ROW);
+        capture();
+        shift(CAPTURE_GAP);
+        set_capture(8'h00, SCRATCH_ROW, 8'hFF, SCRATCH_ROW);
+        capture();
+        shift(CAPTURE_GAP);
+
+        // both ports on one row
+        foreach (rows[i]) begin
+            set_capture(8'hFF, rows[i], 8'hFF, rows[i]);
+            capture();
+            shift(CAPTURE_GAP);
+        end
+
+        // even banks collide, odd banks flip bits 0 to 3
+        set_capture(8'hFF, rows[0], 8'hFF, rows[0]);
+        for (int b = 1; b < CHANNELS; b += 2) capture_rows[b] = rows[0] ^ (8'd1 << (b / 2));
+        capture();
+        shift(CAPTURE_GAP);
+
+        // The odd banks now hold the read row's word as read data. The row gets a new word before
+        // they collide on it, or a read that went ahead there would leave the read data unchanged.
+        set_capture(8'hAA, rows[0], 8'h00, rows[0]);
+        capture();
+        shift(CAPTURE_GAP);
+
+        // odd banks collide, even banks flip bits 4 to 7
+        set_capture(8'hFF, rows[0], 8'hFF, rows[0]);
+        for (int b = 0; b < CHANNELS; b += 2) capture_rows[b] = rows[0] ^ (8'd1 << (4 + b / 2));
+        capture();
+        shift(CAPTURE_SHIFTS);
+
+        if (full_collisions != rows.size()) begin
+            fail($sformatf("%0d capture edges with every bank on one row, expected %0d", full_collisions, rows.size()));
+        end
+        leave_test();
+        run_after_test();
+    endtask
+
     // MAIN
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "stall_return";
@@ -792,6 +1048,7 @@ module ppu_readout_tb;
         case (test_name)
             "stall_return": run_stall_return();
             "scan_shift": run_scan_shift();
+            "capture_collision": run_capture_collision();
             default: fail($sformatf("no run named %s", test_name));
         endcase
 
