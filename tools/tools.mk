@@ -155,6 +155,38 @@ sim-covers:
 		echo "covers: $$test passed"; \
 	done
 
+# CAPTURE GUARD
+# The readout bench's capture run forces scan-loaded state into the store's registers, which sign-off's builds of
+# the bench cannot reach, so it is built here with STORE_PROBES. A run passes with exit 0, BENCH PASS and no BENCH
+# FAIL. The bad twin runs it on release 5.1's RTL, whose store can read and write one row in a capture cycle, and
+# must fail through the store model's row check.
+CAPTURE_DIR ?= build/capture
+CAPTURE_BENCH := tests/ppu_readout_tb.sv
+CAPTURE_BAD_COMMIT := 3be7f07ca2ae7a0c81e910b07a504578330b50ec
+CAPTURE_SIM = poppy sim $(subst --top $(SIM_TOP),--top ppu_readout_tb,$(SIM_OPTIONS)) -DSTORE_PROBES $(STORE_MODEL)
+
+.PHONY: sim-capture sim-capture-bad
+
+sim-capture:
+	@mkdir -p $(CAPTURE_DIR)
+	@log=$(CAPTURE_DIR)/capture_collision.log; \
+	$(CAPTURE_SIM) $(RTL_FILES) $(CAPTURE_BENCH) +test=capture_collision > $$log 2>&1 \
+		|| { tail -20 $$log; exit 1; }; \
+	grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { grep -m 10 -E 'BENCH|ERROR' $$log >&2; exit 1; }; \
+	grep -E '^run capture_collision' $$log; \
+	echo "capture: capture_collision passed"
+
+sim-capture-bad:
+	@rm -rf $(CAPTURE_DIR)/bad
+	@mkdir -p $(CAPTURE_DIR)/bad
+	@git archive $(CAPTURE_BAD_COMMIT) rtl design.json | tar -x -C $(CAPTURE_DIR)/bad
+	@log=$(CAPTURE_DIR)/bad/capture_collision.log; \
+	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CAPTURE_DIR)/bad/design.json); \
+	if (cd $(CAPTURE_DIR)/bad && $(CAPTURE_SIM:$(STORE_MODEL)=$(CURDIR)/$(STORE_MODEL)) $$files $(CURDIR)/$(CAPTURE_BENCH) \
+		+test=capture_collision) > $$log 2>&1; then echo "capture run passed on release 5.1's RTL" >&2; exit 1; fi; \
+	grep -m 1 'read and written in one cycle' $$log || { echo "capture run failed without the row check" >&2; exit 1; }; \
+	echo "capture: the run fails on release 5.1's RTL through the row check, as it must"
+
 sim-gates: $(SIM_NETLIST)
 	poppy sim $(SIM_OPTIONS) -nospecify $(STORE_MODEL) $(SIM_NETLIST) $(BENCH_FILES) +test=$(SIM_TEST)
 
