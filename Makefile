@@ -128,8 +128,8 @@ clean_layout:
 # output is printed once both have ended.
 CI_DIR := build/ci
 CI_GROUP_1 := ci-function
-CI_GROUP_2 := ci-covers ci-lockstep ci-synth ci-synth-bad ci-equiv ci-early ci-floorplan ci-floorplan-bad \
-	ci-layout-record ci-layout-record-bad
+CI_GROUP_2 := ci-covers ci-capture ci-capture-bad ci-lockstep ci-synth ci-synth-bad ci-equiv ci-early ci-floorplan \
+	ci-floorplan-bad ci-layout-record ci-layout-record-bad
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2)
 CI_CONFIG := signoff/ppu_lp.toml
 
@@ -154,6 +154,14 @@ ci-function:
 
 ci-covers:
 	$(SELF_MAKE) sim-covers COVER_DIR=$(CI_DIR)/covers
+
+# The readout bench's capture run, which reaches inside the design, and the same run on
+# release 5.1's RTL, which must fail.
+ci-capture:
+	$(SELF_MAKE) sim-capture CAPTURE_DIR=$(CI_DIR)/capture
+
+ci-capture-bad:
+	$(SELF_MAKE) sim-capture-bad CAPTURE_DIR=$(CI_DIR)/capture
 
 # Release 3.0 and the current RTL side by side under the bench, every port compared.
 ci-lockstep:
@@ -249,6 +257,7 @@ own-checks:
 	$(SELF_MAKE) macro-clock-check-netlist-bad || status=1; \
 	$(SELF_MAKE) lockstep || status=1; \
 	$(SELF_MAKE) equiv-release || status=1; \
+	$(SELF_MAKE) sim-capture || status=1; \
 	$(SELF_MAKE) scan-sim || status=1; \
 	$(SELF_MAKE) reset-sim || status=1; \
 	exit $$status

@@ -15,7 +15,7 @@ plusargs = ["+test=pages", "+test=multiplicity"]
 [[extra_bench]]
 top = "ppu_readout_tb"
 files = ["tests/ppu_readout_tb.sv"]
-plusargs = ["+test=stall_return", "+test=scan_shift", "+test=capture_collision"]
+plusargs = ["+test=stall_return", "+test=scan_shift"]
 
 [[extra_bench]]
 top = "ppu_channel_tb"

@@ -663,6 +663,9 @@ module ppu_readout_tb;
         leave_test();
     endtask
 
+    // The capture run reaches inside the design, which sign-off's builds of the bench do not
+    // allow, so it is built only with STORE_PROBES defined.
+`ifdef STORE_PROBES
     // STORE PROBES
     // The banks are separate instances, so their paths are spelled out bank by bank.
     logic        bank_wr_en [CHANNELS];
@@ -843,6 +846,7 @@ module ppu_readout_tb;
             capture_words[b] = {8'hD5, 8'(capture_count), 8'(b), row};
         end
     endtask
+`endif
 
     // RUNS
     // Four accepted events wait, the link block takes a few words and stalls, and a lone hit on
@@ -983,6 +987,7 @@ module ppu_readout_tb;
         run_after_test();
     endtask
 
+`ifdef STORE_PROBES
     // Capture edges run on scan-loaded store state with events waiting. Every bank first reads a
     // known word. Then every bank reads and writes one row at each of eight edges. At two more
     // edges half of the banks do so while each bank of the other half writes the read row with
@@ -1035,6 +1040,7 @@ module ppu_readout_tb;
         leave_test();
         run_after_test();
     endtask
+`endif
 
     // MAIN
     initial begin
@@ -1048,7 +1054,9 @@ module ppu_readout_tb;
         case (test_name)
             "stall_return": run_stall_return();
             "scan_shift": run_scan_shift();
+`ifdef STORE_PROBES
             "capture_collision": run_capture_collision();
+`endif
             default: fail($sformatf("no run named %s", test_name));
         endcase
 
