@@ -210,11 +210,14 @@ set_dont_touch [get_nets [lmap name $trunk_nets {expr {$name in $region_nets ? [
 # The builder makes the rest from clock buffers and clock inverters, which drive a
 # load for less internal power than the plain buffers. Its leaves aim at 77% of
 # the clock slew limit, 0.20 ns at ss, which is 0.125 ns at typical against
-# sign-off's 0.15 ns. The skew bound keeps 0.1 ns for what routing spreads.
+# sign-off's 0.15 ns. The skew bound keeps 0.1 ns for what routing spreads. The
+# builder places its leaves by the registers' places alone, without the data paths:
+# left to time them, it cut the leaves smaller and drove them harder, for 1.3 mW of
+# clock power that repair after the tree does not need.
 set TREE_SLEW 0.26
 set TREE_CELLS {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
 set_max_transition $TREE_SLEW -clock_path [all_clocks]
-clock_tree_synthesis -buf_list $TREE_CELLS -max_skew 0.1 -apply_ndr full
+clock_tree_synthesis -buf_list $TREE_CELLS -max_skew 0.1 -apply_ndr full -no_timing
