@@ -50,6 +50,110 @@ set_placement_padding -masters $PADDED_CELLS -left 1 -right 1
 set block [ord::get_db_block]
 source $flow_dir/keepouts.tcl
 
+# CONSTANT NETS
+# Repair merges tie cells that stand close and buffers a tie's net as if it switched.
+# The flow's timing takes the net as constant and sees no slew on it, sign-off's
+# timing does: in release 5.2's second layout a tie of the register file's read data
+# ran 1.3 mm through three buffers to 1.08 ns at a buffer input. Each buffer on a tie's
+# net that drives a logic input is replaced by a tie cell in its place, the other
+# buffers go, and no later repair merges ties again.
+set_opt_config -keep_tie_cells 1
+set TIE_MASTER [[ord::get_db] findMaster [lindex $TIE_CELLS 0]]
+
+proc local_ties {block} {
+    global TIE_MASTER
+    set buffers {}
+    set roots {}
+    set replaced 0
+    foreach tie [$block getInsts] {
+        if {[$tie getMaster] ne $TIE_MASTER} continue
+        foreach output [$tie getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set tie_pin [[$output getMTerm] getName]
+            set pending [list [$output getNet]]
+            while {[llength $pending]} {
+                set net [lindex $pending 0]
+                set pending [lrange $pending 1 end]
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![$iterm isInputSignal] || ![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+                    if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+                    set out [$inst findITerm X]
+                    lappend buffers [list $inst $tie_pin]
+                    dict set roots [$tie getName] 1
+                    if {[$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    foreach entry $buffers {
+        lassign $entry inst tie_pin
+        set net [[$inst findITerm X] getNet]
+        set logic 0
+        if {$net ne "NULL"} {
+            if {[llength [$net getBTerms]] > 0} {
+                set logic 1
+            }
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[$iterm isInputSignal] && ![regexp {__buf_[0-9]+$} $master]} {
+                    set logic 1
+                }
+            }
+        }
+        set in_net [[$inst findITerm A] getNet]
+        set location [$inst getLocation]
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$in_net ne "NULL" && [llength [$in_net getITerms]] <= 1} {
+            if {[$in_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$in_net getWire]
+            }
+            foreach iterm [$in_net getITerms] {
+                $iterm disconnect
+            }
+            odb::dbNet_destroy $in_net
+        }
+        if {$logic} {
+            set tie [odb::dbInst_create $block $TIE_MASTER ${name}_tie]
+            $tie setLocation [lindex $location 0] [lindex $location 1]
+            $tie setPlacementStatus PLACED
+            [$tie findITerm $tie_pin] connect $net
+            incr replaced
+        } elseif {$net ne "NULL"} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+    foreach name [dict keys $roots] {
+        set tie [$block findInst $name]
+        set used 0
+        foreach output [$tie getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            foreach output [$tie getITerms] {
+                set net [$output getNet]
+                if {[$output isOutputSignal] && $net ne "NULL"} {
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                    $output disconnect
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $tie
+        }
+    }
+    puts "constant nets: [llength $buffers] buffers taken out, $replaced of them replaced by tie cells"
+}
+
 # Each round repairs on the present wires, routes again only the nets that changed and
 # extracts them. A net that a repair buffers can still detour when it is routed, so
 # the rounds go on until no pin is over the target.
@@ -92,6 +196,7 @@ proc eco_round {block round} {
     repair_design_scan_free -cap_margin $CAP_MARGIN
     if {$round == 1} {
         repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+        local_ties $block
     }
 
     # Only new and resized cells may move, so the rest of the routing stays.
