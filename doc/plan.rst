@@ -1424,6 +1424,11 @@ Resets, crossings and ports
   are buffered by repair. Sign-off's extraction read these long wires, and the reset's
   paths to the clock gates, 0.12 ns slower than the flow's on the first layout, so the
   ECO round on the routed block repairs setup to a margin of 0.15 ns.
+- A tie cell's net is constant, so the flow's timing gives it no slew, while
+  sign-off's electrical check measures the slew on it as on any net. Repair merges tie
+  cells that stand close and can buffer the merged net across the block. The ECO
+  round therefore replaces each buffer on a tie's net that drives logic by a tie cell
+  in its place, takes out the other buffers and keeps later repair from merging ties.
 
 Floorplan
 ~~~~~~~~~
@@ -1880,7 +1885,11 @@ Leaves and branches
 Below each region's tap the builder makes the branches and leaves with the cells above
 under the 0.20 ns leaf aim and a skew bound of 0.1 ns, which keeps a margin for
 routing. With the gates beside their registers and the regions reached directly, it
-has little to pad.
+has little to pad. The builder groups the registers into leaves by their places alone
+and does not time the data paths. Allowed to time them, on release 5.2's placement it
+cut the leaves to 13 registers on average against 16.5 on release 5.1's, in every unit
+alike, and drove more of them from clkbuf_8 cells, for 1,813 cells against 1,484 and
+1.3 mW more clock power. Setup and hold are repaired after the tree in any case.
 
 Expected figures
 ~~~~~~~~~~~~~~~~

@@ -465,3 +465,57 @@ cover 99.1% of the lines (1,002 of 1,011) and 98.5% of the branches (407 of 413)
 the locked bench alone, which binds at a release, 99.1% and 97.6% (run record
 *Release 5.1*, run 3's recording sign-off).
 
+
+Release 5.2 against release 5.1
+-------------------------------
+
+Release 5.2 mends one fault that releases 1.0 to 5.1 share: in a capture cycle the
+scan-loaded state could select one row of a store bank on both ports. The test is a
+run of the readout bench, ``+test=capture_collision``, written from *Cactus-PPU
+interface* (Ports) with the store model's row check on. It forces the scan-loaded
+state into the store's write registers and the readout's read request between shift
+edges, checks that state at every bank's ports before each capture edge, and checks
+the store after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - on release 5.1's RTL
+     - on release 5.2's RTL
+   * - ``+test=capture_collision``: 300 shift edges with six events waiting, then 13
+       capture edges 24 shift edges apart: a known word written to row 40 and read
+       back, eight edges at which every bank writes and reads one row (152, 3, 61,
+       97, 118, 190, 224, 255), two edges at which half of the banks do so and each
+       bank of the other half writes the read row with one bit flipped, every row bit
+       once; 300 more shift edges, both resets asserted while ``test_mode`` is high,
+       then ten accepted events and one rejected one, every word checked
+     - ``store bank ppu_readout_tb.dut.u_store.u_bank0.u_macro: row 152 read and
+       written in one cycle``, 72 such errors in the project's simulator; sign-off's
+       simulator stops at the first
+     - pass, 10 events after the reset, under a second in either simulator
+
+Copies of the guard that ignore any one row bit, the write select, or all of the
+compare (``same_row`` inverted) fail the run. The run reaches inside the design, so it
+is built only with ``STORE_PROBES`` and run by ``make sim-capture``, in CI and in the
+own checks of ``make signoff``. ``make sim-capture-bad`` runs it on release 5.1's RTL,
+where it must fail through the row check. Sign-off's mutant check builds each extra
+bench against a flattened copy of the design, where a bench that names ``dut.u_store``
+does not build, and its first whole sign-off on the mended RTL failed on that.
+
+In the functional mode the guard is held off by ``test_enable``, so the function at
+every port is release 5.1's. The lockstep comparison with release 3.0's RTL passes on
+all twelve runs with 0 differences, and the store alone is proved equal to release
+3.0's with registers paired and ``test_enable`` held low (``make equiv-release``, 6
+proofs).
+
+Sign-off's mutant draw changes with the new lines. On release 5.2's RTL 30 of 30
+mutants over all modules are caught (2 more proved equivalent, and mutant 5,
+``same_row`` of bank 3 inverted, set aside by the command's rule for scan-mode logic)
+and 19 of 20 in control logic (3 more proved equivalent, and mutant 112, ``same_row``
+of bank 4 inverted, and mutant 93 set aside). Mutant 108,
+the guard inverted, is caught by ``+test=pretrig``, because it deselects the read port
+in functional use. Mutant 95 survives as argued above, and mutant 113 is no longer
+drawn. The runs of the locked bench alone cover 99.1% of the lines and 97.6% of the
+branches (run record *Release 5.2*, run 2's recording sign-off). The two scan-mode
+mutants are caught by the capture run, which sign-off does not build.

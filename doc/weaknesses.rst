@@ -283,6 +283,27 @@ Faults of releases 1.0 to 5.0 and their benches
   scan stitch orders chain 0 so, and the scan shift simulation passes, but no check
   holds the chain order to that rule by itself.
 
+Capture cycles of releases 1.0 to 5.1 and the guard
+---------------------------------------------------
+
+- Releases 1.0 to 5.1 deselect the store only while ``scan_en`` is high. In a capture
+  cycle their scan-loaded state can select one row of a bank on both ports, where the
+  macro returns undefined read data and the store model stops the run. Release 5.2's
+  guard removes that case.
+- The guard acts in test mode only (review finding TR-1). A ``clk_sample`` edge after
+  ``test_mode`` falls and before the reset runs the store from scan-loaded state and
+  can still read and write one row. The interface gives the order in which a test
+  ends, and ``+test=capture_collision`` keeps to it, so no run shows the other order.
+- The guard is timed in neither mode (TR-3), because the functional constraints hold
+  ``test_enable`` low and the shift constraints hold ``scan_en`` high. Capture cycles
+  run on the shift clock, and no check holds the compare's delay to any period.
+- ``+test=capture_collision`` forces the scan-loaded state into the registers on the
+  RTL, which has no chains. No run loads that state through the chains of the final
+  netlist or simulates a capture edge on a netlist. Each row bit is tried alone in one
+  bank and in one direction, and the check that a guarded read did not happen rests on
+  the store model keeping its read data when deselected, which the kit's model of the
+  macro does not do (TR-2).
+
 Layout and views
 ----------------
 
