@@ -91,19 +91,19 @@ ppu_lp,bench_free_pages_at_drop,0
 ppu_lp,bench_link_idle_cycles,0
 ppu_lp,bench_workload_steady_end_ns,44707
 ppu_lp,bench_workload_steady_start_ns,14707
-ppu_lp,cell_area_um2,916926
+ppu_lp,cell_area_um2,922557
 ppu_lp,core_area_um2,3.38702e+06
 ppu_lp,die_area_um2,3.4994e+06
-ppu_lp,excepted_endpoints,27713
+ppu_lp,excepted_endpoints,27697
 ppu_lp,exceptions,13
-ppu_lp,hold_slack_ns,0.135366
+ppu_lp,hold_slack_ns,0.125934
 ppu_lp,max_delays_ns,30
 ppu_lp,period_ns,10
-ppu_lp,power_mw,111.346
-ppu_lp,setup_slack_ns,0.287908
-ppu_lp,synth_cells,64641
-ppu_lp,timed_endpoints,88901
-ppu_lp,wire_length_um,4.71185e+06
+ppu_lp,power_mw,111.276
+ppu_lp,setup_slack_ns,0.298307
+ppu_lp,synth_cells,65056
+ppu_lp,timed_endpoints,88908
+ppu_lp,wire_length_um,4.796e+06
 ppu_metal,bench_capture_words_per_cycle,4
 ppu_metal,bench_cycles,7647
 ppu_metal,bench_drain_latency_cycles,4
