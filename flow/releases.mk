@@ -16,6 +16,7 @@ RELEASE_COMMIT_3.0 := af2c7b15320d2591d9d755b126e9c15889653441
 RELEASE_COMMIT_4.0 := 4f11f222edfe689cf3e6ee19a8bf45d053519d0c
 RELEASE_COMMIT_5.0 := 7807b670b613c7217bd37aba133f72964b11cd0a
 RELEASE_COMMIT_5.1 := 3be7f07ca2ae7a0c81e910b07a504578330b50ec
+RELEASE_COMMIT_5.2 := ab6560514e4e2aaae73a63d22dee8c1819f9eea6
 
 RELEASE_TARGETS_1.0 := gds
 RELEASE_TARGETS_1.1 := $(RELEASE_TARGETS_1.0) eco-layout
@@ -26,6 +27,7 @@ RELEASE_TARGETS_3.0 := gds spare-netlist
 RELEASE_TARGETS_4.0 := gds spare-netlist
 RELEASE_TARGETS_5.0 := gds spare-netlist
 RELEASE_TARGETS_5.1 := gds spare-netlist
+RELEASE_TARGETS_5.2 := gds spare-netlist
 
 RELEASE_HASHES_1.0 := eco/release_1_0.sha256
 RELEASE_HASHES_1.1 := $(RELEASE_HASHES_1.0) eco/release_1_1.sha256
@@ -36,6 +38,7 @@ RELEASE_HASHES_3.0 := eco/release_3_0.sha256
 RELEASE_HASHES_4.0 := eco/release_4_0.sha256
 RELEASE_HASHES_5.0 := eco/release_5_0.sha256
 RELEASE_HASHES_5.1 := eco/release_5_1.sha256
+RELEASE_HASHES_5.2 := eco/release_5_2.sha256
 
 .PHONY: rebuild-release check-release check-release-bad
 
