@@ -494,3 +494,47 @@ reaches the stage that measures them.
      - 0 (KLayout deck, density on)
      - 916,930; die 3,499,401 um2
      - release_5_1.rst
+   * - release 5.2, run 1: the mended RTL
+     - 03567d3, then b1ea4a3
+     - the reset tree walk stopped at a chain of three inverters; mended, GDS; whole
+       sign-off failed mutants (the capture run inside an extra bench) and the power
+       goal, 112.61 mW
+     - +0.686 (sign-off)
+     - 0
+     - +0.143
+     - none at full capacity, 1,190 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 924,350; die 3,499,401 um2
+     - release_5_2.rst
+   * - release 5.2, run 2: the tree without the data paths
+     - 5b06ea3
+     - whole sign-off: every check but electrical (one slew of 1.081 ns on a tie's
+       net); 111.28 mW
+     - +0.299 (sign-off)
+     - 0
+     - +0.126
+     - none at full capacity, 1,294 tracks over the layer margins
+     - 0 (KLayout deck, density on)
+     - 922,570; die 3,499,401 um2
+     - release_5_2.rst
+   * - release 5.2, run 3: local ties in the ECO round
+     - 8078263
+     - whole sign-off with ``--record``: SIGNOFF PASS for ppu_lp (29 passed); every own
+       check passes; 111.28 mW; the release layout
+     - +0.298 (sign-off)
+     - 0
+     - +0.126
+     - as run 2
+     - 0 (KLayout deck, density on)
+     - 922,557; die 3,499,401 um2
+     - release_5_2.rst
+   * - release 5.2 release run, clean clone, ``--release``
+     - ab65605
+     - SIGNOFF PASS (release bars), 30 passed; release 5.1 rebuilt, 3 hashes OK
+     - +0.298 (sign-off)
+     - 0
+     - +0.126
+     - as run 3
+     - 0 (KLayout deck, density on)
+     - 922,557; die 3,499,401 um2
+     - release_5_2.rst
