@@ -4,16 +4,17 @@ Cactus-PPU integration notes
 ``ppu`` is delivered as a hard block of 3115.12 x 1123.36 um (3,499,401 um2, within the
 specification's 3.5 mm2) with eight store macros inside. Its ports, registers and behaviour are in *Cactus-PPU
 interface*, its structure in *Cactus-PPU plan*. These notes give what the chip top needs
-to place, route, time and test it. The block handed off is release 5.1: the low-power
-grade of release 4.0's outline with four faults of the RTL mended (*Cactus-PPU release
-notes*, Release 5.1), drawing 111.35 mW on the sustained workload. The figures of the
-next section are release 5.1's, from its sign-off run and from ``make views`` and
+to place, route, time and test it. The block handed off is release 5.2: the low-power
+grade of release 4.0's outline with five faults of the RTL mended (*Cactus-PPU release
+notes*, Releases 5.1 and 5.2), drawing 111.28 mW on the sustained workload. The figures
+of the next section are release 5.2's, from its sign-off run and from ``make views`` and
 ``make handoff_reports`` on its layout. The sections after it were written for release
 4.0; what they give of the outline, the pins, the macros, the grid, the spares and the
-test holds for release 5.1 unchanged, and release 5.1's timing and power figures
-replace theirs. Releases 1.0 to 5.0 have the four faults.
+test holds for release 5.2 unchanged, and release 5.2's timing and power figures
+replace theirs. Releases 1.0 to 5.1 have the capture fault of the store, and releases
+1.0 to 5.0 the four faults that release 5.1 mends.
 
-Release 5.1 for the chip top
+Release 5.2 for the chip top
 ----------------------------
 
 - The abstract is release 4.0's. The outline, the keep-outs, the macro places, the met4
@@ -22,17 +23,15 @@ Release 5.1 for the chip top
   the finished layout and CI on the placed one, and the LEF view is written from the
   same shapes. The GDS, the netlist and the parasitics are new.
 - The clocks, the modes, the port budgets, the drivers and loads and both sets of
-  constraints are release 4.0's. The RTL differs from release 5.0's only in the four
-  mended cases, which a chip sees as a rejected event's pages back within its dead
-  time during a stall, correct headers after a dropped hit, an event that keeps the
-  energy settings of its trigger, and RTL assertions that stay quiet in scan shift.
-  The netlist for the top has 107 copies of the RTL's clock gates (release 5.0: 95),
-  each with its gate's clock, enable and test enable, and sign-off proves it equal to
-  the RTL.
+  constraints are release 4.0's. The RTL differs from release 5.1's only in the store
+  bank's guard of a capture cycle (Test below), which the functional and shift modes
+  hold off. The netlist for the top has 110 copies of the RTL's clock gates (release
+  5.1: 107), each with its gate's clock, enable and test enable, and sign-off proves it
+  equal to the RTL.
 - Static IR drop inside the block is held to its 0.5% of the 3% a rail by sign-off
   and by the own check at ff, so the chip grid keeps 2.5% (see Power).
-- ``clk_sample`` reaches the registers about 0.41 ns later than in release 5.0 and
-  ``pclk`` about 0.19 ns earlier, so every port's arc in the timing models moves by
+- ``clk_sample`` reaches the registers about 0.17 ns earlier than in release 5.1 and
+  ``pclk`` about 0.06 ns later, so every port's arc in the timing models moves by
   about that much.
 
 .. list-table:: Clock insertion delay, sign-off's parasitics (ns, ``make check_clocks``)
@@ -41,87 +40,85 @@ Release 5.1 for the chip top
    * - clock
      - sinks
      - ss_100C_1v60
-     - release 5.0 at ss
+     - release 5.1 at ss
      - ff_n40C_1v95
-     - release 5.0 at ff
+     - release 5.1 at ff
    * - ``clk_sample``
      - 15,734 registers
-     - 3.408 to 3.710 (mean 3.581)
-     - 3.061 to 3.336
-     - 1.286 to 1.417 (mean 1.377)
-     - 1.147 to 1.297
+     - 3.288 to 3.622 (mean 3.408)
+     - 3.408 to 3.710
+     - 1.229 to 1.389 (mean 1.300)
+     - 1.286 to 1.417
    * - ``clk_sample``
      - 16 macro clock pins
+     - 3.396 to 3.593
      - 3.524 to 3.690
-     - 3.130 to 3.428
+     - 1.294 to 1.373
      - 1.339 to 1.415
-     - 1.214 to 1.291
    * - ``pclk``
      - 86 registers
+     - 1.509 to 1.565
      - 1.427 to 1.525
-     - 1.613 to 1.678
+     - 0.577 to 0.636
      - 0.552 to 0.584
-     - 0.627 to 0.682
 
 Port budgets count from the mean arrival, as before, so their values stay; the slack of
 each port group at sign-off is:
 
-.. list-table:: Port groups, worst slack of release 5.1 (ns, ``make handoff_reports``)
+.. list-table:: Port groups, worst slack of release 5.2 (ns, ``make handoff_reports``)
    :header-rows: 1
 
    * - group
      - setup, ss, func
      - hold, ff, func
-     - release 5.0
+     - release 5.1
    * - converter inputs
-     - +2.942
-     - +0.172
-     - +2.954, +0.138
+     - +2.436
+     - +0.161
+     - +2.942, +0.172
    * - time, validation and ready inputs
-     - +0.390
-     - +0.175
-     - +0.779, +0.172
+     - +0.515
+     - +0.188
+     - +0.390, +0.175
    * - event stream and trigger outputs
-     - +2.912
-     - +0.382
-     - +3.268, +0.293
+     - +3.008
+     - +0.300
+     - +2.912, +0.382
    * - APB ports and ``pclk`` domain
-     - +19.663
-     - +0.135
-     - +19.605, +0.140
+     - +19.400
+     - +0.144
+     - +19.663, +0.135
 
 The worst input is ``ev_ready`` into the readout's output register.
 
-The timing arcs of the models moved against release 5.0's (``scripts/compare_models.py``
-on both releases' ss_100C_1v60 views, release 5.0's written in its rebuilt tree; no arc
+The timing arcs of the models moved against release 5.1's (``scripts/compare_models.py``
+on both releases' ss_100C_1v60 views, release 5.1's written in its rebuilt tree; no arc
 was added or lost). On ``clk_sample`` the output arcs (``ev_*``, ``trig_out``,
-``scan_out[7:1]``) came 0.03 to 1.23 ns later, the input setup arcs moved by -1.05 to
-+0.82 ns and the hold arcs by -0.58 to +1.05 ns, the clock tree paths rose by 0.30 and
-0.38 ns and the minimum period by 0.35 ns. The recovery arc of ``rst_sample_n`` against
-``clk_sample`` rose by 1.86 ns, from -2.27 to -0.37 ns at the smallest slew, and takes
-that much more of the top's reset bound of one period. On ``pclk`` the
-output arcs came 0.02 to 0.78 ns earlier, the input arcs moved by -1.18 to +1.03 ns,
-and the clock tree paths fell by 0.15 and 0.16 ns. Every model passes the views'
-checks (``make views``, models PASS).
+``scan_out[7:1]``) moved by -1.31 to +0.19 ns, the input setup arcs by -1.33 to +0.93 ns
+and the hold arcs by -1.07 to +1.10 ns, the clock tree paths by +0.04 and -0.07 ns and
+the minimum period by less than 0.01 ns. The recovery arc of ``rst_sample_n`` fell by
+1.48 ns against ``clk_sample`` and by 1.34 ns against ``pclk``. On ``pclk`` the output
+arcs moved by -0.29 to +0.38 ns, the input arcs by -0.65 to +0.68 ns, the clock tree
+paths rose by 0.09 and 0.13 ns and the minimum period by 0.34 ns. Every model passes
+the views' checks (``make views``, models PASS).
 
-Setup of the block is +0.288 ns at ss (channel 1's dead-time count through the hit into
-its energy unit's tap index) and +8.489 ns in the shift mode; hold is +0.135 ns at ff in
-both modes. The page-link lookup into the read request has +0.517 ns at ss with the
-readout's hold register in it. Every figure through the store
-macros rests on their typical-only views.
+Setup of the block is +0.298 ns at ss (channel 0's energy unit, from its tap index into
+its difference register) and +10.60 ns in the shift mode; hold is +0.126 ns at ff in
+both modes. The page-link lookup into the read request has +0.399 ns at ss. Every
+figure through the store macros rests on their typical-only views.
 
-The block draws 111.35 mW at ss_100C_1v60 and 1.60 V on its one supply, 69.6 mA on
+The block draws 111.28 mW at ss_100C_1v60 and 1.60 V on its one supply, 69.6 mA on
 ``VDD`` and returned on ``VSS``, of which the macros' estimate is 44.1 mW. The static
-drop inside the block is 0.87 mV (0.05%) at ss on sign-off's grid check and 2.22 mV on
-``VDD`` (0.11%) and 1.30 mV on ``VSS`` at ff on the own check, both held to 0.5%.
+drop inside the block is 0.95 mV (0.06%) at ss on sign-off's grid check and 1.42 mV on
+``VDD`` (0.07%) and 1.16 mV on ``VSS`` at ff on the own check, both held to 0.5%.
 
 Views
 -----
 
-``make gds`` builds release 5.1, and ``make views`` writes its hand-off views into
+``make gds`` builds release 5.2, and ``make views`` writes its hand-off views into
 ``build/ppu/views/``. The files and their names are release 3.0's. The views of an
 earlier release are made in that release's tree, laid out by ``make rebuild-release``.
-Release 5.1 is a new layout, so every mask is issued again.
+Release 5.2 is a new layout, so every mask is issued again.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Cactus-PPU make targets
 =======================
 
-Every target below runs from a clean checkout. Release 5.1's layout is built in
+Every target below runs from a clean checkout. Release 5.2's layout is built in
 ``build/ppu``. A target named with ``-bad`` or ``_bad`` runs its check on a broken input
 and passes only if the check fails. The targets of releases 1.0 to 3.0 are in those
 releases' own trees, which ``make rebuild-release`` lays out from git.
@@ -68,7 +68,7 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        release 4.0's record ``eco/layout_4_0.txt`` line for line
        (``check-layout-record-bad`` moves one pin by a met2 track and must fail)
    * - ``make check-synth``
-     - the synthesized netlist equals release 5.1's by its hash (``check-synth-bad``
+     - the synthesized netlist equals release 5.2's by its hash (``check-synth-bad``
        adds a line and must fail)
    * - ``make clock-account``, ``make clock-power``
      - the clock trees of a layout (``LAYOUT_DIR``): sinks, cells, levels, gates, wire by
@@ -80,7 +80,7 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        design's period, every port compared in every cycle (``lockstep-bad`` plants a
        one-cycle difference)
    * - ``make equiv-release``
-     - the units that release 5.1 keeps as release 3.0's (page manager, register file,
+     - the units that release 5.2 keeps as release 3.0's (page manager, register file,
        bridge, store, coincidence unit alone and as the channels use it) proved equal
        to release 3.0's with registers paired (``equiv-release-bad`` swaps in a page
        manager whose walker ends on the wrong page and must fail)
@@ -90,8 +90,8 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
        run, ``power-estimate-bad`` shows it failing
    * - ``make power-breakdown``
      - sign-off's power of a run by group and by unit (``POWER_SIGNOFF``)
-   * - ``make rebuild-release RELEASE=5.0``
-     - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0, 3.0, 4.0, 5.0 or 5.1 from its commit in ``build/releases`` and
+   * - ``make rebuild-release RELEASE=5.1``
+     - rebuilds release 1.0, 1.1, 1.2, 1.3, 2.0, 3.0, 4.0, 5.0, 5.1 or 5.2 from its commit in ``build/releases`` and
        checks its netlist and final DEF, and those of the releases it is built on,
        against the release hashes in ``eco/`` (``check-release-bad`` shows the check
        failing)
@@ -107,10 +107,15 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
      - ``scan_en`` to the store's chip selects, timed free at ss and ff
    * - ``make sim-covers``
      - every bench run on the RTL with the page-protocol covers built
+   * - ``make sim-capture``
+     - the readout bench's capture run, built with ``STORE_PROBES`` (scan-loaded state
+       forced into the store at capture edges, then a reset and ordinary events);
+       ``sim-capture-bad`` runs it on release 5.1's RTL, where it must fail through the
+       store model's row check
    * - ``make signoff``
-     - release 5.1 built and signed off, with the project's own checks on its layout
+     - release 5.2 built and signed off, with the project's own checks on its layout
        (``SIGNOFF_FLAGS=--record`` after a change that moves the figures, ``--release``
-       for a release, which also rebuilds release 5.0 beside the sign-off and checks its
+       for a release, which also rebuilds release 5.1 beside the sign-off and checks its
        hashes)
    * - ``make ci``
      - the CI checks (README, Test command)
@@ -118,14 +123,21 @@ releases' own trees, which ``make rebuild-release`` lays out from git.
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It builds release 5.1 from the RTL and runs its
+``make signoff`` runs outside CI. It builds release 5.2 from the RTL and runs its
 sign-off configuration, ``signoff/ppu_lp.toml``. On the finished layout it then runs
 the floorplan check, the synthesized netlist's hash, the IR drop, clock and outline
 checks, the pin edges and order against release 3.0's, the layout record against
 release 4.0's, the spare-cell report, the macro clock check on the RTL and on
 the final netlist, the lockstep comparison and unit equivalence with release 3.0, the
-scan shift simulation and the reset simulation. With ``--release`` it rebuilds release
-5.0 from its commit beside the sign-off, at that commit's four threads.
+capture run, the scan shift simulation and the reset simulation. With ``--release`` it
+rebuilds release 5.1 from its commit beside the sign-off, at that commit's four
+threads.
+
+In release 5.2's release run the layout took 6 minutes from synthesis to GDS at four
+threads, the sign-off 23 minutes at 8 jobs, most of it the kit's DRC (1,393 s), and the
+own checks 5 minutes, 34 minutes in all; the rebuild of release 5.1 ran beside the
+sign-off and matched its hashes, and the continuous integration ran beside the
+sign-off (run record *Release 5.2*).
 
 In release 5.1's release run the layout took 9 minutes from synthesis to GDS at four
 threads, the sign-off 41 minutes at 8 jobs, most of it the kit's DRC (2,430 s), and the

@@ -6,10 +6,11 @@ on the routed database of the one before it, release 1.2 keeps release 1.1's RTL
 release 1.3 is made in metal alone. Release 2.0 is built again from the RTL to GDS,
 release 3.0 is its 100 MHz grade, built from the same RTL, release 4.0 is release
 3.0 in a compact outline, built from the same RTL again, release 5.0 is release 4.0
-with its clock distribution built again, and release 5.1 is release 5.0 built again
-from an RTL with four faults mended.
+with its clock distribution built again, release 5.1 is release 5.0 built again
+from an RTL with four faults mended, and release 5.2 is release 5.1 built again with
+the store's capture fault mended.
 Every release is named by its commit hash and has the record of its release run in
-``runs/``. ``make rebuild-release RELEASE=5.1`` (or 1.0 to 5.0) rebuilds a
+``runs/``. ``make rebuild-release RELEASE=5.2`` (or 1.0 to 5.1) rebuilds a
 release from git's copy of its commit and checks it against its hashes.
 
 .. list-table::
@@ -45,6 +46,31 @@ release from git's copy of its commit and checks it against its hashes.
    * - 5.1
      - 3be7f07ca2ae7a0c81e910b07a504578330b50ec
      - ``runs/release_5_1.rst``
+   * - 5.2
+     - ab6560514e4e2aaae73a63d22dee8c1819f9eea6
+     - ``runs/release_5_2.rst``
+
+Release 5.2
+-----------
+
+Release 5.2 is release 5.1 laid out again from an RTL in which the store's capture
+fault is mended. Releases 1.0 to 5.1 share the fault.
+
+- In a capture cycle (``test_mode`` high, ``scan_en`` low) a store bank whose
+  scan-loaded state selects one row on both ports now has its read port deselected at
+  that edge, and the write goes ahead. Before, both ports were selected, the macro
+  returned undefined read data and a simulation with the store model stopped. The
+  functional and shift modes are unchanged, and the interface gives the order in which
+  a test ends.
+- The flow's tree stage builds the branches and leaves from the registers' places
+  alone, the ECO round replaces buffers on a tie's net by tie cells, and the reset
+  tree's walk follows any chain of inverters on the test-mode select.
+- The outline, the abstract, the clocks and both sets of constraints are release
+  5.1's.
+- The netlist for sign-off has 65,056 cells against 64,641, and sign-off passes at
+  10 ns with +0.298 ns of setup and +0.126 ns of hold, 111.28 mW on the workload.
+  ``clk_sample`` reaches its registers at 3.29 to 3.62 ns at ss and ``pclk`` at 1.51
+  to 1.57 ns, so the timing models' arcs move by the change in insertion.
 
 Release 5.1
 -----------

@@ -516,6 +516,7 @@ and 19 of 20 in control logic (3 more proved equivalent, and mutant 112, ``same_
 of bank 4 inverted, and mutant 93 set aside). Mutant 108,
 the guard inverted, is caught by ``+test=pretrig``, because it deselects the read port
 in functional use. Mutant 95 survives as argued above, and mutant 113 is no longer
-drawn. The runs of the locked bench alone cover 99.1% of the lines and 97.6% of the
-branches (run record *Release 5.2*, run 2's recording sign-off). The two scan-mode
+drawn. The runs cover 99.1% of the lines (1,002 of 1,011) and 98.5% of the branches
+(407 of 413), and the locked bench alone 99.1% and 97.6% (run record *Release 5.2*,
+run 3's recording sign-off). The two scan-mode
 mutants are caught by the capture run, which sign-off does not build.

@@ -1,9 +1,10 @@
 Cactus-PPU known weaknesses
 ===========================
 
-Releases 1.0 to 5.1 are signed off, release 2.0 is the 75 MHz product, release 3.0
-its 100 MHz grade, release 4.0 the compact outline, release 5.0 its low-power grade and
-release 5.1 release 5.0 with four RTL faults mended. We know of
+Releases 1.0 to 5.2 are signed off, release 2.0 is the 75 MHz product, release 3.0
+its 100 MHz grade, release 4.0 the compact outline, release 5.0 its low-power grade,
+release 5.1 release 5.0 with four RTL faults mended and release 5.2 release 5.1 with
+the store's capture fault mended. We know of
 the weaknesses below in the design, its layout and its views, and of the faults that
 the checks would miss. Each stays listed, and an item that names an earlier release
 holds for that release.
@@ -274,9 +275,10 @@ Faults of releases 1.0 to 5.0 and their benches
   burst, and assumes that an ``ENERGY`` write takes effect at the same point of a
   burst as a ``CTRL`` write, which is the one it times. Its cases without a change of
   D, and its late write places, pass on the RTL that it was written against too.
-- The worst setup path of release 5.1 (+0.288 ns at ss) runs from a channel's
-  dead-time count through the hit into the energy unit's choice between kept and
-  current settings and on to the filter's tap index; release 5.0's worst was the reset
+- The worst setup path of release 5.2 (+0.298 ns at ss) runs inside channel 0's
+  energy unit, from its tap index into its difference register. Release 5.1's worst
+  (+0.288 ns) ran from a channel's dead-time count through the hit into the energy
+  unit's choice between kept and current settings, and release 5.0's was the reset
   release with +0.482 ns.
 - The shift constraints drop the hold check from ``pclk`` to ``clk_sample`` on the
   argument that no chain passes from a ``pclk`` flop to a ``clk_sample`` flop. The
@@ -306,6 +308,15 @@ Capture cycles of releases 1.0 to 5.1 and the guard
 
 Layout and views
 ----------------
+
+- Release 5.2 meets the 112 mW goal by 0.72 mW. The same flow on release 5.1's
+  netlist and on release 5.2's, with the tree builder timing the data paths, gave
+  111.35 and 112.61 mW, so a layout-to-layout swing of about 1% is to be expected
+  from a small change of the netlist (run record *Release 5.2*).
+- The flow's timing gives a tie's net no slew, since the net is constant. The ECO
+  round replaces buffers on such nets by tie cells, but a long tie net without a
+  buffer, or a constant net driven otherwise, would still be seen only by sign-off's
+  electrical check.
 
 - Release 1.0's finished layout has 43 cells in the macro halos, found by the
   floorplan check's mode for a finished layout, which came after its release. Its
